@@ -1,0 +1,29 @@
+// ============================================================================
+// asw_sram_1r1w_128x64.sv -- window bank wrapper, one read and one write port
+// ============================================================================
+
+module asw_sram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Read data holds while read_enable is low. The search stall relies on
+  // this, so a frozen bank needs no replay after the stall ends.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

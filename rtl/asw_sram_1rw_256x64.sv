@@ -1,0 +1,24 @@
+// ============================================================================
+// asw_sram_1rw_256x64.sv -- vector bank wrapper, one read-write port
+// ============================================================================
+
+module asw_sram_1rw_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Read data holds in every cycle without a read.
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
