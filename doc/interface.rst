@@ -172,40 +172,40 @@ Configuration registers are read back as written, with their unused bits
 zero. Every register resets on ``lite_rst_n`` to the value shown, except the
 read-only status and counters of the core domain, which reset on ``rst_n``.
 
-=======  ======================  ======  ===============  =================================
-Offset   Name                    Access  Reset            Contents
-=======  ======================  ======  ===============  =================================
-0x00     ``ID``                  RO      0x4153_5701      Block identifier
-0x04     ``COMMAND``             RW1S    0                Commands, section 3.2
-0x08     ``STATUS``              RO      0                State, section 3.3
-0x0C     ``IRQ_STATUS``          W1C     0                Events, section 3.4
-0x10     ``IRQ_ENABLE``          RW      0                Event enables, same bits
-0x14     ``FRAME_SIZE``          RW      0                Width 12:0, height 28:16
-0x18     ``CUR_FULL_BASE``       RW      0                Latest frame, full level
-0x1C     ``CUR_HALF_BASE``       RW      0                Latest frame, half level
-0x20     ``CUR_QUARTER_BASE``    RW      0                Latest frame, quarter level
-0x24     ``REF_FULL_BASE``       RW      0                Previous frame, full level
-0x28     ``REF_HALF_BASE``       RW      0                Previous frame, half level
-0x2C     ``REF_QUARTER_BASE``    RW      0                Previous frame, quarter level
-0x30     ``FULL_STRIDE``         RW      0                Row pitch of full-level planes
-0x34     ``HALF_STRIDE``         RW      0                Row pitch of half-level planes
-0x38     ``QUARTER_STRIDE``      RW      0                Row pitch of quarter-level planes
-0x3C     ``VECTOR_BASE``         RW      0                Vector field
-0x40     ``VECTOR_STRIDE``       RW      0                Row pitch of the vector field
-0x44     ``SOURCE_BASE``         RW      0                Channel plane of the latest frame
-0x48     ``DEST_BASE``           RW      0                Projected field
-0x4C     ``CHANNEL_STRIDE``      RW      0                Row pitch of source and field
-0x50     ``TIME_RATIO``          RW      0                Field time ratio 15:0, Q1.15
-0x54     ``CANDIDATE_COUNT``     RO      0                Candidates scored, last motion job
-0x58     ``CANDIDATE_SIGNATURE`` RO      0                Candidate signature, section 4.5
-0x5C     ``STALL_CYCLES``        RO      0                Cycles with the search stalled
-0x60     ``STALL_EVENTS``        RO      0                Stalls begun
-0x64     ``MOTION_CYCLES``       RO      0                Cycles of the last motion job
-0x68     ``FIELD_CYCLES``        RO      0                Cycles of the last field job
-0x6C     ``STROBES_MISSED``      RO      0                Strobes that started no job
-0x70     ``READ_BEATS``          RO      0                R beats taken, last motion job
-0x74     ``BUILD``               RO      SAD elements     ``SAD_ELEMENTS`` in bits 7:0
-=======  ======================  ======  ===============  =================================
+=======  =========================  ======  ===============  =================================
+Offset   Name                       Access  Reset            Contents
+=======  =========================  ======  ===============  =================================
+0x00     ``ID``                     RO      0x4153_5701      Block identifier
+0x04     ``COMMAND``                RW1S    0                Commands, section 3.2
+0x08     ``STATUS``                 RO      0                State, section 3.3
+0x0C     ``IRQ_STATUS``             W1C     0                Events, section 3.4
+0x10     ``IRQ_ENABLE``             RW      0                Event enables, same bits
+0x14     ``FRAME_SIZE``             RW      0                Width 12:0, height 28:16
+0x18     ``CUR_FULL_BASE``          RW      0                Latest frame, full level
+0x1C     ``CUR_HALF_BASE``          RW      0                Latest frame, half level
+0x20     ``CUR_QUARTER_BASE``       RW      0                Latest frame, quarter level
+0x24     ``REF_FULL_BASE``          RW      0                Previous frame, full level
+0x28     ``REF_HALF_BASE``          RW      0                Previous frame, half level
+0x2C     ``REF_QUARTER_BASE``       RW      0                Previous frame, quarter level
+0x30     ``FULL_STRIDE``            RW      0                Row pitch of full-level planes
+0x34     ``HALF_STRIDE``            RW      0                Row pitch of half-level planes
+0x38     ``QUARTER_STRIDE``         RW      0                Row pitch of quarter-level planes
+0x3C     ``VECTOR_BASE``            RW      0                Vector field
+0x40     ``VECTOR_STRIDE``          RW      0                Row pitch of the vector field
+0x44     ``SOURCE_BASE``            RW      0                Channel plane of the latest frame
+0x48     ``DEST_BASE``              RW      0                Projected field
+0x4C     ``CHANNEL_STRIDE``         RW      0                Row pitch of source and field
+0x50     ``TIME_RATIO``             RW      0                Field time ratio 15:0, Q1.15
+0x54     ``CANDIDATE_COUNT``        RO      0                Candidates scored, last motion job
+0x58     ``CANDIDATE_SIGNATURE``    RO      0                Candidate signature, section 4.5
+0x5C     ``STALL_CYCLES``           RO      0                Cycles with the search stalled
+0x60     ``STALL_EVENTS``           RO      0                Stalls begun
+0x64     ``MOTION_CYCLES``          RO      0                Cycles of the last motion job
+0x68     ``FIELD_CYCLES``           RO      0                Cycles of the last field job
+0x6C     ``STROBES_MISSED``         RO      0                Strobes that started no job
+0x70     ``READ_BEATS``             RO      0                R beats taken, last motion job
+0x74     ``BUILD``                  RO      SAD elements     ``SAD_ELEMENTS`` in bits 7:0
+=======  =========================  ======  ===============  =================================
 
 Base registers hold byte addresses whose bits 4:0 are zero, and stride
 registers hold byte pitches whose bits 4:0 are zero and that are below

@@ -62,10 +62,15 @@ Signal                      Dir    Width    Meaning
 ==========================  =====  =======  ==============================================
 ``cfg_frame_width``         r->c   13       ``FRAME_SIZE`` 12:0
 ``cfg_frame_height``        r->c   13       ``FRAME_SIZE`` 28:16
-``cfg_cur_base[3]``         r->c   3x27     ``CUR_*_BASE`` 31:5, index 0 full, 1 half,
-                                            2 quarter
-``cfg_ref_base[3]``         r->c   3x27     ``REF_*_BASE`` 31:5, same order
-``cfg_luma_stride[3]``      r->c   3x11     ``*_STRIDE`` 15:5, same order
+``cfg_cur_full_base``       r->c   27       ``CUR_FULL_BASE`` 31:5
+``cfg_cur_half_base``       r->c   27       ``CUR_HALF_BASE`` 31:5
+``cfg_cur_quarter_base``    r->c   27       ``CUR_QUARTER_BASE`` 31:5
+``cfg_ref_full_base``       r->c   27       ``REF_FULL_BASE`` 31:5
+``cfg_ref_half_base``       r->c   27       ``REF_HALF_BASE`` 31:5
+``cfg_ref_quarter_base``    r->c   27       ``REF_QUARTER_BASE`` 31:5
+``cfg_full_stride``         r->c   11       ``FULL_STRIDE`` 15:5
+``cfg_half_stride``         r->c   11       ``HALF_STRIDE`` 15:5
+``cfg_quarter_stride``      r->c   11       ``QUARTER_STRIDE`` 15:5
 ``cfg_vector_base``         r->c   27       ``VECTOR_BASE`` 31:5
 ``cfg_vector_stride``       r->c   11       ``VECTOR_STRIDE`` 15:5
 ``cfg_source_base``         r->c   27       ``SOURCE_BASE`` 31:5
@@ -86,28 +91,50 @@ Signal                      Dir    Width    Meaning
 4 Job controller to units
 =========================
 
-The job controller holds the shadow configuration (same names with
-``job_`` in place of ``cfg_``), loaded in the cycle before a start pulse and
-stable for the whole job.
+The job controller holds the shadow configuration, loaded in the cycle
+before a start pulse and stable for the whole job. Its signals are named as
+in the following table, each with the width of its source.
 
-========================  =====  =====  =================================================
-Signal                    From   Width  Meaning
-========================  =====  =====  =================================================
-``motion_start``          ctrl   1      Pulse, motion job begins
-``field_start``           ctrl   1      Pulse, field job begins
-``job_field``             ctrl   1      Level, the current job is a field job
-``job_flush``             ctrl   1      Level, stop or error draining (section 6)
-``motion_done``           motion 1      Pulse, the last vector has left ``asw_motion``
-``vectors_written``       vstore 1      Pulse, the last vector row has been handed to
-                                        ``asw_axi_write``
-``field_blocks_done``     proj   1      Pulse, the last block has been handed to
-                                        ``asw_axi_write``
-``read_idle``             rd     1      Level, no read burst outstanding
-``write_idle``            wr     1      Level, no write burst or response outstanding
-``read_error``            rd     1      Pulse, a beat returned SLVERR or DECERR
-``write_error``           wr     1      Pulse, a response was SLVERR or DECERR
-``read_beat``             rd     1      Pulse, one R beat taken
-========================  =====  =====  =================================================
+==========================  ===========================
+Shadow signal               Source
+==========================  ===========================
+``job_frame_width``         ``cfg_frame_width``
+``job_frame_height``        ``cfg_frame_height``
+``job_cur_full_base``       ``cfg_cur_full_base``
+``job_cur_half_base``       ``cfg_cur_half_base``
+``job_cur_quarter_base``    ``cfg_cur_quarter_base``
+``job_ref_full_base``       ``cfg_ref_full_base``
+``job_ref_half_base``       ``cfg_ref_half_base``
+``job_ref_quarter_base``    ``cfg_ref_quarter_base``
+``job_full_stride``         ``cfg_full_stride``
+``job_half_stride``         ``cfg_half_stride``
+``job_quarter_stride``      ``cfg_quarter_stride``
+``job_vector_base``         ``cfg_vector_base``
+``job_vector_stride``       ``cfg_vector_stride``
+``job_source_base``         ``cfg_source_base``
+``job_dest_base``           ``cfg_dest_base``
+``job_channel_stride``      ``cfg_channel_stride``
+``job_time_ratio``          ``cfg_time_ratio``
+==========================  ===========================
+
+========================  ======  =====  =================================================
+Signal                    From    Width  Meaning
+========================  ======  =====  =================================================
+``motion_start``          ctrl    1      Pulse, motion job begins
+``field_start``           ctrl    1      Pulse, field job begins
+``job_field``             ctrl    1      Level, the current job is a field job
+``job_flush``             ctrl    1      Level, stop or error draining (section 6)
+``motion_done``           motion  1      Pulse, the last vector has left ``asw_motion``
+``vectors_written``       vstore  1      Pulse, the last vector row has been handed to
+                                         ``asw_axi_write``
+``field_blocks_done``     proj    1      Pulse, the last block has been handed to
+                                         ``asw_axi_write``
+``read_idle``             rd      1      Level, no read burst outstanding
+``write_idle``            wr      1      Level, no write burst or response outstanding
+``read_error``            rd      1      Pulse, a beat returned SLVERR or DECERR
+``write_error``           wr      1      Pulse, a response was SLVERR or DECERR
+``read_beat``             rd      1      Pulse, one R beat taken
+========================  ======  =====  =================================================
 
 A motion job is done when ``motion_done`` and ``vectors_written`` have both
 been seen and ``write_idle`` is high. A field job is done when

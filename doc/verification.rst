@@ -51,3 +51,13 @@ computed by the bench from ``config.hex``.
 
 The bench runs are listed in the following table. Each is selected by
 ``+test=NAME``, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+4 Memory model
+==============
+
+The bench's memory holds the image of ``memory.hex``. In the runs without
+backpressure it takes every address at once and returns the first beat of a
+read burst 60 ``clk`` cycles after the address handshake, then one beat a
+cycle, bursts in order. Writes are taken every cycle and each response
+follows the last beat by 8 cycles. A read of any 32-byte word outside the
+readable regions (Orangewood-ASW Interface, section 4.3) fails the run.

@@ -1,0 +1,328 @@
+..
+   ===========================================================================
+   spec.rst -- block specification of asw
+   ===========================================================================
+
+==================================
+Orangewood-ASW Block Specification
+==================================
+
+1 Design
+========
+
+``asw`` is the asynchronous spacewarp field extrapolator of a field-sequential
+AR projector controller. When the renderer misses a frame, the block
+estimates the motion of every 16x16 block between the two latest rendered
+luma frames, scales each vector to the display time of a red, green or blue
+field, and forward-projects that channel of the latest frame along the
+scaled vectors. The controller carries two copies, one per eye, each placed
+as a hard macro.
+
+Work is done in jobs, one at a time. A motion job runs a three-level search
+over the whole frame pair and writes the vector field to memory. A field job
+reads the vector field back, scales it by the field's time ratio and writes
+the projected field. The ports, registers and memory formats are given in the
+Orangewood-ASW Interface. The unit boundaries are given in the
+Orangewood-ASW Unit Interfaces.
+
+The block is closed on the ASAP7 kit at 1.188 GHz at the SS corner (0.63 V,
+100 C) with 5% on-chip variation, with hold also at FF. It is implemented
+flat as one level, ``asw``, of about 50,000 cells and ten SRAM macros.
+
+2 Clocks and resets
+===================
+
+The clocks are listed in the following table.
+
+============  ==========  ==========  ==============================================
+Clock         Frequency   Period      Source
+============  ==========  ==========  ==============================================
+``clk``       1.188 GHz   841.75 ps   Eight times the panel's 148.5 MHz pixel clock
+``lite_clk``  594 MHz     1683.5 ps   The controller's divide-by-two of ``clk``
+============  ==========  ==========  ==============================================
+
+``lite_clk`` enters on its own port. It is constrained as a clock generated
+from ``clk`` with a division of two, with a source latency window of 0 to
+150 ps that covers the controller's divider at both corners. Every crossing
+between the two domains is therefore a timed synchronous path and needs no
+synchroniser. The core domain takes configuration only through the shadow
+registers loaded at each job start, and the register file reads the core's
+status and counters directly. The ``lite_clk`` tree is built to the insertion
+delay of the ``clk`` tree at the crossing registers. Setup uncertainty is
+25 ps and hold uncertainty 8 ps on both clocks. There is no asynchronous
+clock.
+
+Both resets are synchronous and active low, because no scan flip-flop of the
+kit has an asynchronous reset. A reset must last at least four cycles of its
+clock. Every clock gate opens while its domain's reset is low, so every
+gated register sees the reset. The effect of a reset of one domain alone is
+given in the Orangewood-ASW Interface, section 4.8.
+
+The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 100 MHz in phase.
+
+3 Units
+=======
+
+The RTL units and their planned sizes are given in the following table. The
+SAD element count ``SAD_ELEMENTS`` (16, or 12 or 20) sizes the search. About
+8,000 cells are held back for hold buffers on the SRAM inputs and on the
+scan paths, for the clock trees and for timing repair, so the units are
+planned at about 42,000 cells.
+
+=======================================  ================================================  =======
+Unit                                     Function                                          Cells
+=======================================  ================================================  =======
+``asw_axil_regs``                        AXI4-Lite slave, registers, interrupt             3,000
+``asw_job_ctrl``                         Commands, strobe, job sequencing, counters        1,500
+``asw_fetch``, ``asw_axi_read``          Window fetch, read master, stall                  5,000
+``asw_search_ctrl``                      Round scheduler, bank read addresses              2,000
+``asw_bank_xbar``                        Bank output register, crossbar, segments          4,000
+``asw_sad_array``, ``asw_sad_element``   SAD elements, operand registers, accumulators     13,000
+``asw_min_tree``                         Winner selection, running best per level          2,000
+``asw_vector_store``                     Vector banks, vector writer, vector reader        1,500
+``asw_extrapolator``                     Time scaling of vectors                           1,000
+``asw_projector``                        Source fetch, bilinear shift, write packing       6,500
+``asw_axi_write``                        AXI4 write master                                 1,500
+Total                                                                                      41,000
+=======================================  ================================================  =======
+
+4 Motion search
+===============
+
+4.1 Levels
+----------
+
+Each 16x16 block is searched at three pyramid levels, as defined in the
+Orangewood-ASW Interface, section 4.3. The quarter level scores 289
+candidates of a 4x4 block, and the half and full levels 25 candidates each of
+an 8x8 and a 16x16 block around twice the previous winner. A block therefore
+scores 339 candidates, and its vector lies within 38 full-resolution pixels.
+
+4.2 Rounds
+----------
+
+A round scores one candidate in every SAD element. One read of the bank array
+returns 64 pixels a cycle, 56 of the reference window and 8 of the current
+block. The crossbar cuts the reference pixels into segments, and the elements
+are grouped five to a segment at fixed offsets 0 to 4, with the sixteenth
+element on a segment of its own. Each element takes 8 reference and 8
+current pixels a cycle. At the quarter level an 8-pixel operand packs two
+4-pixel block rows, so a quarter segment holds two window rows and each
+element selects its upper four bytes from one of them.
+
+The cycles per round follow from the block size: a quarter block takes 2
+cycles (4 rows, two to an operand), a half block 8 and a full block 32 (16
+rows of two operands). The rounds of a block at 16 elements are derived in
+the following table.
+
+=========  =========  ==========  ========================================  ======  ======
+Level      Block      Candidates  Rounds                                    Cycles  Share
+=========  =========  ==========  ========================================  ======  ======
+Quarter    4x4        289         17 rows of dx -8 to +7, then 5 rounds     44      35%
+                                  of dx +8 four dy at a time
+Half       8x8        25          2, three dy rows of five a round          16      13%
+Full       16x16      25          2, three dy rows of five a round          64      52%
+Block                 339         26                                        124
+=========  =========  ==========  ========================================  ======  ======
+
+The three levels of one block depend on each other, so blocks overlap in
+slots: slot s runs the quarter rounds of block s, the half rounds of block
+s-1 and the full rounds of block s-2. A slot takes 124 cycles at 16
+elements. The requirement is 160 cycles a block, which leaves 36 cycles
+(22%) for slots bound by the read master, block-row turns and the fill and
+drain of a job (about 2 cycles a block over 128 blocks). The requirement
+scales as 160 x 16 / ``SAD_ELEMENTS``, which gives the following budgets.
+
+==================  ============  ============  ===========
+``SAD_ELEMENTS``    Slot cycles   Requirement   Margin
+==================  ============  ============  ===========
+12                  about 188     213           25
+16                  124           160           36
+20                  about 114     128           14
+==================  ============  ============  ===========
+
+24 elements are not offered, because one read carries only seven reference
+words, so the half and full levels would stay at two rounds each and the
+quarter level alone could not absorb the shorter requirement of 107 cycles.
+
+4.3 Window banks
+----------------
+
+Eight 128x64 two-port banks hold 8 pixels a word. Banks 0 to 6 hold the
+reference windows, interleaved by 8-pixel column group with a skew per row
+(row y, group g in bank (g + k y) mod 7, with k chosen per level), so the
+rows that one round needs never share a bank. Bank 7 holds the current
+blocks, so every read returns 56 reference pixels and the current block's
+row together. The capacity is derived in the following table.
+
+==========================  ======  ===============  ==========
+Region                      Rows    Words per row    Addresses
+==========================  ======  ===============  ==========
+Quarter strip (ring)        20      7                20
+Half window (12x12)         12      2                24
+Full window (20x20)         20      3                40
+Banks 0 to 6, total                                  84 of 128
+Current blocks, bank 7      42      1                up to 126
+==========================  ======  ===============  ==========
+
+Bank 7 holds 42 words for each block (2 at the quarter level, 8 at the half
+and 32 at the full), for up to three blocks of each level.
+
+The half and full windows are double-buffered. The quarter window slides
+along the block row as a strip, so each block fetches only its new columns.
+
+4.4 Read traffic
+----------------
+
+The reads of an interior block are derived in the following table. Current
+block rows are fetched for two neighbouring blocks a beat.
+
+===========================  ======  ================
+Fetch                        Rows    Beats a block
+===========================  ======  ================
+Quarter strip, new columns   20      about 3
+Half window                  12      up to 18
+Full window                  20      up to 40
+Current blocks               28      about 14
+Total                                about 75
+===========================  ======  ================
+
+The R channel is therefore busy about 60% of a 124-cycle slot. The windows
+of half(s) and full(s-1) are requested as soon as the winners that centre
+them are known, about 60 cycles into slot s, and are needed about 44 and 60
+cycles into slot s+1, so a read latency of about 70 cycles (59 ns) is hidden
+at full rate.
+
+4.5 Broadcast pipeline
+----------------------
+
+The path from a bank address to an element's operand register takes five
+cycles: the address register, the SRAM read (218 ps clock to output in the
+typical view), the 512-bit bank output register at the bank row, the segment
+registers after the crossbar, replicated once for each group of elements,
+and the element's operand register. The bank output register feeds only the
+crossbar, which sits in the channel between the bank row and the array.
+
+Each SAD element adds its eight absolute differences in a two-stage tree and
+accumulates them over the round. The minimum tree compares 30-bit keys of
+{cost, ``|ox| + |oy|``, raster index} in four stages, two compare levels in
+each of the first two, the last two levels in the third and the running best
+of each level in the fourth. Its first level sits beside each pair of
+elements.
+
+4.6 Stall
+---------
+
+A round starts only when every window row that it needs has been written
+into the banks and, before the first full-level round of a block, when the
+vector bank that will take the block's vector has room. The fetch unit
+compares these conditions with the next round's needs and registers the
+result as ``stall_q``, replicated in four copies, one for each quarter of the
+array. In the next cycle the copies freeze the whole search pipeline as one,
+from the round scheduler and the address registers through the bank read
+enables, the crossbar, every SAD stage and every minimum-tree stage to the
+running-best registers. A stalled bank keeps its read enable low, and the
+SRAM wrapper's contract is that its read data holds meanwhile, so a stall
+resumes with no replay. The candidate count and signature make any lost or
+repeated candidate visible at the register port.
+
+5 Vectors, extrapolation and projection
+=======================================
+
+Two 256x64 single-port banks hold the vectors of two block rows. During a
+motion job the search fills one bank while the vector writer drains the
+other to memory. During a field job the vector reader fills one bank while
+the extrapolator reads the other. 256 entries cover frames up to 4,096
+pixels wide.
+
+The extrapolator scales both components by the field's time ratio and rounds
+half to even to quarter pixels. The projector reads the 17x17 source window
+of each block, shifts it bilinearly by the quarter-pixel fraction, and writes
+the 16x16 block at its displaced address, 8 pixels a cycle. A displaced row
+spans at most two 32-byte beats, so a block takes at most 32 beats, and a
+1920x1080 field of 8,160 blocks takes about 261,000 cycles (0.22 ms).
+
+6 Memories
+==========
+
+The block contains exactly the ten SRAM macros in the following table.
+
+=============  ========================  ==============  =====  =============================
+Group          Macro                     Size (um)       Count  Wrapper
+=============  ========================  ==============  =====  =============================
+Window banks   ``fakeregfile_128x64``    8.36 x 33.6     8      ``asw_sram_1r1w_128x64``
+Vector banks   ``fakeram_256x64``        16.72 x 42.0    2      ``asw_sram_1rw_256x64``
+=============  ========================  ==============  =====  =============================
+
+The macro area is 3,652 um2. Both macros have only a typical Liberty view, so
+timing through them carries a 10% derate and every figure that rests on them
+is an estimate. The project's behavioural models have the LEF's pins, and
+their read data holds in every cycle without a read. Each SRAM counts as
+3 mW in the IR-drop analysis.
+
+7 Timing budgets
+================
+
+The budgets at SS are derived in the following table from the 841.75 ps
+period, 25 ps of setup uncertainty and the 5% late derate.
+
+=====================================  ===========  ==================================
+Path                                   Inside (ps)  Derivation
+=====================================  ===========  ==================================
+Register to register, ``clk``          about 760    (841.75 - 25) / 1.05, less setup
+Logic and wire per pipeline stage      about 600    after clock to output and setup
+AXI4 input or output                   about 450    60% of the period, then as above
+AXI4-Lite input or output              about 775    50% of 1683.5 ps, then as above
+``field_strobe``                       about 500    65% of the period, then as above
+=====================================  ===========  ==================================
+
+Every AXI4 port is registered at the north edge, every AXI4-Lite port at the
+west edge, and the strobe at the west edge.
+
+8 Floorplan
+===========
+
+The outline is a 3:2 rectangle, wider than tall. Its core area is the cell
+area of the scan-swapped netlist, with its clock gates, plus the macro area,
+divided by the starting utilization of 0.56. Scan adds about 25% to each
+flip-flop, so the outline is sized after the swap. At about 6,700 um2 of
+cells this gives (6,700 + 3,652) / 0.56 = 18,490 um2, a core of about
+166 x 111 um. The flow computes the outline from the netlist, and the
+outline is fixed at RTL freeze.
+
+The data flow runs from the north edge down to the banks, up into the array
+and back north to the write master, and the floorplan follows it:
+
+- The eight window banks form a row along the south edge as four facing
+  pairs, one of each pair mirrored, whose pin edges share a channel of about
+  10 um. The bank output registers and the crossbar sit in the band above.
+- The SAD array sits north of the bank row, with its segment registers at
+  the centre of the element groups, and the minimum tree at its east side.
+- The two vector banks stand one above the other at the east edge with their
+  pins facing west, toward the minimum tree and the vector logic.
+- The fetch unit and the read master sit in the north-west under the
+  ``m_axi_rd_*`` pins, and the projector and the write master in the
+  north-east under the ``m_axi_wr_*`` pins.
+- The register file and the job controller sit at the west edge beside the
+  ``s_axil_*`` pins. The scan ports are on the south edge.
+
+Macros keep a 2 um halo. Their obstructions cover M1 to M4 and leave M5 to M7
+free above them.
+
+Signals route on M1 to M7. Power uses M1 and M2 rails, M5 to M7 straps over
+the SRAMs, whose supply pins are M4 straps, and M8 and M9 straps, and the
+block's supply pins are its M9 straps. The static drop from the M9 pins is at
+most 2.5% on each rail at SS. The core clock enters at the north centre and
+is built as one balanced tree with at most 80 ps of skew, and the SRAM clock
+pins hang on the register tree.
+
+9 Test
+======
+
+Every flip-flop is in one of eight scan chains, stitched by placement and
+balanced within 5%. A chain that passes between ``clk`` and ``lite_clk``
+registers does so through a lockup latch. Clock gates are explicit instances
+of the kit's ICG cell, with the test enable tied to ``scan_en``. The scan
+ports stand in the RTL with the outputs held low until insertion. At most 25%
+of the cells are SLVT.
