@@ -5,6 +5,9 @@
 include = "signoff/asw.limits.toml"
 design  = "design.json"
 
+# lite_clk is clk divided by two outside the block, with a fixed phase
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/asw/synth/asw_synth.v"
 odb   = "build/asw/final/asw_final.odb"
@@ -33,3 +36,54 @@ sdc  = ["constraints/asw_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/asw_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the limits
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "irq"
+modes      = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func", "shift"]
+input_pct  = [0, 25]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "shift"]
+output_pct = [0, 25]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops before placement and chains are stitched after it"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk to lite_clk registers"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "window_bank_off_south_edge"
+build   = "openroad -no_init -exit tests/faults/move_window_bank.tcl"
+command = "openroad -python scripts/check_floorplan.py build/asw/place/asw_place.odb"
+says    = "is not on the south edge of the core"
+needs   = ["build/asw/place/asw_place.odb"]

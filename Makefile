@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile -- build targets of the asw block
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+export NUM_CORES
+export QT_QPA_PLATFORM ?= offscreen
+
+BUILD     := build/asw
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -exit
+SIGNOFF  := signoff run signoff/asw.toml
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+NETLIST   := $(BUILD)/synth/asw_synth.v
+FLOORPLAN := $(BUILD)/floorplan/asw_floorplan.odb
+POWER     := $(BUILD)/power/asw_power.odb
+PLACE     := $(BUILD)/place/asw_place.odb
+
+FLOW_SETUP := flow/config.tcl flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan power place
+synth:     $(NETLIST)
+floorplan: $(FLOORPLAN)
+power:     $(POWER)
+place:     $(PLACE)
+
+# One stage, with its log and its wall time in $(BUILD)/logs
+define run_stage
+	@mkdir -p $(BUILD)/$(1) $(BUILD)/logs
+	@echo "$(1): $(BUILD)/logs/$(1).log"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(BUILD)/logs/$(1).time \
+	  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
+	@cat $(BUILD)/logs/$(1).time
+endef
+
+$(NETLIST): $(RTL_FILES) flow/synth.tcl flow/config.tcl
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(POWER): $(FLOORPLAN) flow/power.tcl $(FLOW_SETUP)
+	$(call run_stage,power,$(OPENROAD) flow/power.tcl)
+
+$(PLACE): $(POWER) flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+# Reruns one stage on the database it starts from, whatever the dependencies
+.PHONY: redo-synth redo-floorplan redo-power redo-place
+redo-synth:
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+redo-floorplan:
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+redo-power:
+	$(call run_stage,power,$(OPENROAD) flow/power.tcl)
+redo-place:
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan early ci-flow
+check-floorplan: $(PLACE)
+	openroad -python scripts/check_floorplan.py $(PLACE)
+
+early: $(PLACE)
+	$(SIGNOFF) --early $(PLACE) --out $(BUILD)/early
+
+# The flow through placement with its own checks and the early sign-off
+ci-flow: check-floorplan early
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,403 @@
+// ============================================================================
+// asw_job_ctrl.sv -- job sequencing, field strobe and job counters
+// ============================================================================
+
+module asw_job_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        field_strobe,
+
+  // Configuration from the register file
+  input  logic [12:0] cfg_frame_width,
+  input  logic [12:0] cfg_frame_height,
+  input  logic [26:0] cfg_cur_full_base,
+  input  logic [26:0] cfg_cur_half_base,
+  input  logic [26:0] cfg_cur_quarter_base,
+  input  logic [26:0] cfg_ref_full_base,
+  input  logic [26:0] cfg_ref_half_base,
+  input  logic [26:0] cfg_ref_quarter_base,
+  input  logic [10:0] cfg_full_stride,
+  input  logic [10:0] cfg_half_stride,
+  input  logic [10:0] cfg_quarter_stride,
+  input  logic [26:0] cfg_vector_base,
+  input  logic [10:0] cfg_vector_stride,
+  input  logic [26:0] cfg_source_base,
+  input  logic [26:0] cfg_dest_base,
+  input  logic [10:0] cfg_channel_stride,
+  input  logic [15:0] cfg_time_ratio,
+
+  // Commands and events
+  input  logic        cmd_motion,
+  input  logic        cmd_field,
+  input  logic        cmd_stop,
+  output logic        ack_motion,
+  output logic        ack_field,
+  output logic        ack_stop,
+  output logic [5:0]  event_bits,
+  output logic [3:0]  status_bits,
+  output logic [31:0] counter_motion_cycles,
+  output logic [31:0] counter_field_cycles,
+  output logic [31:0] counter_strobes_missed,
+  output logic [31:0] counter_read_beats,
+
+  // Shadow configuration
+  output logic [12:0] job_frame_width,
+  output logic [12:0] job_frame_height,
+  output logic [26:0] job_cur_full_base,
+  output logic [26:0] job_cur_half_base,
+  output logic [26:0] job_cur_quarter_base,
+  output logic [26:0] job_ref_full_base,
+  output logic [26:0] job_ref_half_base,
+  output logic [26:0] job_ref_quarter_base,
+  output logic [10:0] job_full_stride,
+  output logic [10:0] job_half_stride,
+  output logic [10:0] job_quarter_stride,
+  output logic [26:0] job_vector_base,
+  output logic [10:0] job_vector_stride,
+  output logic [26:0] job_source_base,
+  output logic [26:0] job_dest_base,
+  output logic [10:0] job_channel_stride,
+  output logic [15:0] job_time_ratio,
+
+  // Job control
+  output logic        motion_start,
+  output logic        field_start,
+  output logic        job_field,
+  output logic        job_flush,
+  input  logic        motion_done,
+  input  logic        vectors_written,
+  input  logic        field_blocks_done,
+  input  logic        read_idle,
+  input  logic        write_idle,
+  input  logic        read_error,
+  input  logic        write_error,
+  input  logic        read_beat
+);
+
+  // Event bits of IRQ_STATUS
+  localparam int EVENT_MOTION_DONE   = 0;
+  localparam int EVENT_FIELD_DONE    = 1;
+  localparam int EVENT_STOPPED       = 2;
+  localparam int EVENT_READ_ERROR    = 3;
+  localparam int EVENT_WRITE_ERROR   = 4;
+  localparam int EVENT_STROBE_MISSED = 5;
+
+  // --------------------------------------------------------------------------
+  // Field strobe
+  // --------------------------------------------------------------------------
+
+  // The strobe samples take no reset, so a strobe held high through a core
+  // reset is not seen as a rising edge when the reset ends.
+  logic strobe_sample_q;
+  logic strobe_last_q;
+  logic strobe_edge;
+
+  always_ff @(posedge clk) begin
+    strobe_sample_q <= field_strobe;
+    strobe_last_q   <= strobe_sample_q;
+  end
+
+  assign strobe_edge = strobe_sample_q & ~strobe_last_q;
+
+  // --------------------------------------------------------------------------
+  // Job state
+  // --------------------------------------------------------------------------
+
+  logic       busy_q;
+  logic       job_field_q;
+  logic       flush_q;
+  logic [1:0] flush_cycles_q;
+  logic       strobe_waiting_q;
+  logic       motion_done_seen_q;
+  logic       vectors_written_seen_q;
+  logic       field_blocks_seen_q;
+  logic       read_error_seen_q;
+  logic       write_error_seen_q;
+  logic       launch_motion_q;
+  logic       launch_field_q;
+  logic [2:0] ack_q;
+
+  // The register file clears a taken command up to two cycles after the
+  // acknowledgement, so the level is masked while the pulse lasts.
+  logic motion_waiting;
+  logic field_armed;
+  logic stop_waiting;
+
+  assign motion_waiting = cmd_motion & ~ack_q[0];
+  assign field_armed    = cmd_field & ~ack_q[1];
+  assign stop_waiting   = cmd_stop & ~ack_q[2];
+
+  // Strobe outcome
+  logic       strobe_pending;
+  logic       start_field;
+  logic       start_motion;
+  logic       strobe_waiting_next;
+  logic [1:0] missed_count;
+
+  assign strobe_pending = strobe_waiting_q | strobe_edge;
+  assign start_field    = ~busy_q & strobe_pending & field_armed;
+  assign start_motion   = ~busy_q & motion_waiting & ~start_field;
+
+  // A waiting strobe and a new edge can meet in the first idle cycle. The
+  // waiting one starts an armed job and the new one waits, or both are missed.
+  always_comb begin
+    if (busy_q) begin
+      strobe_waiting_next = strobe_waiting_q | strobe_edge;
+      missed_count        = {1'b0, strobe_waiting_q & strobe_edge};
+    end else if (field_armed) begin
+      strobe_waiting_next = strobe_waiting_q & strobe_edge;
+      missed_count        = 2'd0;
+    end else begin
+      strobe_waiting_next = 1'b0;
+      missed_count        = {1'b0, strobe_waiting_q} + {1'b0, strobe_edge};
+    end
+  end
+
+  // Job end
+  logic failed;
+  logic motion_finished;
+  logic field_finished;
+  logic finished;
+  logic stop_job;
+  logic drained;
+  logic start_job;
+
+  assign failed          = read_error | write_error;
+  assign motion_finished = busy_q & ~flush_q & ~job_field_q & ~failed
+                         & motion_done_seen_q & vectors_written_seen_q & write_idle;
+  assign field_finished  = busy_q & ~flush_q & job_field_q & ~failed
+                         & field_blocks_seen_q & write_idle;
+  assign finished        = motion_finished | field_finished;
+  assign drained         = flush_q & (&flush_cycles_q) & read_idle & write_idle;
+  assign start_job       = start_motion | start_field;
+
+  // A job that completes as STOP arrives ends with its done event, and the
+  // STOP is then taken as a stop while idle.
+  assign stop_job        = busy_q & ~flush_q & ~finished & (stop_waiting | failed);
+
+  // Sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q           <= 1'b0;
+      job_field_q      <= 1'b0;
+      flush_q          <= 1'b0;
+      strobe_waiting_q <= 1'b0;
+      launch_motion_q  <= 1'b0;
+      launch_field_q   <= 1'b0;
+    end else begin
+      strobe_waiting_q <= strobe_waiting_next;
+      launch_motion_q  <= start_motion;
+      launch_field_q   <= start_field;
+
+      if (start_job) begin
+        busy_q      <= 1'b1;
+        job_field_q <= start_field;
+      end else if (finished || drained) begin
+        busy_q      <= 1'b0;
+        job_field_q <= 1'b0;
+      end
+
+      if (stop_job) begin
+        flush_q <= 1'b1;
+      end else if (drained) begin
+        flush_q <= 1'b0;
+      end
+    end
+  end
+
+  // The idle levels of the masters can lag a request taken just before the
+  // flush, so they are trusted only after four cycles of flush.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_q) begin
+      flush_cycles_q <= '0;
+    end else if (!(&flush_cycles_q)) begin
+      flush_cycles_q <= flush_cycles_q + 2'd1;
+    end
+  end
+
+  // Completion and error flags of the running job
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_job) begin
+      motion_done_seen_q     <= 1'b0;
+      vectors_written_seen_q <= 1'b0;
+      field_blocks_seen_q    <= 1'b0;
+      read_error_seen_q      <= 1'b0;
+      write_error_seen_q     <= 1'b0;
+    end else if (busy_q) begin
+      motion_done_seen_q     <= motion_done_seen_q | motion_done;
+      vectors_written_seen_q <= vectors_written_seen_q | vectors_written;
+      field_blocks_seen_q    <= field_blocks_seen_q | field_blocks_done;
+      read_error_seen_q      <= read_error_seen_q | read_error;
+      write_error_seen_q     <= write_error_seen_q | write_error;
+    end
+  end
+
+  assign motion_start = launch_motion_q;
+  assign field_start  = launch_field_q;
+  assign job_field    = job_field_q;
+  assign job_flush    = flush_q;
+  assign status_bits  = {flush_q, strobe_waiting_q, job_field_q, busy_q};
+
+  // --------------------------------------------------------------------------
+  // Acknowledgements and events
+  // --------------------------------------------------------------------------
+
+  // Every pulse to the register file lasts two clk cycles, so exactly one
+  // lite_clk edge samples it. The second cycle comes from a register
+  // without reset, so a core reset in that cycle cannot cut the pulse and
+  // leave a taken command waiting.
+  logic [8:0] pulse_set;
+  logic [8:0] pulse_first_q;
+  logic [8:0] pulse_q;
+  logic [5:0] event_set;
+
+  always_comb begin
+    event_set                      = '0;
+    event_set[EVENT_MOTION_DONE]   = motion_finished;
+    event_set[EVENT_FIELD_DONE]    = field_finished;
+    event_set[EVENT_STOPPED]       = drained;
+    event_set[EVENT_READ_ERROR]    = drained & (read_error_seen_q | read_error);
+    event_set[EVENT_WRITE_ERROR]   = drained & (write_error_seen_q | write_error);
+    event_set[EVENT_STROBE_MISSED] = |missed_count;
+  end
+
+  assign pulse_set = {event_set, stop_waiting, start_field, start_motion};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pulse_first_q <= '0;
+    end else begin
+      pulse_first_q <= pulse_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pulse_q <= (pulse_set & {9{rst_n}}) | pulse_first_q;
+  end
+
+  assign ack_q      = pulse_q[2:0];
+  assign ack_motion = pulse_q[0];
+  assign ack_field  = pulse_q[1];
+  assign ack_stop   = pulse_q[2];
+  assign event_bits = pulse_q[8:3];
+
+  // --------------------------------------------------------------------------
+  // Shadow configuration
+  // --------------------------------------------------------------------------
+
+  // The shadow takes no reset. Its gate opens while rst_n is low, so it
+  // copies the register file's settled values during every core reset.
+  logic shadow_clk;
+
+  asw_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (start_job),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    job_frame_width      <= cfg_frame_width;
+    job_frame_height     <= cfg_frame_height;
+    job_cur_full_base    <= cfg_cur_full_base;
+    job_cur_half_base    <= cfg_cur_half_base;
+    job_cur_quarter_base <= cfg_cur_quarter_base;
+    job_ref_full_base    <= cfg_ref_full_base;
+    job_ref_half_base    <= cfg_ref_half_base;
+    job_ref_quarter_base <= cfg_ref_quarter_base;
+    job_full_stride      <= cfg_full_stride;
+    job_half_stride      <= cfg_half_stride;
+    job_quarter_stride   <= cfg_quarter_stride;
+    job_vector_base      <= cfg_vector_base;
+    job_vector_stride    <= cfg_vector_stride;
+    job_source_base      <= cfg_source_base;
+    job_dest_base        <= cfg_dest_base;
+    job_channel_stride   <= cfg_channel_stride;
+    job_time_ratio       <= cfg_time_ratio;
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  logic motion_running;
+  logic field_running;
+  logic motion_cycles_clk;
+  logic field_cycles_clk;
+  logic strobes_missed_clk;
+  logic read_beats_clk;
+
+  assign motion_running = busy_q & ~job_field_q;
+  assign field_running  = busy_q & job_field_q;
+
+  // Motion cycles
+  asw_clock_gate u_motion_cycles_gate (
+    .clk         (clk),
+    .enable      (start_motion | motion_running),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (motion_cycles_clk)
+  );
+
+  always_ff @(posedge motion_cycles_clk) begin
+    if (!rst_n || start_motion) begin
+      counter_motion_cycles <= '0;
+    end else begin
+      counter_motion_cycles <= counter_motion_cycles + 32'd1;
+    end
+  end
+
+  // Field cycles
+  asw_clock_gate u_field_cycles_gate (
+    .clk         (clk),
+    .enable      (start_field | field_running),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (field_cycles_clk)
+  );
+
+  always_ff @(posedge field_cycles_clk) begin
+    if (!rst_n || start_field) begin
+      counter_field_cycles <= '0;
+    end else begin
+      counter_field_cycles <= counter_field_cycles + 32'd1;
+    end
+  end
+
+  // Missed strobes
+  asw_clock_gate u_strobes_missed_gate (
+    .clk         (clk),
+    .enable      (|missed_count),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (strobes_missed_clk)
+  );
+
+  always_ff @(posedge strobes_missed_clk) begin
+    if (!rst_n) begin
+      counter_strobes_missed <= '0;
+    end else begin
+      counter_strobes_missed <= counter_strobes_missed + {30'd0, missed_count};
+    end
+  end
+
+  // Read beats of the motion job
+  asw_clock_gate u_read_beats_gate (
+    .clk         (clk),
+    .enable      (start_motion | (motion_running & read_beat)),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_beats_clk)
+  );
+
+  always_ff @(posedge read_beats_clk) begin
+    if (!rst_n || start_motion) begin
+      counter_read_beats <= '0;
+    end else begin
+      counter_read_beats <= counter_read_beats + 32'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1777 @@
+// ============================================================================
+// asw_tb.sv -- self-checking top-level testbench of asw
+// ============================================================================
+
+module asw_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0] ID                  = 8'h00;
+  localparam logic [7:0] COMMAND             = 8'h04;
+  localparam logic [7:0] STATUS              = 8'h08;
+  localparam logic [7:0] IRQ_STATUS          = 8'h0C;
+  localparam logic [7:0] IRQ_ENABLE          = 8'h10;
+  localparam logic [7:0] FRAME_SIZE          = 8'h14;
+  localparam logic [7:0] CUR_FULL_BASE       = 8'h18;
+  localparam logic [7:0] CUR_HALF_BASE       = 8'h1C;
+  localparam logic [7:0] CUR_QUARTER_BASE    = 8'h20;
+  localparam logic [7:0] REF_FULL_BASE       = 8'h24;
+  localparam logic [7:0] REF_HALF_BASE       = 8'h28;
+  localparam logic [7:0] REF_QUARTER_BASE    = 8'h2C;
+  localparam logic [7:0] FULL_STRIDE         = 8'h30;
+  localparam logic [7:0] HALF_STRIDE         = 8'h34;
+  localparam logic [7:0] QUARTER_STRIDE      = 8'h38;
+  localparam logic [7:0] VECTOR_BASE         = 8'h3C;
+  localparam logic [7:0] VECTOR_STRIDE       = 8'h40;
+  localparam logic [7:0] SOURCE_BASE         = 8'h44;
+  localparam logic [7:0] DEST_BASE           = 8'h48;
+  localparam logic [7:0] CHANNEL_STRIDE      = 8'h4C;
+  localparam logic [7:0] TIME_RATIO          = 8'h50;
+  localparam logic [7:0] CANDIDATE_COUNT     = 8'h54;
+  localparam logic [7:0] CANDIDATE_SIGNATURE = 8'h58;
+  localparam logic [7:0] STALL_CYCLES        = 8'h5C;
+  localparam logic [7:0] STALL_EVENTS        = 8'h60;
+  localparam logic [7:0] MOTION_CYCLES       = 8'h64;
+  localparam logic [7:0] FIELD_CYCLES        = 8'h68;
+  localparam logic [7:0] STROBES_MISSED      = 8'h6C;
+  localparam logic [7:0] READ_BEATS          = 8'h70;
+  localparam logic [7:0] BUILD               = 8'h74;
+
+  localparam logic [31:0] ID_VALUE = 32'h4153_5701;
+
+  // COMMAND bits
+  localparam logic [31:0] MOTION_START = 32'h1;
+  localparam logic [31:0] FIELD_ARM    = 32'h2;
+  localparam logic [31:0] STOP         = 32'h4;
+
+  // STATUS bits
+  localparam logic [31:0] BUSY           = 32'h1;
+  localparam logic [31:0] FIELD_JOB      = 32'h2;
+  localparam logic [31:0] STROBE_WAITING = 32'h4;
+  localparam logic [31:0] STOPPING       = 32'h8;
+
+  // IRQ_STATUS bits
+  localparam logic [5:0] MOTION_DONE   = 6'h01;
+  localparam logic [5:0] FIELD_DONE    = 6'h02;
+  localparam logic [5:0] STOPPED       = 6'h04;
+  localparam logic [5:0] READ_ERROR    = 6'h08;
+  localparam logic [5:0] WRITE_ERROR   = 6'h10;
+  localparam logic [5:0] STROBE_MISSED = 6'h20;
+  localparam logic [5:0] ALL_EVENTS    = 6'h3F;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  localparam int CANDIDATES_PER_BLOCK = 339;
+
+  // A command written over AXI4-Lite is taken by the core well within this
+  // many clk cycles of its handshake. Stop checks start after it.
+  localparam int COMMAND_LATENCY = 16;
+
+  // Slack allowed between the measured job time and the cycle registers
+  localparam int CYCLE_SLACK = 40;
+
+  // Inputs change this long after the clock edge that they follow, so the
+  // design never samples an input on the edge at which it changes.
+  localparam real DRIVE_DELAY = 0.1;
+
+  // ==========================================================================
+  // Clocks, resets and the cycle count
+  // ==========================================================================
+
+  real    period_ns;
+  real    half_period;
+  logic   clk;
+  logic   lite_clk;
+  logic   lite_edge_next;
+  logic   rst_n;
+  logic   lite_rst_n;
+  longint cycle;
+
+  // lite_clk rises 50 ps after every second clk edge
+  initial begin
+    clk            = 0;
+    lite_clk       = 0;
+    lite_edge_next = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.84175;
+    half_period = period_ns / 2.0;
+    #(half_period);
+    forever begin
+      lite_edge_next = 1;
+      clk = 1;
+      #(0.05);
+      lite_clk = 1;
+      #(half_period - 0.05);
+      clk = 0;
+      #(half_period);
+      lite_edge_next = 0;
+      clk = 1;
+      #(0.05);
+      lite_clk = 0;
+      #(half_period - 0.05);
+      clk = 0;
+      #(half_period);
+    end
+  end
+
+  initial begin
+    cycle      = 0;
+    rst_n      = 0;
+    lite_rst_n = 0;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  logic         field_strobe;
+  logic         irq;
+  logic [31:0]  m_axi_rd_araddr;
+  logic [7:0]   m_axi_rd_arlen;
+  logic         m_axi_rd_arvalid;
+  logic         m_axi_rd_arready;
+  logic [255:0] m_axi_rd_rdata;
+  logic [1:0]   m_axi_rd_rresp;
+  logic         m_axi_rd_rlast;
+  logic         m_axi_rd_rvalid;
+  logic         m_axi_rd_rready;
+  logic [31:0]  m_axi_wr_awaddr;
+  logic [7:0]   m_axi_wr_awlen;
+  logic         m_axi_wr_awvalid;
+  logic         m_axi_wr_awready;
+  logic [255:0] m_axi_wr_wdata;
+  logic [31:0]  m_axi_wr_wstrb;
+  logic         m_axi_wr_wlast;
+  logic         m_axi_wr_wvalid;
+  logic         m_axi_wr_wready;
+  logic [1:0]   m_axi_wr_bresp;
+  logic         m_axi_wr_bvalid;
+  logic         m_axi_wr_bready;
+  logic [7:0]   s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [7:0]   s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  initial begin
+    field_strobe = 0;
+    scan_en      = 0;
+    scan_in      = '0;
+  end
+
+  asw dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lite_clk         (lite_clk),
+    .lite_rst_n       (lite_rst_n),
+    .field_strobe     (field_strobe),
+    .irq              (irq),
+    .m_axi_rd_araddr  (m_axi_rd_araddr),
+    .m_axi_rd_arlen   (m_axi_rd_arlen),
+    .m_axi_rd_arvalid (m_axi_rd_arvalid),
+    .m_axi_rd_arready (m_axi_rd_arready),
+    .m_axi_rd_rdata   (m_axi_rd_rdata),
+    .m_axi_rd_rresp   (m_axi_rd_rresp),
+    .m_axi_rd_rlast   (m_axi_rd_rlast),
+    .m_axi_rd_rvalid  (m_axi_rd_rvalid),
+    .m_axi_rd_rready  (m_axi_rd_rready),
+    .m_axi_wr_awaddr  (m_axi_wr_awaddr),
+    .m_axi_wr_awlen   (m_axi_wr_awlen),
+    .m_axi_wr_awvalid (m_axi_wr_awvalid),
+    .m_axi_wr_awready (m_axi_wr_awready),
+    .m_axi_wr_wdata   (m_axi_wr_wdata),
+    .m_axi_wr_wstrb   (m_axi_wr_wstrb),
+    .m_axi_wr_wlast   (m_axi_wr_wlast),
+    .m_axi_wr_wvalid  (m_axi_wr_wvalid),
+    .m_axi_wr_wready  (m_axi_wr_wready),
+    .m_axi_wr_bresp   (m_axi_wr_bresp),
+    .m_axi_wr_bvalid  (m_axi_wr_bvalid),
+    .m_axi_wr_bready  (m_axi_wr_bready),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  asw_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .cycle   (cycle),
+    .araddr  (m_axi_rd_araddr),
+    .arlen   (m_axi_rd_arlen),
+    .arvalid (m_axi_rd_arvalid),
+    .arready (m_axi_rd_arready),
+    .rdata   (m_axi_rd_rdata),
+    .rresp   (m_axi_rd_rresp),
+    .rlast   (m_axi_rd_rlast),
+    .rvalid  (m_axi_rd_rvalid),
+    .rready  (m_axi_rd_rready),
+    .awaddr  (m_axi_wr_awaddr),
+    .awlen   (m_axi_wr_awlen),
+    .awvalid (m_axi_wr_awvalid),
+    .awready (m_axi_wr_awready),
+    .wdata   (m_axi_wr_wdata),
+    .wstrb   (m_axi_wr_wstrb),
+    .wlast   (m_axi_wr_wlast),
+    .wvalid  (m_axi_wr_wvalid),
+    .wready  (m_axi_wr_wready),
+    .bresp   (m_axi_wr_bresp),
+    .bvalid  (m_axi_wr_bvalid),
+    .bready  (m_axi_wr_bready)
+  );
+
+  asw_axil_master u_lite (
+    .lite_clk   (lite_clk),
+    .lite_rst_n (lite_rst_n),
+    .cycle      (cycle),
+    .awaddr     (s_axil_awaddr),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  // ==========================================================================
+  // Failures, watchdog and the verdict
+  // ==========================================================================
+
+  string  test_name;
+  int     errors;
+  int     checks;
+  longint failing_since;
+  longint watchdog_cycles;
+  bit     ending;
+
+  initial begin
+    errors          = 0;
+    checks          = 0;
+    failing_since   = -1;
+    ending          = 0;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = 4_000_000;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR: %0t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE: cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_memory.errors + u_lite.errors;
+  endfunction
+
+  function automatic void finish();
+    if (ending)
+      return;
+    ending = 1;
+    $display("test %s: %0d checks, %0d errors, %0d clk cycles", test_name, checks, total_errors(), cycle);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // A failing run ends shortly after its first error, which keeps mutant
+  // runs short. The watchdog ends a run that stops making progress.
+  always @(posedge clk) begin
+    if (!ending) begin
+      if (failing_since < 0 && total_errors() > 0)
+        failing_since = cycle;
+      if (failing_since >= 0 && cycle >= failing_since + 200)
+        finish();
+      if (cycle >= watchdog_cycles) begin
+        fail($sformatf("watchdog: run exceeded %0d clk cycles", watchdog_cycles));
+        finish();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Interrupt line monitor
+  // ==========================================================================
+
+  logic   irq_before;
+  longint irq_rise_cycle;
+  realtime lite_edge_time;
+
+  initial begin
+    irq_before     = 0;
+    irq_rise_cycle = -1;
+    lite_edge_time = 0;
+  end
+
+  always @(posedge lite_clk) begin
+    lite_edge_time = $realtime;
+    if (rst_n && lite_rst_n && irq && !irq_before)
+      irq_rise_cycle = cycle;
+    irq_before = irq;
+  end
+
+  // irq is a lite_clk register, so it only moves on a lite_clk edge
+  always @(irq) begin
+    if (lite_rst_n && u_lite.checking && $realtime != lite_edge_time)
+      fail("irq changed away from a lite_clk edge");
+  end
+
+  // ==========================================================================
+  // Small waits
+  // ==========================================================================
+
+  task automatic wait_clk(longint count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_lite(longint count);
+    repeat (count)
+      @(posedge lite_clk);
+  endtask
+
+  // Returns just after a clk edge that lite_clk follows 50 ps later
+  task automatic wait_lite_phase();
+    do
+      @(posedge clk);
+    while (!lite_edge_next);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register_response(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                         logic [1:0] response);
+    bit completed;
+    u_lite.write(address, data, strobe, response, completed);
+    checks++;
+    if (!completed)
+      fail($sformatf("write to %h did not complete", address));
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    write_register_response(address, data, 4'hf, OKAY);
+  endtask
+
+  task automatic read_register_response(logic [7:0] address, output logic [31:0] data, input logic [1:0] response);
+    bit completed;
+    u_lite.read(address, data, response, completed);
+    checks++;
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    read_register_response(address, data, OKAY);
+  endtask
+
+  // Offered in the lite_clk cycle under way, not from the next edge
+  task automatic write_register_now(logic [7:0] address, logic [31:0] data);
+    bit completed;
+    u_lite.write(address, data, 4'hf, OKAY, completed, 1);
+    checks++;
+    if (!completed)
+      fail($sformatf("write to %h did not complete", address));
+  endtask
+
+  task automatic read_register_now(logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    u_lite.read(address, data, OKAY, completed, 1);
+    checks++;
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic expect_register_masked(logic [7:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  string        case_name;
+  logic [31:0]  config_words [0:63];
+  logic [31:0]  count_words [0:1];
+  logic [255:0] expected_words [int unsigned];
+  int           expected_owner [int unsigned];
+
+  int     frame_width;
+  int     frame_height;
+  int     blocks_x;
+  int     blocks_y;
+  int     field_count;
+  int     slow;
+
+  localparam int MOTION_OWNER = -1;
+
+  function automatic logic [31:0] config_register(logic [7:0] address);
+    return config_words[1 + (int'(address) - int'(FRAME_SIZE)) / 4];
+  endfunction
+
+  function automatic logic [31:0] field_source(int field);
+    return config_words[17 + 3 * field];
+  endfunction
+
+  function automatic logic [31:0] field_dest(int field);
+    return config_words[18 + 3 * field];
+  endfunction
+
+  function automatic logic [31:0] field_ratio(int field);
+    return config_words[19 + 3 * field];
+  endfunction
+
+  function automatic int blocks();
+    return blocks_x * blocks_y;
+  endfunction
+
+  function automatic longint row_band_end(longint base, longint stride, longint rows);
+    return base + stride * rows;
+  endfunction
+
+  // Words of expected.hex belong to the vector field or to one field buffer,
+  // and are compared after the last job that writes them.
+  function automatic int owner_of(longint word);
+    longint address;
+    int     owner;
+    address = word * 32;
+    owner   = -2;
+    if (address >= config_register(VECTOR_BASE)
+        && address < row_band_end(config_register(VECTOR_BASE), config_register(VECTOR_STRIDE), blocks_y))
+      owner = MOTION_OWNER;
+    for (int field = 0; field < field_count; field++)
+      if (address >= field_dest(field)
+          && address < row_band_end(field_dest(field), config_register(CHANNEL_STRIDE), frame_height))
+        owner = field;
+    return owner;
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    int    owner;
+    int    per_owner [int];
+    case_name = name;
+    path = {"tests/cases/", name};
+    foreach (config_words[i])
+      config_words[i] = '0;
+    count_words[0] = '0;
+    count_words[1] = '0;
+    expected_words.delete();
+    expected_owner.delete();
+    config_words[0] = 32'hffff_ffff;
+
+    $readmemh({path, "/config.hex"}, config_words);
+    $readmemh({path, "/counts.hex"}, count_words);
+    $readmemh({path, "/expected.hex"}, expected_words);
+    u_memory.load({path, "/memory.hex"});
+
+    if (config_words[0] > 3)
+      fail($sformatf("case %s: config.hex is missing or gives %0d field jobs", name, config_words[0]));
+    if (u_memory.words.size() == 0)
+      fail($sformatf("case %s: memory.hex is missing or empty", name));
+    if (expected_words.size() == 0)
+      fail($sformatf("case %s: expected.hex is missing or empty", name));
+
+    field_count  = int'(config_words[0]);
+    frame_width  = int'(config_register(FRAME_SIZE) & 32'h1fff);
+    frame_height = int'((config_register(FRAME_SIZE) >> 16) & 32'h1fff);
+    blocks_x     = frame_width / 16;
+    blocks_y     = (frame_height + 15) / 16;
+    if (blocks() == 0)
+      fail($sformatf("case %s: empty frame", name));
+
+    // Readable and writable regions
+    u_memory.regions_clear();
+    u_memory.add_read_region("current full", config_register(CUR_FULL_BASE), config_register(FULL_STRIDE),
+                             frame_width, frame_height);
+    u_memory.add_read_region("current half", config_register(CUR_HALF_BASE), config_register(HALF_STRIDE),
+                             frame_width / 2, (frame_height + 1) / 2);
+    u_memory.add_read_region("current quarter", config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE),
+                             frame_width / 4, (frame_height + 3) / 4);
+    u_memory.add_read_region("previous full", config_register(REF_FULL_BASE), config_register(FULL_STRIDE),
+                             frame_width, frame_height);
+    u_memory.add_read_region("previous half", config_register(REF_HALF_BASE), config_register(HALF_STRIDE),
+                             frame_width / 2, (frame_height + 1) / 2);
+    u_memory.add_read_region("previous quarter", config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE),
+                             frame_width / 4, (frame_height + 3) / 4);
+    u_memory.add_read_region("vector field", config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
+                             8 * blocks_x, blocks_y);
+    u_memory.add_write_region("vector field", config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
+                              8 * blocks_x, blocks_y);
+    for (int field = 0; field < field_count; field++) begin
+      u_memory.add_read_region($sformatf("source %0d", field), field_source(field),
+                               config_register(CHANNEL_STRIDE), frame_width, frame_height);
+      u_memory.add_write_region($sformatf("field %0d", field), field_dest(field),
+                                config_register(CHANNEL_STRIDE), frame_width, frame_height);
+    end
+
+    // Owners of the expected words
+    foreach (expected_words[word]) begin
+      owner = owner_of(longint'(word));
+      if (owner == -2)
+        fail($sformatf("case %s: expected word %h lies outside the vector field and field buffers", name, word));
+      expected_owner[word] = owner;
+      if (per_owner.exists(owner))
+        per_owner[owner]++;
+      else
+        per_owner[owner] = 1;
+    end
+
+    $display("case %s: %0dx%0d, %0d blocks, %0d field jobs, %0d memory words, %0d expected words",
+             name, frame_width, frame_height, blocks(), field_count, u_memory.words.size(), expected_words.size());
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic configure();
+    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
+      write_register(8'(offset), config_register(8'(offset)));
+    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
+      expect_register(8'(offset), config_register(8'(offset)), "configuration read-back");
+    write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
+  endtask
+
+  task automatic configure_field(int field);
+    write_register(SOURCE_BASE, field_source(field));
+    write_register(DEST_BASE, field_dest(field));
+    write_register(TIME_RATIO, field_ratio(field));
+  endtask
+
+  task automatic check_reset_values(bit core_too, string what);
+    logic [31:0] value;
+    expect_register(ID, ID_VALUE, what);
+    expect_register(COMMAND, 0, what);
+    expect_register(IRQ_STATUS, 0, what);
+    expect_register(IRQ_ENABLE, 0, what);
+    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
+      expect_register(8'(offset), 0, what);
+    if (core_too) begin
+      expect_register(STATUS, 0, what);
+      for (int offset = int'(CANDIDATE_COUNT); offset <= int'(READ_BEATS); offset += 4)
+        expect_register(8'(offset), 0, what);
+    end
+    read_register(BUILD, value);
+    if (!(value[7:0] inside {8'd12, 8'd16, 8'd20}))
+      fail($sformatf("%s: BUILD gives %0d SAD elements, expected 12, 16 or 20", what, value[7:0]));
+  endtask
+
+  // ==========================================================================
+  // Events and interrupt
+  // ==========================================================================
+
+  logic [5:0] events_seen;
+
+  initial
+    events_seen = '0;
+
+  task automatic collect_events();
+    logic [31:0] value;
+    read_register(IRQ_STATUS, value);
+    if (value[31:6] != 0)
+      fail($sformatf("IRQ_STATUS reads %h with unused bits set", value));
+    if (value[5:0] != 0)
+      write_register(IRQ_STATUS, {26'd0, value[5:0]});
+    events_seen |= value[5:0];
+  endtask
+
+  task automatic wait_events(logic [5:0] wanted, longint timeout, string what);
+    longint deadline;
+    deadline = cycle + timeout;
+    while ((events_seen & wanted) != wanted) begin
+      if (cycle > deadline) begin
+        fail($sformatf("%s: events %b not seen within %0d clk cycles (seen %b)", what, wanted, timeout, events_seen));
+        finish();
+      end
+      if (irq)
+        collect_events();
+      else
+        @(posedge lite_clk);
+    end
+  endtask
+
+  task automatic expect_events(logic [5:0] expected, string what);
+    if (events_seen != expected)
+      fail($sformatf("%s: events %b, expected %b", what, events_seen, expected));
+    events_seen = '0;
+  endtask
+
+  // irq falls within a few lite_clk cycles of the last event being cleared
+  task automatic check_irq_idle(string what);
+    wait_lite(4);
+    if (irq) begin
+      collect_events();
+      if (events_seen != 0)
+        fail($sformatf("%s: unexpected events %b", what, events_seen));
+      else
+        fail($sformatf("%s: irq high with IRQ_STATUS clear", what));
+      events_seen = '0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Field strobe
+  // ==========================================================================
+
+  longint strobe_cycle;
+
+  task automatic pulse_strobe();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    field_strobe = 1;
+    strobe_cycle = cycle;
+    wait_clk(4);
+    #(DRIVE_DELAY);
+    field_strobe = 0;
+    wait_clk(4);
+  endtask
+
+  // ==========================================================================
+  // Result checks
+  // ==========================================================================
+
+  function automatic string vector_text(logic [63:0] entry);
+    return $sformatf("dx %0d dy %0d cost %0d%s", $signed(entry[15:0]), $signed(entry[31:16]), entry[47:32],
+                     (entry[63:48] != 0) ? " (bits 63:48 set)" : "");
+  endfunction
+
+  function automatic void show_vector_mismatch(longint word, logic [255:0] seen, logic [255:0] wanted);
+    longint offset;
+    int     row;
+    int     column;
+    offset = word * 32 - longint'(config_register(VECTOR_BASE));
+    row    = int'(offset / config_register(VECTOR_STRIDE));
+    column = int'((offset % config_register(VECTOR_STRIDE)) / 8);
+    for (int entry = 0; entry < 4; entry++)
+      if (seen[64 * entry +: 64] !== wanted[64 * entry +: 64])
+        $display("  block (%0d, %0d): %s, expected %s", column + entry, row,
+                 vector_text(seen[64 * entry +: 64]), vector_text(wanted[64 * entry +: 64]));
+  endfunction
+
+  function automatic void show_field_mismatch(int field, longint word, logic [255:0] seen, logic [255:0] wanted);
+    longint offset;
+    int     row;
+    int     column;
+    int     shown;
+    offset = word * 32 - longint'(field_dest(field));
+    row    = int'(offset / config_register(CHANNEL_STRIDE));
+    column = int'(offset % config_register(CHANNEL_STRIDE));
+    shown  = 0;
+    for (int i = 0; i < 32 && shown < 4; i++)
+      if (seen[8 * i +: 8] !== wanted[8 * i +: 8]) begin
+        $display("  field %0d pixel (%0d, %0d): %0d, expected %0d", field, column + i, row,
+                 seen[8 * i +: 8], wanted[8 * i +: 8]);
+        shown++;
+      end
+  endfunction
+
+  task automatic check_outputs(int owner, string what);
+    int compared;
+    int mismatches;
+    logic [255:0] seen;
+    compared   = 0;
+    mismatches = 0;
+    foreach (expected_words[word]) begin
+      if (expected_owner[word] == owner) begin
+        compared++;
+        seen = u_memory.word_at(longint'(word));
+        if (seen !== expected_words[word]) begin
+          mismatches++;
+          if (mismatches <= 6) begin
+            $display("  word %h: %h", word, seen);
+            $display("  expected: %h", expected_words[word]);
+            if (owner == MOTION_OWNER)
+              show_vector_mismatch(longint'(word), seen, expected_words[word]);
+            else
+              show_field_mismatch(owner, longint'(word), seen, expected_words[word]);
+          end
+        end
+      end
+    end
+    checks += compared;
+    if (compared == 0)
+      fail($sformatf("%s: expected.hex lists no word of it", what));
+    else if (mismatches > 0)
+      fail($sformatf("%s: %0d of %0d words differ from expected.hex", what, mismatches, compared));
+    else
+      $display("%s: %0d words match at cycle %0d", what, compared, cycle);
+  endtask
+
+  task automatic check_candidates(string what);
+    expect_register(CANDIDATE_COUNT, count_words[0], {what, ": CANDIDATE_COUNT against counts.hex"});
+    expect_register(CANDIDATE_COUNT, CANDIDATES_PER_BLOCK * blocks(), {what, ": CANDIDATE_COUNT against 339 a block"});
+    expect_register(CANDIDATE_SIGNATURE, count_words[1], {what, ": CANDIDATE_SIGNATURE"});
+  endtask
+
+  task automatic check_quiet(string what);
+    checks++;
+    if (!u_memory.quiet())
+      fail($sformatf("%s: AXI4 transfers still outstanding after the job ended (%0d reads, %0d writes)",
+                     what, u_memory.reads_outstanding(), u_memory.writes_outstanding()));
+  endtask
+
+  function automatic logic [63:0] vector_at(int column, int row);
+    longint address;
+    logic [255:0] word;
+    address = longint'(config_register(VECTOR_BASE)) + longint'(row) * config_register(VECTOR_STRIDE) + 8 * column;
+    word = u_memory.word_at(address >> 5);
+    return word[8 * (address & 31) +: 64];
+  endfunction
+
+  // ==========================================================================
+  // Jobs
+  // ==========================================================================
+
+  longint job_start_cycle;
+  longint motion_beats_start;
+
+  function automatic longint motion_timeout();
+    return slow * (longint'(blocks()) * 500 + 20000);
+  endfunction
+
+  function automatic longint field_timeout();
+    return slow * (longint'(blocks()) * 200 + 10000);
+  endfunction
+
+  task automatic start_motion();
+    motion_beats_start = u_memory.read_beats;
+    write_register(COMMAND, MOTION_START);
+    job_start_cycle = u_lite.write_taken_cycle;
+  endtask
+
+  task automatic check_cycles(logic [7:0] address, longint start, string what);
+    logic [31:0] value;
+    longint measured;
+    read_register(address, value);
+    measured = irq_rise_cycle - start;
+    if (irq_rise_cycle <= start)
+      return;
+    checks++;
+    if (longint'(value) > measured || measured - longint'(value) > CYCLE_SLACK)
+      fail($sformatf("%s: cycle register reads %0d, measured %0d from the start to irq", what, value, measured));
+  endtask
+
+  // Waits for the motion job started last and checks all of its results
+  task automatic finish_motion(bit figures, string what);
+    logic [31:0] value;
+    logic [31:0] build;
+    longint cycles;
+    wait_events(MOTION_DONE, motion_timeout(), what);
+    expect_events(MOTION_DONE, what);
+    check_quiet(what);
+    expect_register(STATUS, 0, {what, ": STATUS after the job"});
+    check_cycles(MOTION_CYCLES, job_start_cycle, {what, ": MOTION_CYCLES"});
+    check_candidates(what);
+    expect_register(READ_BEATS, 32'(u_memory.read_beats - motion_beats_start), {what, ": READ_BEATS"});
+    check_outputs(MOTION_OWNER, {what, ": vector field"});
+    check_irq_idle(what);
+    if (figures) begin
+      read_register(MOTION_CYCLES, value);
+      read_register(BUILD, build);
+      cycles = (longint'(value) + blocks() - 1) / blocks();
+      $display("motion job: %0d cycles for %0d blocks, measured %0d to irq", value, blocks(),
+               irq_rise_cycle - job_start_cycle);
+      read_register(READ_BEATS, value);
+      $display("read beats: %0d", value);
+      read_register(STALL_CYCLES, value);
+      $display("stall cycles: %0d", value);
+      read_register(STALL_EVENTS, value);
+      $display("stall events: %0d", value);
+      $display("FIGURE block_cycles %0d", cycles);
+      $display("FIGURE sad_elements %0d", build[7:0]);
+    end
+  endtask
+
+  task automatic run_motion(bit figures, string what);
+    start_motion();
+    finish_motion(figures, what);
+  endtask
+
+  task automatic arm_field();
+    write_register(COMMAND, FIELD_ARM);
+    wait_lite(4);
+  endtask
+
+  task automatic finish_field(int field, string what);
+    wait_events(FIELD_DONE, field_timeout(), what);
+    expect_events(FIELD_DONE, what);
+    check_quiet(what);
+    expect_register(STATUS, 0, {what, ": STATUS after the job"});
+    check_cycles(FIELD_CYCLES, strobe_cycle, {what, ": FIELD_CYCLES"});
+    check_outputs(field, $sformatf("%s: field buffer %0d", what, field));
+    check_irq_idle(what);
+  endtask
+
+  task automatic run_field(int field, string what);
+    configure_field(field);
+    arm_field();
+    pulse_strobe();
+    finish_field(field, what);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic initial_reset();
+    wait_clk(16);
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    @(posedge lite_clk);
+    #(DRIVE_DELAY);
+    lite_rst_n = 1;
+    wait_clk(8);
+  endtask
+
+  // Asserts rst_n for the given clk cycles with a write in the first
+  // lite_clk cycle of the reset and a read of ID in the first one after.
+  task automatic core_reset(int length, logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 0;
+    fork
+      write_register_now(address, data);
+      begin
+        wait_clk(length - 1);
+        wait_lite_phase();
+        #(DRIVE_DELAY);
+        rst_n = 1;
+        read_register_now(ID, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("first access after rst_n: ID reads %h", value));
+      end
+    join
+  endtask
+
+  // Asserts lite_rst_n for the given lite_clk cycles with accesses offered
+  // across its first edge and a read of ID in the first cycle after it.
+  task automatic lite_reset(int length);
+    logic [31:0] value;
+    fork
+      u_lite.offer_across_reset(IRQ_ENABLE, 32'(ALL_EVENTS), STATUS);
+      begin
+        @(posedge lite_clk);
+        @(posedge lite_clk);
+        #(DRIVE_DELAY);
+        lite_rst_n = 0;
+        wait_lite(length);
+        #(DRIVE_DELAY);
+        lite_rst_n = 1;
+        read_register_now(ID, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("first access after lite_rst_n: ID reads %h", value));
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Test start
+  // ==========================================================================
+
+  task automatic begin_test(string name);
+    load_case(name);
+    initial_reset();
+    check_reset_values(1, "reset values");
+    configure();
+  endtask
+
+  function automatic string pick_case(string fallback);
+    string name;
+    if ($value$plusargs("case=%s", name))
+      return name;
+    return fallback;
+  endfunction
+
+  // ==========================================================================
+  // Workload and read backpressure
+  // ==========================================================================
+
+  task automatic test_workload(bit backpressure);
+    int unsigned seed;
+    logic [31:0] value;
+    begin_test(pick_case("workload"));
+    if (backpressure) begin
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      u_memory.seed(seed * 32'h9e37_79b9);
+      u_memory.read_backpressure(60, 200, 30, 30);
+      slow = 4;
+    end
+
+    run_motion(!backpressure, "motion job");
+
+    if (backpressure) begin
+      read_register(STALL_CYCLES, value);
+      checks++;
+      if (value == 0)
+        fail("backpressure: STALL_CYCLES is zero");
+      read_register(STALL_EVENTS, value);
+      checks++;
+      if (value == 0)
+        fail("backpressure: STALL_EVENTS is zero");
+      $display("stall events: %0d", value);
+    end
+
+    for (int field = 0; field < field_count; field++) begin
+      run_field(field, $sformatf("field job %0d", field));
+      expect_register(CANDIDATE_COUNT, CANDIDATES_PER_BLOCK * blocks(), "CANDIDATE_COUNT after a field job");
+    end
+    if (field_count == 0)
+      fail("workload case has no field job");
+  endtask
+
+  // ==========================================================================
+  // Write backpressure
+  // ==========================================================================
+
+  // AWREADY and WREADY stay low from the job start until two block rows
+  // beyond the first have been searched, so the search must wait for the
+  // vector bank that still holds a row not yet written out.
+  task automatic test_write_backpressure();
+    longint hold;
+    logic [31:0] value;
+    begin_test(pick_case("workload"));
+    hold = longint'(blocks_x) * 160 * 3 + 500;
+    if (hold < 2500)
+      hold = 2500;
+    u_memory.write_hold(cycle + 20, hold);
+    slow = 2;
+    run_motion(0, "motion job with writes held");
+    read_register(MOTION_CYCLES, value);
+    checks++;
+    if (longint'(value) < hold - 100)
+      fail($sformatf("write hold: the job took %0d cycles, under the %0d-cycle hold", value, hold));
+  endtask
+
+  // ==========================================================================
+  // Stalls across pipeline phases
+  // ==========================================================================
+
+  task automatic test_stall_phases();
+    int     runs;
+    int     step;
+    int     stalled;
+    longint reference;
+    longint start;
+    longint first;
+    longint length;
+    logic [31:0] value;
+    logic [31:0] baseline;
+    begin_test(pick_case("small"));
+    if (!$value$plusargs("sweeps=%d", runs))
+      runs = 136;
+    if (!$value$plusargs("step=%d", step))
+      step = 1;
+
+    run_motion(0, "reference motion job");
+    read_register(MOTION_CYCLES, value);
+    reference = value;
+    read_register(STALL_EVENTS, baseline);
+
+    // Gaps start at every cycle of a window in the middle of the job
+    first   = reference / 3;
+    stalled = 0;
+    slow    = 2;
+    for (int run = 0; run < runs; run++) begin
+      length = 80 + (run * 37) % 121;
+      start_motion();
+      u_memory.read_gap(job_start_cycle + first + run * step, length);
+      finish_motion(0, $sformatf("gap of %0d cycles at %0d", length, first + run * step));
+      read_register(STALL_EVENTS, value);
+      if (value > baseline)
+        stalled++;
+      if (total_errors() > 0)
+        break;
+    end
+    u_memory.read_gap(-1, 0);
+    $display("stall sweep: %0d of %0d jobs stalled more than the reference", stalled, runs);
+    checks++;
+    if (stalled * 4 < runs * 3)
+      fail($sformatf("stall sweep: only %0d of %0d gaps stalled the search", stalled, runs));
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    longint reference;
+    longint deadline;
+    longint bursts;
+    longint gap;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    begin_test(pick_case("small"));
+
+    // Missed strobe, then the reference job
+    pulse_strobe();
+    wait_events(STROBE_MISSED, 200, "idle strobe");
+    expect_events(STROBE_MISSED, "idle strobe");
+    expect_register(STROBES_MISSED, 1, "idle strobe");
+    run_motion(0, "reference motion job");
+    read_register(MOTION_CYCLES, value);
+    reference = value;
+
+    // Reset in mid-traffic with a waiting strobe and bursts outstanding
+    start_motion();
+    pulse_strobe();
+    expect_register_masked(STATUS, BUSY | STROBE_WAITING, BUSY | STROBE_WAITING, "strobe during a job");
+    wait_until_cycle(job_start_cycle + reference / 2);
+    deadline = cycle + 2000;
+    while (u_memory.reads_outstanding() == 0 && cycle < deadline)
+      @(posedge clk);
+    checks++;
+    if (u_memory.reads_outstanding() == 0)
+      fail("core reset: no read burst outstanding in mid-job");
+    note($sformatf("rst_n with %0d read bursts and %0d write transfers outstanding",
+                   u_memory.reads_outstanding(), u_memory.writes_outstanding()));
+    core_reset(12, IRQ_ENABLE, 32'(ALL_EVENTS));
+    expect_register(STATUS, 0, "STATUS after rst_n");
+    for (int offset = int'(CANDIDATE_COUNT); offset <= int'(READ_BEATS); offset += 4)
+      expect_register(8'(offset), 0, "counters after rst_n");
+    wait_clk(100);
+    expect_register(IRQ_STATUS, 0, "no event from the abandoned job");
+    check_quiet("after rst_n");
+
+    // Reset during a stall
+    start_motion();
+    gap = job_start_cycle + reference / 3;
+    u_memory.read_gap(gap, 3000);
+    wait_until_cycle(gap + 300);
+    read_register(STALL_CYCLES, earlier);
+    wait_lite(10);
+    read_register(STALL_CYCLES, value);
+    checks++;
+    if (value <= earlier)
+      fail("core reset: the search is not stalled in the read gap");
+    note("rst_n during a stall");
+    core_reset(8, IRQ_ENABLE, 32'(ALL_EVENTS));
+    u_memory.read_gap(-1, 0);
+    expect_register(STATUS, 0, "STATUS after rst_n in a stall");
+    expect_register(IRQ_STATUS, 0, "no event after rst_n in a stall");
+
+    // MOTION_START written while the core is held in reset
+    note("MOTION_START during rst_n");
+    motion_beats_start = u_memory.read_beats;
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 0;
+    write_register_now(COMMAND, MOTION_START);
+    wait_clk(8);
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    job_start_cycle = cycle;
+    read_register_now(ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("first access after rst_n: ID reads %h", value));
+    finish_motion(0, "motion job started in reset");
+
+    // Field traffic, then a reset with every unit idle
+    if (field_count > 0) begin
+      configure_field(0);
+      arm_field();
+      bursts = u_memory.write_bursts;
+      pulse_strobe();
+      deadline = cycle + field_timeout();
+      while (u_memory.write_bursts == bursts && cycle < deadline)
+        @(posedge clk);
+      wait_clk(50);
+      note($sformatf("rst_n in a field job with %0d write transfers outstanding", u_memory.writes_outstanding()));
+      core_reset(8, IRQ_ENABLE, 32'(ALL_EVENTS));
+      expect_register(STATUS, 0, "STATUS after rst_n in a field job");
+      run_field(0, "field job after rst_n");
+      note("rst_n with every unit idle");
+      core_reset(8, IRQ_ENABLE, 32'(ALL_EVENTS));
+      run_field(0, "field job after an idle rst_n");
+    end else begin
+      fail("core reset: the case has no field job");
+    end
+    run_motion(0, "motion job after rst_n");
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite reset
+  // ==========================================================================
+
+  task automatic test_lite_reset();
+    longint reference;
+    longint deadline;
+    longint bursts;
+    logic [31:0] value;
+    begin_test(pick_case("small"));
+    run_motion(0, "reference motion job");
+    read_register(MOTION_CYCLES, value);
+    reference = value;
+
+    // An event pending and a field job armed before the reset
+    pulse_strobe();
+    wait_lite(8);
+    checks++;
+    if (!irq)
+      fail("lite reset: irq low with STROBE_MISSED pending and enabled");
+    write_register(COMMAND, FIELD_ARM);
+    start_motion();
+    wait_until_cycle(job_start_cycle + reference / 2);
+    note("lite_rst_n in a motion job");
+    lite_reset(6);
+    checks++;
+    if (irq)
+      fail("lite reset: irq high after lite_rst_n");
+    check_reset_values(0, "registers after lite_rst_n");
+    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY, "the motion job goes on after lite_rst_n");
+
+    // The job ends on its shadow configuration
+    write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
+    finish_motion(0, "motion job across lite_rst_n");
+    expect_register(STROBES_MISSED, 1, "STROBES_MISSED survives lite_rst_n");
+
+    // FIELD_ARM was cleared, so a strobe is missed
+    pulse_strobe();
+    wait_events(STROBE_MISSED, 200, "strobe after lite_rst_n");
+    expect_events(STROBE_MISSED, "strobe after lite_rst_n");
+    expect_register(STROBES_MISSED, 2, "strobe after lite_rst_n");
+
+    // Reset in a field job
+    if (field_count > 0) begin
+      configure();
+      configure_field(0);
+      arm_field();
+      bursts = u_memory.write_bursts;
+      pulse_strobe();
+      deadline = cycle + field_timeout();
+      while (u_memory.write_bursts < bursts + 4 && cycle < deadline)
+        @(posedge clk);
+      note("lite_rst_n in a field job");
+      lite_reset(4);
+      expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY | FIELD_JOB, "the field job goes on after lite_rst_n");
+      write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
+      finish_field(0, "field job across lite_rst_n");
+    end else begin
+      fail("lite reset: the case has no field job");
+    end
+
+    // Clean jobs afterwards
+    configure();
+    run_motion(0, "motion job after lite_rst_n");
+  endtask
+
+  // ==========================================================================
+  // Stop
+  // ==========================================================================
+
+  task automatic stop_job(string what);
+    write_register(COMMAND, STOP);
+    u_memory.stop_after(u_lite.write_taken_cycle + COMMAND_LATENCY);
+  endtask
+
+  task automatic finish_stopped(logic [5:0] expected, longint timeout, string what);
+    wait_events(STOPPED, timeout, what);
+    wait_lite(4);
+    if (irq)
+      collect_events();
+    expect_events(expected, what);
+    check_quiet(what);
+    expect_register(STATUS, 0, {what, ": STATUS after the stop"});
+    expect_register(COMMAND, 0, {what, ": COMMAND after the stop"});
+    u_memory.stop_clear();
+    u_memory.write_hold(-1, 0);
+  endtask
+
+  task automatic test_stop();
+    longint deadline;
+    longint bursts;
+    begin_test(pick_case("small"));
+
+    // Stop while idle
+    write_register(COMMAND, STOP);
+    wait_lite(8);
+    expect_register(COMMAND, 0, "STOP while idle");
+    check_irq_idle("STOP while idle");
+    run_motion(0, "reference motion job");
+
+    // Stop a motion job with reads outstanding and a write burst open
+    u_memory.write_hold(-1, 0);
+    start_motion();
+    u_memory.write_data_hold(cycle, 1_000_000);
+    deadline = cycle + motion_timeout();
+    while (!(u_memory.write_burst_open() && u_memory.reads_outstanding() > 0) && cycle < deadline)
+      @(posedge clk);
+    checks++;
+    if (!u_memory.write_burst_open())
+      fail("stop: no write burst opened during the motion job");
+    note($sformatf("STOP with %0d read bursts outstanding and a write burst open", u_memory.reads_outstanding()));
+    stop_job("motion job");
+    wait_clk(40);
+    expect_register(STATUS, BUSY | STOPPING, "STATUS while the stop drains");
+    u_memory.write_data_hold(-1, 0);
+    finish_stopped(STOPPED, motion_timeout(), "stopped motion job");
+    run_motion(0, "motion job after a stop");
+
+    // Stop a field job with a write burst open
+    if (field_count > 0) begin
+      configure_field(0);
+      arm_field();
+      bursts = u_memory.write_bursts;
+      pulse_strobe();
+      deadline = cycle + field_timeout();
+      while (u_memory.write_bursts < bursts + 4 && cycle < deadline)
+        @(posedge clk);
+      u_memory.write_data_hold(cycle, 1_000_000);
+      while (!u_memory.write_burst_open() && cycle < deadline)
+        @(posedge clk);
+      checks++;
+      if (!u_memory.write_burst_open())
+        fail("stop: no write burst opened during the field job");
+      note($sformatf("STOP in a field job with %0d read bursts outstanding", u_memory.reads_outstanding()));
+      stop_job("field job");
+      wait_clk(40);
+      expect_register(STATUS, BUSY | FIELD_JOB | STOPPING, "STATUS while the stop drains");
+      u_memory.write_data_hold(-1, 0);
+      finish_stopped(STOPPED, field_timeout(), "stopped field job");
+      run_field(0, "field job after a stop");
+    end else begin
+      fail("stop: the case has no field job");
+    end
+  endtask
+
+  // ==========================================================================
+  // Error responses
+  // ==========================================================================
+
+  task automatic check_register_file();
+    logic [31:0] value;
+    logic [31:0] original;
+    longint write_cycle;
+    longint read_cycle;
+
+    // Read-back masks
+    write_register(FRAME_SIZE, 32'hffff_ffff);
+    expect_register(FRAME_SIZE, 32'h1fff_1fff, "FRAME_SIZE mask");
+    for (int offset = int'(CUR_FULL_BASE); offset <= int'(REF_QUARTER_BASE); offset += 4) begin
+      write_register(8'(offset), 32'hffff_ffff);
+      expect_register(8'(offset), 32'hffff_ffe0, "base mask");
+    end
+    for (int offset = int'(FULL_STRIDE); offset <= int'(QUARTER_STRIDE); offset += 4) begin
+      write_register(8'(offset), 32'hffff_ffff);
+      expect_register(8'(offset), 32'h0000_ffe0, "stride mask");
+    end
+    write_register(VECTOR_BASE, 32'hffff_ffff);
+    expect_register(VECTOR_BASE, 32'hffff_ffe0, "base mask");
+    write_register(VECTOR_STRIDE, 32'hffff_ffff);
+    expect_register(VECTOR_STRIDE, 32'h0000_ffe0, "stride mask");
+    write_register(SOURCE_BASE, 32'hffff_ffff);
+    expect_register(SOURCE_BASE, 32'hffff_ffe0, "base mask");
+    write_register(DEST_BASE, 32'hffff_ffff);
+    expect_register(DEST_BASE, 32'hffff_ffe0, "base mask");
+    write_register(CHANNEL_STRIDE, 32'hffff_ffff);
+    expect_register(CHANNEL_STRIDE, 32'h0000_ffe0, "stride mask");
+    write_register(TIME_RATIO, 32'hffff_ffff);
+    expect_register(TIME_RATIO, 32'h0000_ffff, "TIME_RATIO mask");
+    write_register(IRQ_ENABLE, 32'hffff_ffff);
+    expect_register(IRQ_ENABLE, 32'h0000_003f, "IRQ_ENABLE mask");
+
+    // Byte strobes and ignored address bits
+    write_register(CUR_FULL_BASE, 32'h0);
+    write_register_response(CUR_FULL_BASE, 32'ha5a5_a5a5, 4'b0100, OKAY);
+    expect_register(CUR_FULL_BASE, 32'h00a5_0000, "byte strobe");
+    write_register_response(CUR_FULL_BASE, 32'h5a5a_5a5a, 4'b1001, OKAY);
+    expect_register(CUR_FULL_BASE, 32'h5aa5_0040, "byte strobes");
+    write_register(FRAME_SIZE + 8'h3, 32'h0040_0080);
+    expect_register(FRAME_SIZE + 8'h2, 32'h0040_0080, "address bits 1:0");
+
+    // Read-only registers answer SLVERR and keep their values
+    for (int offset = int'(ID); offset <= int'(BUILD); offset += 4) begin
+      if (offset == int'(ID) || offset == int'(STATUS) || offset >= int'(CANDIDATE_COUNT)) begin
+        read_register(8'(offset), original);
+        write_register_response(8'(offset), ~original, 4'hf, SLVERR);
+        expect_register(8'(offset), original, "write to a read-only register");
+      end
+    end
+
+    // Unmapped addresses answer DECERR with data 0
+    for (int offset = int'(BUILD) + 4; offset < 256; offset += 20) begin
+      read_register_response(8'(offset), value, DECERR);
+      write_register_response(8'(offset), 32'hffff_ffff, 4'hf, DECERR);
+    end
+    read_register_response(8'hfc, value, DECERR);
+    write_register_response(8'hfc, 32'h1, 4'hf, DECERR);
+
+    // A read and a write meeting on one register
+    write_register(TIME_RATIO, 32'h1234);
+    fork
+      write_register(TIME_RATIO, 32'h4321);
+      read_register(TIME_RATIO, value);
+    join
+    write_cycle = u_lite.write_taken_cycle;
+    read_cycle  = u_lite.read_taken_cycle;
+    checks++;
+    if (read_cycle <= write_cycle && value != 32'h1234)
+      fail($sformatf("read taken with or before a write returned %h, expected the old value 1234", value));
+    if (read_cycle > write_cycle && value != 32'h4321)
+      fail($sformatf("read taken after a write returned %h, expected 4321", value));
+
+    // COMMAND ignores zeros and IRQ_STATUS ignores writes to clear bits
+    write_register(COMMAND, 32'h0);
+    expect_register(COMMAND, 0, "COMMAND write of zero");
+    write_register(IRQ_STATUS, 32'h3f);
+    expect_register(IRQ_STATUS, 0, "IRQ_STATUS write when clear");
+
+    // irq follows IRQ_ENABLE
+    write_register(IRQ_ENABLE, 32'h0);
+    pulse_strobe();
+    wait_lite(8);
+    checks++;
+    if (irq)
+      fail("irq high with IRQ_ENABLE clear");
+    expect_register(IRQ_STATUS, 32'(STROBE_MISSED), "event with its enable clear");
+    write_register(IRQ_ENABLE, 32'(STROBE_MISSED));
+    wait_lite(3);
+    checks++;
+    if (!irq)
+      fail("irq low with STROBE_MISSED set and enabled");
+    write_register(IRQ_STATUS, 32'(STROBE_MISSED));
+    wait_lite(3);
+    checks++;
+    if (irq)
+      fail("irq high after STROBE_MISSED was cleared");
+    expect_register(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+
+    configure();
+  endtask
+
+  task automatic error_job(bit field, bit write_side, logic [1:0] code, int after, string what);
+    logic [5:0] cause;
+    cause = write_side ? WRITE_ERROR : READ_ERROR;
+    if (write_side)
+      u_memory.write_error(after, code);
+    else
+      u_memory.read_error(after, code);
+    if (field) begin
+      configure_field(0);
+      arm_field();
+      pulse_strobe();
+    end else begin
+      start_motion();
+    end
+    wait_events(STOPPED, field ? field_timeout() : motion_timeout(), what);
+    wait_lite(4);
+    if (irq)
+      collect_events();
+    expect_events(STOPPED | cause, what);
+    check_quiet(what);
+    checks++;
+    if ((write_side ? u_memory.write_errors_sent : u_memory.read_errors_sent) == 0)
+      fail($sformatf("%s: the error response was never sent", what));
+    expect_register(STATUS, 0, {what, ": STATUS"});
+    u_memory.stop_clear();
+    u_memory.read_error(-1, OKAY);
+    u_memory.write_error(-1, OKAY);
+    u_memory.clear_statistics();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] beats;
+    begin_test(pick_case("small"));
+    check_register_file();
+    run_motion(0, "reference motion job");
+    read_register(READ_BEATS, beats);
+
+    error_job(0, 0, SLVERR, int'(beats) / 2, "motion job with a read SLVERR");
+    run_motion(0, "motion job after a read error");
+    error_job(0, 1, DECERR, 0, "motion job with a write DECERR");
+    run_motion(0, "motion job after a write error");
+
+    if (field_count > 0) begin
+      error_job(1, 0, DECERR, 40, "field job with a read DECERR");
+      run_field(0, "field job after a read error");
+      error_job(1, 1, SLVERR, 2, "field job with a write SLVERR");
+      run_field(0, "field job after a write error");
+    end else begin
+      fail("errors: the case has no field job");
+    end
+  endtask
+
+  // ==========================================================================
+  // Field strobes
+  // ==========================================================================
+
+  task automatic test_strobes();
+    logic [31:0] value;
+    begin_test(pick_case("workload"));
+    if (field_count < 2)
+      fail("strobes: the case needs two field jobs");
+    configure_field(0);
+
+    // Idle with no field job armed
+    pulse_strobe();
+    wait_events(STROBE_MISSED, 200, "idle strobe");
+    expect_events(STROBE_MISSED, "idle strobe");
+    expect_register(STROBES_MISSED, 1, "idle strobe");
+
+    // Motion job: the first strobe waits, the second is missed
+    start_motion();
+    wait_lite(4);
+    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY, "motion job running");
+    write_register(COMMAND, FIELD_ARM);
+    pulse_strobe();
+    expect_register(STATUS, BUSY | STROBE_WAITING, "first strobe during a job");
+    pulse_strobe();
+    wait_events(STROBE_MISSED, 200, "second strobe during a job");
+    expect_events(STROBE_MISSED, "second strobe during a job");
+    expect_register(STROBES_MISSED, 2, "second strobe during a job");
+    expect_register(STATUS, BUSY | STROBE_WAITING, "after the second strobe");
+
+    // Job end with a strobe waiting starts the armed field job at once
+    wait_events(MOTION_DONE, motion_timeout(), "motion job");
+    expect_events(MOTION_DONE, "motion job");
+    expect_register(STATUS, BUSY | FIELD_JOB, "field job started by the waiting strobe");
+    expect_register(COMMAND, 0, "FIELD_ARM taken");
+    check_candidates("motion job");
+    check_outputs(MOTION_OWNER, "motion job: vector field");
+
+    // Configuration for the next field job, MOTION_START and a strobe wait
+    configure_field(1);
+    write_register(COMMAND, MOTION_START | FIELD_ARM);
+    pulse_strobe();
+    expect_register(STATUS, BUSY | FIELD_JOB | STROBE_WAITING, "strobe during a field job");
+    wait_events(FIELD_DONE, field_timeout(), "field job 0");
+    expect_events(FIELD_DONE, "field job 0");
+    check_outputs(0, "field job 0 with new configuration written: field buffer 0");
+
+    // The waiting strobe goes before the waiting MOTION_START
+    expect_register(STATUS, BUSY | FIELD_JOB, "waiting strobe preferred");
+    expect_register(COMMAND, MOTION_START, "MOTION_START still waiting");
+    wait_events(FIELD_DONE, field_timeout(), "field job 1");
+    expect_events(FIELD_DONE, "field job 1");
+    check_outputs(1, "field job 1: field buffer 1");
+
+    // Then the motion job, with a strobe waiting and no field job armed
+    motion_beats_start = u_memory.read_beats;
+    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY, "motion job after the field jobs");
+    expect_register(COMMAND, 0, "MOTION_START taken");
+    pulse_strobe();
+    expect_register(STATUS, BUSY | STROBE_WAITING, "strobe with no field job armed");
+    wait_events(MOTION_DONE | STROBE_MISSED, motion_timeout(), "motion job with an unarmed strobe");
+    expect_events(MOTION_DONE | STROBE_MISSED, "motion job with an unarmed strobe");
+    expect_register(STROBES_MISSED, 3, "unarmed waiting strobe");
+    expect_register(STATUS, 0, "idle after the unarmed strobe");
+    check_quiet("motion job with an unarmed strobe");
+    check_candidates("second motion job");
+    check_outputs(MOTION_OWNER, "second motion job: vector field");
+
+    // Idle with a field job armed
+    if (field_count > 2)
+      run_field(2, "field job 2");
+    else
+      run_field(1, "field job 1 again");
+    expect_register(STROBES_MISSED, 3, "STROBES_MISSED at the end");
+  endtask
+
+  // ==========================================================================
+  // Frame height not a multiple of 16
+  // ==========================================================================
+
+  task automatic test_odd_height();
+    begin_test(pick_case("odd_height"));
+    checks++;
+    if (frame_height % 16 == 0)
+      fail("odd_height: the case height is a multiple of 16");
+    run_motion(0, "motion job");
+    for (int field = 0; field < field_count; field++)
+      run_field(field, $sformatf("field job %0d", field));
+    if (field_count == 0)
+      fail("odd_height: the case has no field job");
+  endtask
+
+  // ==========================================================================
+  // Projection geometry
+  // ==========================================================================
+
+  function automatic int scale_component(int component, int ratio);
+    longint product;
+    longint quotient;
+    longint remainder;
+    product   = longint'(component) * longint'(ratio);
+    quotient  = product >>> 15;
+    remainder = product - (quotient <<< 15);
+    if (remainder > 16384 || (remainder == 16384 && quotient[0]))
+      quotient++;
+    return int'(quotient);
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  int last_uncovered;
+
+  // Projects one field in the bench from the source plane and the vectors
+  // in memory (interior vectors replaced by the known motion when given)
+  // and compares the whole field buffer, uncovered pixels included.
+  task automatic check_projection(int field, logic [7:0] original[], bit known, int known_dx, int known_dy,
+                                  string what);
+    logic [7:0] source[];
+    logic [7:0] result[];
+    bit         covered[];
+    logic [63:0] entry;
+    longint source_base;
+    longint dest_base;
+    longint stride;
+    int     ratio;
+    int     vx;
+    int     vy;
+    int     ex;
+    int     ey;
+    int     ix;
+    int     iy;
+    int     fx;
+    int     fy;
+    int     x;
+    int     y;
+    int     px;
+    int     py;
+    int     mismatches;
+    int     uncovered;
+    logic [7:0] seen;
+
+    source_base = field_source(field);
+    dest_base   = field_dest(field);
+    stride      = config_register(CHANNEL_STRIDE);
+    ratio       = int'(field_ratio(field) & 32'hffff);
+    source  = new[frame_width * frame_height];
+    result  = new[frame_width * frame_height];
+    covered = new[frame_width * frame_height];
+    for (int row = 0; row < frame_height; row++)
+      for (int column = 0; column < frame_width; column++) begin
+        source[row * frame_width + column]  = u_memory.byte_at(source_base + row * stride + column);
+        result[row * frame_width + column]  = original[row * frame_width + column];
+        covered[row * frame_width + column] = 0;
+      end
+
+    for (int by = 0; by < blocks_y; by++)
+      for (int bx = 0; bx < blocks_x; bx++) begin
+        entry = vector_at(bx, by);
+        vx = int'($signed(entry[15:0]));
+        vy = int'($signed(entry[31:16]));
+        if (known && bx >= 1 && bx <= blocks_x - 2 && by >= 1 && by <= blocks_y - 2) begin
+          vx = known_dx;
+          vy = known_dy;
+        end
+        ex = scale_component(vx, ratio);
+        ey = scale_component(vy, ratio);
+        ix = ex >>> 2;
+        iy = ey >>> 2;
+        fx = ex & 3;
+        fy = ey & 3;
+        for (int j = 0; j < 16; j++)
+          for (int i = 0; i < 16; i++) begin
+            x = 16 * bx + i;
+            y = 16 * by + j;
+            px = x + ix;
+            py = y + iy;
+            if (x < frame_width && y < frame_height && px >= 0 && px < frame_width && py >= 0 && py < frame_height) begin
+              result[py * frame_width + px] = 8'((
+                  (4 - fx) * (4 - fy) * int'(source[y * frame_width + x])
+                + fx * (4 - fy) * int'(source[y * frame_width + clamp(x - 1, 0, frame_width - 1)])
+                + (4 - fx) * fy * int'(source[clamp(y - 1, 0, frame_height - 1) * frame_width + x])
+                + fx * fy * int'(source[clamp(y - 1, 0, frame_height - 1) * frame_width + clamp(x - 1, 0, frame_width - 1)])
+                + 8) >> 4);
+              covered[py * frame_width + px] = 1;
+            end
+          end
+      end
+
+    mismatches = 0;
+    uncovered  = 0;
+    for (int row = 0; row < frame_height; row++)
+      for (int column = 0; column < frame_width; column++) begin
+        if (!covered[row * frame_width + column])
+          uncovered++;
+        seen = u_memory.byte_at(dest_base + row * stride + column);
+        if (seen !== result[row * frame_width + column]) begin
+          mismatches++;
+          if (mismatches <= 6)
+            $display("  field %0d pixel (%0d, %0d): %0d, bench projection %0d (%s)", field, column, row, seen,
+                     result[row * frame_width + column],
+                     covered[row * frame_width + column] ? "covered" : "uncovered");
+        end
+      end
+    checks += frame_width * frame_height;
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d pixels differ from the bench's own projection", what, mismatches));
+    else
+      $display("%s: bench projection matches, %0d pixels uncovered", what, uncovered);
+    last_uncovered = uncovered;
+  endtask
+
+  task automatic snapshot_field(int field, output logic [7:0] plane[]);
+    longint base;
+    longint stride;
+    base   = field_dest(field);
+    stride = config_register(CHANNEL_STRIDE);
+    plane  = new[frame_width * frame_height];
+    for (int row = 0; row < frame_height; row++)
+      for (int column = 0; column < frame_width; column++)
+        plane[row * frame_width + column] = u_memory.byte_at(base + row * stride + column);
+  endtask
+
+  // Interior blocks of the shift case see the whole frame moved by
+  // (+8, +4) pixels, so their vector is (+32, +16) in quarter pixels.
+  task automatic check_shift_vectors();
+    logic [63:0] entry;
+    int interior;
+    int wrong;
+    interior = 0;
+    wrong    = 0;
+    for (int by = 1; by <= blocks_y - 2; by++)
+      for (int bx = 1; bx <= blocks_x - 2; bx++) begin
+        entry = vector_at(bx, by);
+        interior++;
+        if ($signed(entry[15:0]) != 32 || $signed(entry[31:16]) != 16) begin
+          wrong++;
+          if (wrong <= 6)
+            $display("  block (%0d, %0d): %s, expected dx 32 dy 16", bx, by, vector_text(entry));
+        end
+      end
+    checks += interior;
+    if (interior == 0)
+      fail("shift: the frame has no interior block");
+    if (wrong > 0)
+      fail($sformatf("shift: %0d of %0d interior vectors differ from (+32, +16)", wrong, interior));
+    else
+      $display("shift: %0d interior vectors are (+32, +16)", interior);
+  endtask
+
+  task automatic projection_case(string name, bit shift);
+    logic [7:0] original[];
+    load_case(name);
+    configure();
+    run_motion(0, {name, ": motion job"});
+    if (shift)
+      check_shift_vectors();
+    for (int field = 0; field < field_count; field++) begin
+      snapshot_field(field, original);
+      run_field(field, $sformatf("%s: field job %0d", name, field));
+      check_projection(field, original, shift, 32, 16, $sformatf("%s: field job %0d", name, field));
+      if (!shift) begin
+        checks++;
+        if (last_uncovered == 0)
+          fail($sformatf("%s: field job %0d leaves no pixel uncovered", name, field));
+      end
+    end
+    if (field_count == 0)
+      fail($sformatf("%s: the case has no field job", name));
+  endtask
+
+  task automatic test_projection();
+    initial_reset();
+    check_reset_values(1, "reset values");
+    projection_case("shift", 1);
+    projection_case("diverging", 0);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    slow = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":           test_workload(0);
+      "backpressure":       test_workload(1);
+      "write_backpressure": test_write_backpressure();
+      "stall_phases":       test_stall_phases();
+      "core_reset":         test_core_reset();
+      "lite_reset":         test_lite_reset();
+      "stop":               test_stop();
+      "errors":             test_errors();
+      "strobes":            test_strobes();
+      "odd_height":         test_odd_height();
+      "projection":         test_projection();
+      default:              fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(20);
+    finish();
+  end
+
+endmodule
