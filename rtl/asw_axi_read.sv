@@ -55,7 +55,7 @@ module asw_axi_read (
   output logic         read_beat
 );
 
-  // Bursts in flight are limited by the depth of the owner queue
+  // The owner queue holds 64 bursts, and requests stop one burst early.
   localparam int POINTER_BITS = 6;
   localparam int OWNER_DEPTH  = 1 << POINTER_BITS;
 
@@ -210,7 +210,7 @@ module asw_axi_read (
   // Owner queue
   // ==========================================================================
 
-  // One bit per burst in address order: set when the projector owns it. In
+  // One bit per burst in address order, set when the projector owns it. In
   // a motion job every burst belongs to the window fetch.
   logic [OWNER_DEPTH-1:0]  owner_q;
   logic [POINTER_BITS-1:0] owner_write_q;
@@ -265,7 +265,9 @@ module asw_axi_read (
     end
   end
 
-  assign room = !skid_valid_d && !job_flush && !bursts_d[POINTER_BITS];
+  // The limit is taken from the registered count, one burst early, so the
+  // R port does not reach the ready registers.
+  assign room = !skid_valid_d && !job_flush && (bursts_q < (POINTER_BITS + 1)'(OWNER_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,7 +281,7 @@ module asw_axi_read (
       fetch_ready_q <= room && select_fetch;
       vread_ready_q <= room && select_vread;
       proj_ready_q  <= room && select_proj;
-      read_idle     <= (bursts_d == 0);
+      read_idle     <= (bursts_q == 0) && !take;
     end
   end
 

@@ -23,9 +23,10 @@ module asw_extrapolator (
   output logic [15:0] pvec_dy
 );
 
-  // Each component is multiplied by the ratio four bits at a time, dx
-  // first. A vector is needed only once per block, so one 16x5 multiplier
-  // over eight cycles is enough, and every stage fits the cycle at SS.
+  // Each component is multiplied by the ratio two bits at a time, dx first.
+  // A vector is needed only once per block, so one multiplier by a 2-bit
+  // digit over sixteen cycles is enough, and every stage fits the cycle at
+  // SS.
 
   logic clear;
 
@@ -71,20 +72,28 @@ module asw_extrapolator (
   // Partial products
   // ==========================================================================
 
-  // Step bit 2 selects the component, bits 1:0 the ratio digit.
+  // Step bit 3 selects the component, bits 2:0 the ratio digit.
+  // The digit of the next step is registered one step ahead.
   logic               issue_q;
-  logic [2:0]         step_q;
+  logic [3:0]         step_q;
+  logic [1:0]         digit_q;
+  logic [2:0]         next_digit;
   logic signed [15:0] operand;
-  logic        [3:0]  digit;
-  logic signed [20:0] partial;
+  logic signed [17:0] partial;
 
-  assign operand = step_q[2] ? operand_y_q : operand_x_q;
-  assign digit   = job_time_ratio[4*step_q[1:0] +: 4];
-  assign partial = operand * $signed({1'b0, digit});
+  assign next_digit = take ? 3'd0 : step_q[2:0] + 3'd1;
+  assign operand    = step_q[3] ? operand_y_q : operand_x_q;
+  assign partial    = (digit_q[0] ? 18'(operand) : 18'sd0) + (digit_q[1] ? 18'(operand) <<< 1 : 18'sd0);
+
+  always_ff @(posedge clk) begin
+    if (take || issue_q) begin
+      digit_q <= job_time_ratio[2*next_digit +: 2];
+    end
+  end
 
   logic               partial_valid_q;
-  logic [2:0]         partial_step_q;
-  logic signed [20:0] partial_q;
+  logic [3:0]         partial_step_q;
+  logic signed [17:0] partial_q;
   logic               partial_clk;
 
   asw_clock_gate u_partial_gate (
@@ -104,11 +113,11 @@ module asw_extrapolator (
   // Accumulation
   // ==========================================================================
 
-  // The sum is shifted right by one digit per step, so after the fourth
-  // step it holds the product divided by 4096 and the low twelve bits have
-  // been collected beside it.
-  logic signed [21:0] sum_q;
-  logic        [11:0] low_q;
+  // The sum is shifted right by one digit per step, so after the eighth
+  // step it holds the product divided by 16384 and the low fourteen bits
+  // have been collected beside it.
+  logic signed [19:0] sum_q;
+  logic        [13:0] low_q;
   logic               sum_done_q;
   logic               sum_y_q;
   logic               sum_clk;
@@ -122,31 +131,33 @@ module asw_extrapolator (
   );
 
   always_ff @(posedge sum_clk) begin
-    if (partial_step_q[1:0] == 2'd0) begin
-      sum_q <= 22'(partial_q);
+    if (partial_step_q[2:0] == 3'd0) begin
+      sum_q <= 20'(partial_q);
     end else begin
-      sum_q <= (sum_q >>> 4) + 22'(partial_q);
-      low_q <= {sum_q[3:0], low_q[11:4]};
+      sum_q <= (sum_q >>> 2) + 20'(partial_q);
+      low_q <= {sum_q[1:0], low_q[13:2]};
     end
-    sum_y_q <= partial_step_q[2];
+    sum_y_q <= partial_step_q[3];
   end
 
   // ==========================================================================
   // Rounding and saturation
   // ==========================================================================
 
-  // The quotient by 32768 is rounded half to even: up when the remainder
-  // exceeds one half, or equals it and the quotient is odd.
+  // The quotient by 32768 is rounded half to even. It rounds up when the
+  // remainder exceeds one half, or equals it and the quotient is odd. A
+  // result beyond 16 bits saturates, which changes no pixel, because such a
+  // shift moves the block outside every frame.
   logic signed [18:0] quotient;
   logic               half;
   logic               above_half;
   logic signed [18:0] rounded;
   logic        [15:0] scaled;
 
-  assign quotient   = 19'(sum_q >>> 3);
-  assign half       = sum_q[2];
-  assign above_half = ({sum_q[1:0], low_q} != 14'd0);
-  assign rounded    = quotient + 19'(half && (above_half || sum_q[3]));
+  assign quotient   = 19'(sum_q >>> 1);
+  assign half       = sum_q[0];
+  assign above_half = (low_q != 14'd0);
+  assign rounded    = quotient + 19'(half && (above_half || sum_q[1]));
 
   always_comb begin
     if (rounded > 19'sd32767) begin
@@ -205,13 +216,13 @@ module asw_extrapolator (
         issue_q <= 1'b1;
         step_q  <= '0;
       end else if (issue_q) begin
-        step_q <= step_q + 3'd1;
-        if (step_q == 3'd7) begin
+        step_q <= step_q + 4'd1;
+        if (step_q == 4'd15) begin
           issue_q <= 1'b0;
         end
       end
       partial_valid_q <= issue_q;
-      sum_done_q      <= partial_valid_q && (partial_step_q[1:0] == 2'd3);
+      sum_done_q      <= partial_valid_q && (partial_step_q[2:0] == 3'd7);
       if (sum_done_q && sum_y_q) begin
         pvec_valid <= 1'b1;
       end else if (pvec_ready) begin

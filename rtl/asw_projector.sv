@@ -48,26 +48,29 @@ module asw_projector (
   // The source buffer holds 36 window lines of 17 pixels, as nine chunks
   // of four lines. A chunk fills by shifting lines in at its bottom and is
   // read out at its top, so no line needs a write or read multiplexer
-  // beyond the choice of chunk. Its depth covers a read latency of about
-  // 60 cycles at full rate.
+  // beyond the choice of chunk. The depth is set by the read latency. At
+  // 60 cycles a block takes about 37 cycles, against 34 for the datapath.
   localparam int CHUNKS     = 9;
   localparam int CHUNK_ROWS = 4;
   localparam int LAST_LINE  = 16;
 
-  // (4 - weight) near + weight far, for a weight of 0 to 3
+  // (4 - weight) near + weight far, for a weight of 0 to 3, as a sum of
+  // three selected terms so that it needs one carry chain
   function automatic logic [11:0] weighted_sum(input logic [9:0] near, input logic [9:0] far,
                                                input logic [1:0] weight);
-    logic [10:0] both;
-    logic [11:0] first;
-    logic [11:0] second;
-    both  = {1'b0, near} + {1'b0, far};
-    first = weight[1] ? {1'b0, both} : {1'b0, near, 1'b0};
-    case (weight)
-      2'd0:    second = {1'b0, near, 1'b0};
-      2'd3:    second = {1'b0, far, 1'b0};
-      default: second = {1'b0, both};
-    endcase
-    return first + second;
+    logic [9:0] once;
+    logic [9:0] twice;
+    once  = weight[0] ? far : near;
+    twice = weight[1] ? far : near;
+    return {2'b00, once} + {1'b0, twice, 1'b0} + {2'b00, near};
+  endfunction
+
+  // Address plus a step below 4096. The carry out of the low twelve bits
+  // selects the upper bits or their increment, to keep the chain short.
+  function automatic logic [26:0] step_address(input logic [26:0] address, input logic [11:0] step);
+    logic [12:0] low;
+    low = {1'b0, address[11:0]} + {1'b0, step};
+    return {low[12] ? address[26:12] + 15'd1 : address[26:12], low[11:0]};
   endfunction
 
   // ==========================================================================
@@ -84,11 +87,23 @@ module asw_projector (
   assign words   = job_frame_width[12:5];
   assign height  = job_frame_height;
 
-  logic [8:0] last_column;
-  logic [8:0] last_row;
+  // Sizes and the stride are registered at the job start, so no path runs
+  // from the configuration into the counters and adders.
+  logic [8:0]  last_column_q;
+  logic [8:0]  last_row_q;
+  logic [7:0]  words_q;
+  logic [12:0] height_q;
+  logic [10:0] stride_q;
 
-  assign last_column = columns - 9'd1;
-  assign last_row    = rows - 9'd1;
+  always_ff @(posedge clk) begin
+    if (field_start) begin
+      last_column_q <= columns - 9'd1;
+      last_row_q    <= rows - 9'd1;
+      words_q       <= words;
+      height_q      <= height;
+      stride_q      <= job_channel_stride;
+    end
+  end
 
   logic clear;
   logic running_q;
@@ -139,11 +154,11 @@ module asw_projector (
                             && (!request_valid_q || proj_rd_req_ready);
   assign next_source_line = source_line_q + 14'sd1;
   assign next_line_inside = (next_source_line > 14'sd0)
-                            && (next_source_line < $signed({1'b0, height}));
+                            && (next_source_line < signed'({1'b0, height_q}));
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      request_address_q <= line_address_q + {19'd0, request_column_q[8:1]};
+      request_address_q <= step_address(line_address_q, {4'd0, request_column_q[8:1]});
     end
   end
 
@@ -171,13 +186,13 @@ module asw_projector (
           source_line_q  <= next_source_line;
         end else begin
           request_line_q <= '0;
-          if (request_column_q != last_column) begin
+          if (request_column_q != last_column_q) begin
             request_column_q <= request_column_q + 9'd1;
             source_line_q    <= source_line_q - 14'sd16;
           end else begin
             request_column_q <= '0;
             request_row_q    <= request_row_q + 9'd1;
-            if (request_row_q == last_row) begin
+            if (request_row_q == last_row_q) begin
               requests_done_q <= 1'b1;
             end
           end
@@ -199,9 +214,9 @@ module asw_projector (
     end else if (request_load) begin
       if (request_line_q != 5'(LAST_LINE)) begin
         if (next_line_inside) begin
-          line_address_q <= line_address_q + {16'd0, job_channel_stride};
+          line_address_q <= step_address(line_address_q, {1'b0, stride_q});
         end
-      end else if (request_column_q != last_column) begin
+      end else if (request_column_q != last_column_q) begin
         line_address_q <= window_top_q;
       end else begin
         window_top_q <= line_address_q;
@@ -217,15 +232,15 @@ module asw_projector (
   // Line arrival
   // ==========================================================================
 
-  logic       arrival;
-  logic [8:0] arrival_column_q;
-  logic [8:0] arrival_row_q;
-  logic [4:0] arrival_line_q;
-  logic       arrivals_done_q;
-  logic       padding;
-  logic       fill_event;
+  logic              arrival;
+  logic [8:0]        arrival_column_q;
+  logic [8:0]        arrival_row_q;
+  logic [4:0]        arrival_line_q;
+  logic              arrivals_done_q;
+  logic              padding;
+  logic              fill_event;
   logic [CHUNKS-1:0] fill_select_q;
-  logic [1:0] fill_count_q;
+  logic [1:0]        fill_count_q;
 
   assign arrival    = running_q && proj_rd_rsp_valid && proj_rd_rsp_last;
   assign padding    = arrivals_done_q && (fill_count_q != 2'd0);
@@ -245,12 +260,12 @@ module asw_projector (
           arrival_line_q <= arrival_line_q + 5'd1;
         end else begin
           arrival_line_q <= '0;
-          if (arrival_column_q != last_column) begin
+          if (arrival_column_q != last_column_q) begin
             arrival_column_q <= arrival_column_q + 9'd1;
           end else begin
             arrival_column_q <= '0;
             arrival_row_q    <= arrival_row_q + 9'd1;
-            if (arrival_row_q == last_row) begin
+            if (arrival_row_q == last_row_q) begin
               arrivals_done_q <= 1'b1;
             end
           end
@@ -282,7 +297,7 @@ module asw_projector (
     side_q <= {proj_rd_rsp_data[255:248], side_q[LAST_LINE:1]};
   end
 
-  // Window line: column 0 is x = 16 bx - 1, column 16 is x = 16 bx + 15
+  // Window line columns 0 to 16 hold x = 16 bx - 1 to 16 bx + 15
   logic [135:0] arrival_pixels;
   logic [7:0]   left_pixel;
 
@@ -345,65 +360,69 @@ module asw_projector (
   // Block vectors
   // ==========================================================================
 
-  // The vector of the next block is turned into its write origin here while
-  // the current block is computed. Y0 times the stride is formed by shift
-  // and add, at most eleven cycles.
+  // The vector of the upcoming block is turned into the address of its first
+  // destination word while the current block is computed. The word offset
+  // and Y0 times the stride are added by shift and add, each addition split
+  // into a low and a high half cycle, at most 24 cycles.
   typedef enum logic [1:0] {
-    NEXT_EMPTY,
-    NEXT_MULTIPLY,
-    NEXT_READY,
-    NEXT_CLAIMED
-  } next_state_t;
+    UPCOMING_EMPTY,
+    UPCOMING_MULTIPLY,
+    UPCOMING_READY,
+    UPCOMING_CLAIMED
+  } upcoming_state_t;
 
-  next_state_t        next_state_q;
-  next_state_t        next_state_d;
+  upcoming_state_t    upcoming_state_q;
+  upcoming_state_t    upcoming_state_d;
   logic [8:0]         vector_column_q;
   logic [8:0]         vector_row_q;
   logic               vectors_done_q;
-  logic [1:0]         next_fx_q;
-  logic [1:0]         next_fy_q;
-  logic [4:0]         next_offset_q;
-  logic signed [10:0] next_word_q;
-  logic signed [15:0] next_line_q;
-  logic [4:0]         next_rows_q;
-  logic               next_last_q;
-  logic [26:0]        next_address_q;
+  logic [1:0]         upcoming_fx_q;
+  logic [1:0]         upcoming_fy_q;
+  logic [4:0]         upcoming_offset_q;
+  logic signed [10:0] upcoming_word_q;
+  logic signed [15:0] upcoming_line_q;
+  logic [4:0]         upcoming_rows_q;
+  logic               upcoming_last_q;
+  logic [26:0]        upcoming_address_q;
   logic [26:0]        multiplicand_q;
   logic [10:0]        multiplier_q;
+  logic               word_pending_q;
+  logic               high_half_q;
+  logic               carry_q;
 
   logic               vector_take;
-  logic               next_copy;
+  logic               upcoming_copy;
   logic               block_claim;
   logic signed [15:0] origin_x;
   logic signed [15:0] origin_y;
   logic [12:0]        rows_below;
 
   assign vector_take = pvec_valid && pvec_ready;
-  assign origin_x    = $signed({3'd0, vector_column_q, 4'd0}) + ($signed(pvec_dx) >>> 2);
-  assign origin_y    = $signed({3'd0, vector_row_q, 4'd0}) + ($signed(pvec_dy) >>> 2);
-  assign rows_below  = height - {vector_row_q, 4'd0};
+  assign origin_x    = signed'({3'd0, vector_column_q, 4'd0}) + (signed'(pvec_dx) >>> 2);
+  assign origin_y    = signed'({3'd0, vector_row_q, 4'd0}) + (signed'(pvec_dy) >>> 2);
+  assign rows_below  = height_q - {vector_row_q, 4'd0};
 
   always_comb begin
-    next_state_d = next_state_q;
-    case (next_state_q)
-      NEXT_EMPTY: begin
+    upcoming_state_d = upcoming_state_q;
+    case (upcoming_state_q)
+      UPCOMING_EMPTY: begin
         if (vector_take) begin
-          next_state_d = NEXT_MULTIPLY;
+          upcoming_state_d = UPCOMING_MULTIPLY;
         end
       end
-      NEXT_MULTIPLY: begin
-        if (multiplier_q == 11'd0) begin
-          next_state_d = NEXT_READY;
+      UPCOMING_MULTIPLY: begin
+        if (!word_pending_q && !high_half_q && (multiplier_q == 11'd0)) begin
+          upcoming_state_d = UPCOMING_READY;
         end
       end
-      NEXT_READY: begin
+      UPCOMING_READY: begin
         if (block_claim) begin
-          next_state_d = NEXT_CLAIMED;
+          upcoming_state_d = UPCOMING_CLAIMED;
         end
       end
       default: begin
-        if (next_copy) begin
-          next_state_d = NEXT_EMPTY;
+        if (upcoming_copy) begin
+          upcoming_state_d = UPCOMING_EMPTY;
         end
       end
     endcase
@@ -411,21 +430,21 @@ module asw_projector (
 
   always_ff @(posedge clk) begin
     if (clear || field_start) begin
-      next_state_q    <= NEXT_EMPTY;
-      vector_column_q <= '0;
-      vector_row_q    <= '0;
-      vectors_done_q  <= 1'b0;
-      pvec_ready      <= 1'b0;
+      upcoming_state_q <= UPCOMING_EMPTY;
+      vector_column_q  <= '0;
+      vector_row_q     <= '0;
+      vectors_done_q   <= 1'b0;
+      pvec_ready       <= 1'b0;
     end else begin
-      next_state_q <= next_state_d;
-      pvec_ready   <= running_q && (next_state_d == NEXT_EMPTY) && !vectors_done_q;
+      upcoming_state_q <= upcoming_state_d;
+      pvec_ready       <= running_q && (upcoming_state_d == UPCOMING_EMPTY) && !vectors_done_q;
       if (vector_take) begin
-        if (vector_column_q != last_column) begin
+        if (vector_column_q != last_column_q) begin
           vector_column_q <= vector_column_q + 9'd1;
         end else begin
           vector_column_q <= '0;
           vector_row_q    <= vector_row_q + 9'd1;
-          if (vector_row_q == last_row) begin
+          if (vector_row_q == last_row_q) begin
             vectors_done_q <= 1'b1;
           end
         end
@@ -433,24 +452,46 @@ module asw_projector (
     end
   end
 
+  // Origin address from the base, the word offset and Y0 times the stride
+  logic [26:0] addend;
+  logic [14:0] low_sum;
+  logic        skip_bit;
+
+  assign addend   = word_pending_q ? 27'(upcoming_word_q) : (multiplier_q[0] ? multiplicand_q : 27'd0);
+  assign low_sum  = {1'b0, upcoming_address_q[13:0]} + {1'b0, addend[13:0]};
+  assign skip_bit = !word_pending_q && !multiplier_q[0];
+
   always_ff @(posedge clk) begin
     if (vector_take) begin
-      next_fx_q      <= pvec_dx[1:0];
-      next_fy_q      <= pvec_dy[1:0];
-      next_offset_q  <= origin_x[4:0];
-      next_word_q    <= origin_x[15:5];
-      next_line_q    <= origin_y;
-      next_rows_q    <= (rows_below > 13'd16) ? 5'd16 : rows_below[4:0];
-      next_last_q    <= (vector_column_q == last_column) && (vector_row_q == last_row);
-      next_address_q <= job_dest_base;
-      multiplicand_q <= 27'(origin_y);
-      multiplier_q   <= job_channel_stride;
-    end else if (next_state_q == NEXT_MULTIPLY) begin
-      if (multiplier_q[0]) begin
-        next_address_q <= next_address_q + multiplicand_q;
+      upcoming_fx_q      <= pvec_dx[1:0];
+      upcoming_fy_q      <= pvec_dy[1:0];
+      upcoming_offset_q  <= origin_x[4:0];
+      upcoming_word_q    <= origin_x[15:5];
+      upcoming_line_q    <= origin_y;
+      upcoming_rows_q    <= (rows_below > 13'd16) ? 5'd16 : rows_below[4:0];
+      upcoming_last_q    <= (vector_column_q == last_column_q) && (vector_row_q == last_row_q);
+      upcoming_address_q <= job_dest_base;
+      multiplicand_q     <= 27'(origin_y);
+      multiplier_q       <= stride_q;
+      word_pending_q     <= 1'b1;
+      high_half_q        <= 1'b0;
+    end else if (upcoming_state_q == UPCOMING_MULTIPLY) begin
+      if (!high_half_q && !skip_bit) begin
+        upcoming_address_q[13:0] <= low_sum[13:0];
+        carry_q                  <= low_sum[14];
+        high_half_q              <= 1'b1;
+      end else begin
+        if (high_half_q) begin
+          upcoming_address_q[26:14] <= upcoming_address_q[26:14] + addend[26:14] + {12'd0, carry_q};
+          high_half_q               <= 1'b0;
+        end
+        if (word_pending_q) begin
+          word_pending_q <= 1'b0;
+        end else begin
+          multiplicand_q <= {multiplicand_q[25:0], 1'b0};
+          multiplier_q   <= {1'b0, multiplier_q[10:1]};
+        end
       end
-      multiplicand_q <= {multiplicand_q[25:0], 1'b0};
-      multiplier_q   <= {1'b0, multiplier_q[10:1]};
     end
   end
 
@@ -481,19 +522,19 @@ module asw_projector (
   assign consume_ready = |(chunk_full_q & consume_select_q);
   assign block_start   = (consume_line_q == 5'd0) && !consume_half_q;
   assign consume_fire  = running_q && advance && consume_ready
-                         && (!block_start || next_state_q == NEXT_READY);
+                         && (!block_start || upcoming_state_q == UPCOMING_READY);
   assign block_claim   = consume_fire && block_start;
   assign consume_shift = consume_fire && consume_half_q;
 
   assign chunk_released = consume_shift && (consume_count_q == 2'(CHUNK_ROWS - 1));
 
-  logic       stage1_valid_q;
-  logic [4:0] stage1_line_q;
-  logic       stage1_half_q;
-  logic [1:0] stage1_fx_q;
-  logic [1:0] stage1_fy_q;
+  logic        stage1_valid_q;
+  logic [4:0]  stage1_line_q;
+  logic        stage1_half_q;
+  logic [1:0]  stage1_fx_q;
+  logic [1:0]  stage1_fy_q;
   logic [71:0] stage1_pixels_q;
-  logic       stage1_clk;
+  logic        stage1_clk;
 
   asw_clock_gate u_stage1_gate (
     .clk         (clk),
@@ -507,14 +548,14 @@ module asw_projector (
     stage1_pixels_q <= consume_half_q ? head_line[135:64] : head_line[71:0];
     stage1_line_q   <= consume_line_q;
     stage1_half_q   <= consume_half_q;
-    stage1_fx_q     <= block_start ? next_fx_q : compute_fx_q;
-    stage1_fy_q     <= block_start ? next_fy_q : compute_fy_q;
+    stage1_fx_q     <= block_start ? upcoming_fx_q : compute_fx_q;
+    stage1_fy_q     <= block_start ? upcoming_fy_q : compute_fy_q;
   end
 
   always_ff @(posedge clk) begin
     if (block_claim) begin
-      compute_fx_q <= next_fx_q;
-      compute_fy_q <= next_fy_q;
+      compute_fx_q <= upcoming_fx_q;
+      compute_fy_q <= upcoming_fy_q;
     end
   end
 
@@ -558,8 +599,7 @@ module asw_projector (
   // Horizontal interpolation
   // ==========================================================================
 
-  // h = (4 - fx) S(x) + fx S(x - 1), kept as ten-bit sums. Each weighted
-  // sum is built from 2a, a + b and 2b to avoid small multipliers.
+  // h = (4 - fx) S(x) + fx S(x - 1), kept as ten-bit sums
   logic [11:0] horizontal_sum [8];
   logic [79:0] horizontal;
 
@@ -685,7 +725,7 @@ module asw_projector (
   assign pack_start       = pack_valid && (stage3_line_q == 5'd0) && !stage3_half_q;
   assign pack_first_half  = pack_valid && (stage3_line_q != 5'd0) && !stage3_half_q;
   assign pack_second_half = pack_valid && (stage3_line_q != 5'd0) && stage3_half_q;
-  assign next_copy        = pack_start;
+  assign upcoming_copy    = pack_start;
 
   // Row placement
   logic               row_inside;
@@ -695,31 +735,29 @@ module asw_projector (
   logic               two_words;
   logic               first_beat;
   logic               second_beat;
-  logic [26:0]        first_address;
   logic               joined;
 
-  assign row_inside         = !block_line_q[15] && (block_line_q[14:0] < {2'd0, height})
+  assign row_inside         = !block_line_q[15] && (block_line_q[14:0] < {2'd0, height_q})
                               && (block_rows_q != 5'd0);
   assign second_word        = block_word_q + 11'sd1;
-  assign first_word_inside  = !block_word_q[10] && (block_word_q[9:0] < {2'd0, words});
-  assign second_word_inside = !second_word[10] && (second_word[9:0] < {2'd0, words});
+  assign first_word_inside  = !block_word_q[10] && (block_word_q[9:0] < {2'd0, words_q});
+  assign second_word_inside = !second_word[10] && (second_word[9:0] < {2'd0, words_q});
   assign two_words          = (block_offset_q > 5'd16);
   assign first_beat         = row_inside && first_word_inside;
   assign second_beat        = row_inside && two_words && second_word_inside;
-  assign first_address      = block_address_q + 27'(block_word_q) + {26'd0, !first_beat};
-  assign joined             = first_beat && second_beat && (first_address[6:0] != 7'h7F);
+  assign joined             = first_beat && second_beat && (block_address_q[6:0] != 7'h7F);
 
   always_ff @(posedge clk) begin
     if (pack_start) begin
-      block_offset_q  <= next_offset_q;
-      block_word_q    <= next_word_q;
-      block_line_q    <= next_line_q;
-      block_rows_q    <= next_rows_q;
-      block_address_q <= next_address_q;
-      block_last_q    <= next_last_q;
+      block_offset_q  <= upcoming_offset_q;
+      block_word_q    <= upcoming_word_q;
+      block_line_q    <= upcoming_line_q;
+      block_rows_q    <= upcoming_rows_q;
+      block_address_q <= upcoming_address_q;
+      block_last_q    <= upcoming_last_q;
     end else if (pack_second_half) begin
       block_line_q    <= block_line_q + 16'sd1;
-      block_address_q <= block_address_q + {16'd0, job_channel_stride};
+      block_address_q <= step_address(block_address_q, {1'b0, stride_q});
       if (block_rows_q != 5'd0) begin
         block_rows_q <= block_rows_q - 5'd1;
       end
@@ -748,16 +786,20 @@ module asw_projector (
     .gated_clk   (right_clk)
   );
 
+  // The address of the second word is formed while the left half passes.
+  logic [26:0] second_address_q;
+
   always_ff @(posedge left_clk) begin
-    left_pixels_q <= stage3_pixels_q;
+    left_pixels_q    <= stage3_pixels_q;
+    second_address_q <= block_address_q + 27'd1;
   end
 
   always_ff @(posedge right_clk) begin
     right_pixels_q <= stage3_pixels_q;
   end
 
-  // Byte rotation: pixel i of the row lands in byte (offset + i) mod 32 of
-  // either word, so one rotated copy serves both beats.
+  // Pixel i of a row lands in byte (offset + i) mod 32 of its word, so one
+  // rotated copy serves both beats.
   logic         second_pending_q;
   logic         second_address_pending_q;
   logic [127:0] row_pixels;
@@ -816,11 +858,11 @@ module asw_projector (
   end
 
   always_ff @(posedge aw_clk) begin
-    if (second_address_pending_q) begin
-      proj_wr_aw_addr <= proj_wr_aw_addr + 27'd1;
+    if (second_address_pending_q || !first_beat) begin
+      proj_wr_aw_addr <= second_address_q;
       proj_wr_aw_len  <= 4'd0;
     end else begin
-      proj_wr_aw_addr <= first_address;
+      proj_wr_aw_addr <= block_address_q;
       proj_wr_aw_len  <= {3'd0, joined};
     end
   end

@@ -50,18 +50,6 @@ module asw_vector_store (
 );
 
   // ==========================================================================
-  // Geometry
-  // ==========================================================================
-
-  logic [8:0] columns;
-  logic [8:0] rows;
-  logic [6:0] row_beats;
-
-  assign columns   = job_frame_width[12:4];
-  assign rows      = job_frame_height[12:4] + {8'd0, (job_frame_height[3:0] != 4'd0)};
-  assign row_beats = columns[8:2] + {6'd0, (columns[1:0] != 2'd0)};
-
-  // ==========================================================================
   // Job state
   // ==========================================================================
 
@@ -71,37 +59,76 @@ module asw_vector_store (
   assign start = motion_start || field_start;
   assign clear = !rst_n || job_flush;
 
+  // The kind of job is sampled at its start, which keeps the widely used
+  // level local.
   logic active_q;
+  logic field_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       active_q <= 1'b0;
+      field_q  <= 1'b0;
     end else if (start) begin
       active_q <= 1'b1;
+      field_q  <= job_field;
     end
   end
 
   logic motion;
   logic field;
 
-  assign motion = active_q && !job_field;
-  assign field  = active_q && job_field;
+  assign motion = active_q && !field_q;
+  assign field  = active_q && field_q;
 
-  // Rows being written into and read out of the banks. In a motion job the
-  // search fills and the vector writer drains; in a field job the vector
-  // reader fills and the extrapolator drains.
+  // ==========================================================================
+  // Geometry
+  // ==========================================================================
+
+  logic [8:0] columns;
+  logic [8:0] rows;
+  logic [6:0] row_beats;
+  logic       empty_frame;
+
+  assign columns     = job_frame_width[12:4];
+  assign rows        = job_frame_height[12:4] + {8'd0, (job_frame_height[3:0] != 4'd0)};
+  assign row_beats   = columns[8:2] + {6'd0, (columns[1:0] != 2'd0)};
+  assign empty_frame = (columns == 9'd0) || (rows == 9'd0);
+
+  // Sizes derived from the shadow configuration are registered at the job
+  // start, so no path runs from the configuration into the counters.
+  logic [8:0]  rows_q;
+  logic [8:0]  last_column_q;
+  logic [8:0]  before_last_column_q;
+  logic [8:0]  last_row_q;
+  logic [6:0]  row_beats_q;
+  logic [6:0]  last_beat_q;
+  logic        partial_row_q;
+  logic        empty_q;
+  logic [10:0] stride_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rows_q               <= rows;
+      last_column_q        <= columns - 9'd1;
+      before_last_column_q <= columns - 9'd2;
+      last_row_q           <= rows - 9'd1;
+      row_beats_q          <= row_beats;
+      last_beat_q          <= row_beats - 7'd1;
+      partial_row_q        <= columns[1];
+      empty_q              <= empty_frame;
+      stride_q             <= job_vector_stride;
+    end
+  end
+
+  // Rows being written into and read out of the banks. The search fills and
+  // the vector writer drains in a motion job, and the vector reader fills
+  // and the extrapolator drains in a field job.
   logic [8:0]  fill_row_q;
   logic [8:0]  fill_column_q;
   logic [8:0]  drain_row_q;
   logic [8:0]  drain_column_q;
   logic [26:0] row_address_q;
   logic [6:0]  row_beat_q;
-
-  logic [8:0] last_column;
-  logic       empty_frame;
-
-  assign last_column = columns - 9'd1;
-  assign empty_frame = (columns == 9'd0) || (rows == 9'd0);
 
   // ==========================================================================
   // Bank ports
@@ -116,7 +143,7 @@ module asw_vector_store (
   logic        read_bank_q;
   logic [63:0] read_data;
 
-  assign bank_write_data = job_field ? lane_q[0] : vec_data;
+  assign bank_write_data = field_q ? lane_q[0] : vec_data;
 
   // A read that meets a write on the same bank waits a cycle.
   assign drain_read = drain_wanted && !(fill_write && (fill_row_q[0] == drain_row_q[0]));
@@ -151,7 +178,8 @@ module asw_vector_store (
   // ==========================================================================
 
   // Four entries of one beat. The vector writer shifts bank words in at the
-  // top; the vector reader loads a whole beat and shifts it out at the bottom.
+  // top, and the vector reader loads a whole beat and shifts it out at the
+  // bottom.
   logic lane_load;
   logic lane_shift;
   logic lane_clk;
@@ -188,7 +216,7 @@ module asw_vector_store (
   logic [4:0]  burst_beats;
 
   assign beat_address = row_address_q + {20'd0, row_beat_q};
-  assign beats_left   = row_beats - row_beat_q;
+  assign beats_left   = row_beats_q - row_beat_q;
   assign page_left    = 8'd128 - {1'b0, beat_address[6:0]};
 
   // Bursts stop at 16 beats, at the row end and at a 4 KB boundary.
@@ -228,11 +256,11 @@ module asw_vector_store (
   logic          writer_beat_taken;
   logic          writer_row_done;
 
-  assign row_ready         = (drain_row_q < fill_row_q) && (drain_row_q < rows);
+  assign row_ready         = (drain_row_q < fill_row_q) && (drain_row_q < rows_q);
   assign writer_start      = motion && (writer_state_q == WRITER_IDLE) && row_ready
                              && !port_valid_q;
   assign writer_beat_taken = w_valid_q && vwrite_wr_w_ready;
-  assign writer_row_done   = writer_beat_taken && w_last_q && (row_beat_q == row_beats - 7'd1);
+  assign writer_row_done   = writer_beat_taken && w_last_q && (row_beat_q == last_beat_q);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -261,7 +289,7 @@ module asw_vector_store (
             writer_state_q <= WRITER_BEAT;
             w_valid_q      <= 1'b1;
             w_last_q       <= (burst_left_q == 5'd1);
-            w_partial_q    <= columns[1] && (row_beat_q == row_beats - 7'd1);
+            w_partial_q    <= partial_row_q && (row_beat_q == last_beat_q);
           end
         end
         default: begin
@@ -280,7 +308,7 @@ module asw_vector_store (
     end
   end
 
-  assign vwrite_wr_aw_valid = port_valid_q && !job_field;
+  assign vwrite_wr_aw_valid = port_valid_q && !field_q;
   assign vwrite_wr_aw_addr  = port_address_q;
   assign vwrite_wr_aw_len   = port_length_q;
   assign vwrite_wr_w_valid  = w_valid_q;
@@ -307,11 +335,11 @@ module asw_vector_store (
 
   // The bank of a row is free once the row two before it has been read out.
   assign bank_free       = ({1'b0, fill_row_q} <= {1'b0, drain_row_q} + 10'd1);
-  assign reader_start    = field && (reader_state_q == READER_IDLE) && (fill_row_q < rows)
-                           && bank_free && !empty_frame;
+  assign reader_start    = field && (reader_state_q == READER_IDLE) && (fill_row_q < rows_q)
+                           && bank_free && !empty_q;
   assign fill_write      = (motion && vec_valid) || (reader_state_q == READER_WRITE);
   assign reader_row_done = (reader_state_q == READER_WRITE) && (writes_q == 2'd3)
-                           && (row_beat_q == row_beats - 7'd1);
+                           && (row_beat_q == last_beat_q);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -345,7 +373,7 @@ module asw_vector_store (
     end
   end
 
-  assign vread_rd_req_valid = port_valid_q && job_field;
+  assign vread_rd_req_valid = port_valid_q && field_q;
   assign vread_rd_req_addr  = port_address_q;
   assign vread_rd_req_len   = port_length_q;
 
@@ -360,7 +388,7 @@ module asw_vector_store (
   // a field job.
   logic port_taken;
 
-  assign port_taken = port_valid_q && (job_field ? vread_rd_req_ready : vwrite_wr_aw_ready);
+  assign port_taken = port_valid_q && (field_q ? vread_rd_req_ready : vwrite_wr_aw_ready);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -375,7 +403,7 @@ module asw_vector_store (
   always_ff @(posedge clk) begin
     if (writer_start || reader_start) begin
       port_address_q <= beat_address;
-      port_length_q  <= job_field ? 4'd0 : burst_beats[3:0] - 4'd1;
+      port_length_q  <= field_q ? 4'd0 : burst_beats[3:0] - 4'd1;
     end
   end
 
@@ -395,7 +423,7 @@ module asw_vector_store (
       row_beat_q     <= '0;
     end else begin
       if (motion && fill_write) begin
-        if (fill_column_q == last_column) begin
+        if (fill_column_q == last_column_q) begin
           fill_column_q <= '0;
           fill_row_q    <= fill_row_q + 9'd1;
         end else begin
@@ -414,7 +442,7 @@ module asw_vector_store (
         if (motion && writer_row_done) begin
           drain_column_q <= '0;
           drain_row_q    <= drain_row_q + 9'd1;
-        end else if (field && drain_column_q == last_column) begin
+        end else if (field && drain_column_q == last_column_q) begin
           drain_column_q <= '0;
           drain_row_q    <= drain_row_q + 9'd1;
         end else begin
@@ -433,7 +461,7 @@ module asw_vector_store (
     if (start) begin
       row_address_q <= job_vector_base;
     end else if (writer_row_done || reader_row_done) begin
-      row_address_q <= row_address_q + {16'd0, job_vector_stride};
+      row_address_q <= row_address_q + {16'd0, stride_q};
     end
   end
 
@@ -447,7 +475,7 @@ module asw_vector_store (
   logic read_pending_q;
   logic fvec_clk;
 
-  assign readable          = (drain_row_q < rows)
+  assign readable          = (drain_row_q < rows_q)
                              && ((drain_row_q < fill_row_q) || (drain_column_q < fill_column_q));
   assign extrapolator_read = field && readable && !read_pending_q && (!fvec_valid || fvec_ready);
   assign drain_wanted      = (motion && writer_state_q == WRITER_READ && reads_q != 3'd4)
@@ -483,38 +511,19 @@ module asw_vector_store (
   // Search handshake
   // ==========================================================================
 
-  // Space is withdrawn one vector early: it also drops while the vector
-  // after the next would open a row whose bank is still draining, so the
-  // search may test it before its previous vector has arrived.
-  logic [8:0] fill_row_d;
-  logic [8:0] fill_column_d;
-  logic [8:0] drain_row_d;
-  logic       opens_row;
-  logic       closes_row;
-  logic       this_bank_free;
-  logic       next_bank_free;
+  // Space is withdrawn early. It drops while any of the next three vectors
+  // would open a row whose bank is still draining, because the search may
+  // test it before its previous vector has arrived. The level is formed
+  // from registered counts only.
+  logic opens_row;
+  logic opens_next_row;
+  logic this_bank_free;
+  logic next_bank_free;
 
-  always_comb begin
-    fill_row_d    = fill_row_q;
-    fill_column_d = fill_column_q;
-    drain_row_d   = drain_row_q;
-    if (motion && vec_valid) begin
-      if (fill_column_q == last_column) begin
-        fill_column_d = '0;
-        fill_row_d    = fill_row_q + 9'd1;
-      end else begin
-        fill_column_d = fill_column_q + 9'd1;
-      end
-    end
-    if (motion && writer_row_done) begin
-      drain_row_d = drain_row_q + 9'd1;
-    end
-  end
-
-  assign opens_row      = (fill_column_d == 9'd0);
-  assign closes_row     = (fill_column_d == last_column);
-  assign this_bank_free = ({1'b0, fill_row_d} <= {1'b0, drain_row_d} + 10'd1);
-  assign next_bank_free = (fill_row_d <= drain_row_d);
+  assign opens_row      = (fill_column_q == 9'd0);
+  assign opens_next_row = (fill_column_q == last_column_q) || (fill_column_q == before_last_column_q);
+  assign this_bank_free = ({1'b0, fill_row_q} <= {1'b0, drain_row_q} + 10'd1);
+  assign next_bank_free = (fill_row_q <= drain_row_q);
 
   // A frame without blocks has no rows to write, so the job ends at once.
   always_ff @(posedge clk) begin
@@ -522,8 +531,8 @@ module asw_vector_store (
       vec_space       <= 1'b1;
       vectors_written <= !clear && motion_start && empty_frame;
     end else begin
-      vec_space       <= !(opens_row && !this_bank_free) && !(closes_row && !next_bank_free);
-      vectors_written <= motion && writer_row_done && (drain_row_q == rows - 9'd1);
+      vec_space       <= !(opens_row && !this_bank_free) && !(opens_next_row && !next_bank_free);
+      vectors_written <= motion && writer_row_done && (drain_row_q == last_row_q);
     end
   end
 
