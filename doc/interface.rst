@@ -46,7 +46,8 @@ rises 0 to 150 ps after the ``clk`` edge that it follows, at the block's
 pins. Every path between the two domains is timed as a synchronous path.
 
 Both resets are synchronous and must be held low for at least four cycles of
-their own clock. ``rst_n`` is also the ARESETn of both AXI4 masters and
+their own clock. The block registers each reset pin once, so its logic enters
+and leaves reset one cycle of that clock after the pin. ``rst_n`` is also the ARESETn of both AXI4 masters and
 ``lite_rst_n`` the ARESETn of the AXI4-Lite slave.
 
 2.2 AXI4 read master
@@ -158,7 +159,11 @@ Every READY output and every master VALID output is its registered value
 ANDed with the reset pin of its domain, so no port accepts or offers a
 transfer in a cycle in which that reset is low. The AXI4 masters use
 ``rst_n`` and the AXI4-Lite slave uses ``lite_rst_n``. ``RREADY`` and
-``BREADY`` are high in every cycle in which ``rst_n`` is high.
+``BREADY`` are high in every cycle in which ``rst_n`` is high, including the
+first cycle after it rises while the masters are still in reset, which is
+safe because the NoC side resets with ``rst_n`` and no request is
+outstanding. ``AWREADY``, ``WREADY`` and ``ARREADY`` are first high in the
+third ``lite_clk`` cycle in which ``lite_rst_n`` is high.
 
 3 Registers
 ===========
@@ -212,7 +217,8 @@ registers hold byte pitches whose bits 4:0 are zero and that are below
 65,536. Bits 4:0 of both read as zero and ignore writes. The counters at
 0x54 to 0x64 and 0x70 are cleared when a motion job starts, and
 ``FIELD_CYCLES`` when a field job starts. ``STROBES_MISSED`` is cleared only
-by ``rst_n``. The counters wrap at 2^32.
+by ``rst_n``, and two strobes missed in one cycle are counted over two
+consecutive cycles. The counters wrap at 2^32.
 
 3.2 COMMAND
 -----------
@@ -269,7 +275,7 @@ Bit    Name               Set when
 5      ``STROBE_MISSED``  A strobe started no job (section 4.7)
 =====  =================  ==================================================
 
-An event is set one to three ``lite_clk`` cycles after its cause. If an
+An event is set two to three ``lite_clk`` cycles after its cause. If an
 event and a write of 1 to its bit meet in one cycle, the bit stays set.
 
 4 Operation

@@ -17,7 +17,7 @@ register file, which runs on ``lite_clk``. The search engine is grouped in
 ====================  ====================================================
 Module                Contents
 ====================  ====================================================
-``asw``               Top, port wiring only
+``asw``               Top, reset registers, port handshake gating, wiring
 ``asw_axil_regs``     AXI4-Lite slave, registers, interrupt (``lite_clk``)
 ``asw_job_ctrl``      Command handshake, shadow configuration, strobe,
                       job sequencing, stop and drain, job counters
@@ -35,8 +35,9 @@ Module                Contents
 2 Conventions
 =============
 
-Signals between units are registered at the driving unit unless a row says
-otherwise. A ``valid``/``ready`` pair transfers in a cycle in which both are
+Every unit receives its domain's reset from a register in the top, one
+cycle behind the pin. Signals between units are registered at the driving
+unit unless a row says otherwise. A ``valid``/``ready`` pair transfers in a cycle in which both are
 high. A pulse is high for one ``clk`` cycle. Every unit that holds job state
 returns it to idle while ``job_flush`` is high, exactly as on ``rst_n``,
 and ignores its other inputs meanwhile, except the two masters, which drain

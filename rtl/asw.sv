@@ -66,6 +66,82 @@ module asw #(
 );
 
   // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // The logic of each domain resets from a register of its pin, so the pin
+  // itself drives only the handshake gating below and every reset tree
+  // starts from a flop. The units enter and leave reset one cycle of their
+  // own clock after the pin.
+  logic core_rst_n_q;
+  logic lite_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    core_rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge lite_clk) begin
+    lite_rst_n_q <= lite_rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Port handshakes
+  // --------------------------------------------------------------------------
+
+  logic         read_arvalid;
+  logic         read_arready;
+  logic         read_rvalid;
+
+  logic         write_awvalid;
+  logic         write_awready;
+  logic         write_wvalid;
+  logic         write_wready;
+  logic         write_bvalid;
+
+  logic         lite_awvalid;
+  logic         lite_awready;
+  logic         lite_wvalid;
+  logic         lite_wready;
+  logic         lite_bvalid;
+  logic         lite_bready;
+  logic         lite_arvalid;
+  logic         lite_arready;
+  logic         lite_rvalid;
+  logic         lite_rready;
+
+  // The registered READY and VALID values are zero only from the third
+  // cycle of a reset, so every handshake signal at the ports is gated by its
+  // domain's reset pin. The inputs are gated as well, so that a unit never
+  // counts a transfer that its port did not make.
+  assign m_axi_rd_arvalid = read_arvalid & rst_n;
+  assign read_arready     = m_axi_rd_arready & rst_n;
+  assign read_rvalid      = m_axi_rd_rvalid & rst_n;
+
+  assign m_axi_wr_awvalid = write_awvalid & rst_n;
+  assign m_axi_wr_wvalid  = write_wvalid & rst_n;
+  assign write_awready    = m_axi_wr_awready & rst_n;
+  assign write_wready     = m_axi_wr_wready & rst_n;
+  assign write_bvalid     = m_axi_wr_bvalid & rst_n;
+
+  // RREADY and BREADY follow the pin alone and are high in every cycle in
+  // which rst_n is high, the first one after a reset included. No beat or
+  // response can arrive in that cycle, because the NoC side resets with the
+  // same pin and no request has been sent yet.
+  assign m_axi_rd_rready  = rst_n;
+  assign m_axi_wr_bready  = rst_n;
+
+  assign s_axil_awready   = lite_awready & lite_rst_n;
+  assign s_axil_wready    = lite_wready & lite_rst_n;
+  assign s_axil_bvalid    = lite_bvalid & lite_rst_n;
+  assign s_axil_arready   = lite_arready & lite_rst_n;
+  assign s_axil_rvalid    = lite_rvalid & lite_rst_n;
+  assign lite_awvalid     = s_axil_awvalid & lite_rst_n;
+  assign lite_wvalid      = s_axil_wvalid & lite_rst_n;
+  assign lite_bready      = s_axil_bready & lite_rst_n;
+  assign lite_arvalid     = s_axil_arvalid & lite_rst_n;
+  assign lite_rready      = s_axil_rready & lite_rst_n;
+
+  // --------------------------------------------------------------------------
   // Configuration and commands
   // --------------------------------------------------------------------------
 
@@ -217,25 +293,25 @@ module asw #(
     .SAD_ELEMENTS (SAD_ELEMENTS)
   ) u_regs (
     .lite_clk                    (lite_clk),
-    .lite_rst_n                  (lite_rst_n),
+    .lite_rst_n                  (lite_rst_n_q),
     .scan_en                     (scan_en),
     .s_axil_awaddr               (s_axil_awaddr),
-    .s_axil_awvalid              (s_axil_awvalid),
-    .s_axil_awready              (s_axil_awready),
+    .s_axil_awvalid              (lite_awvalid),
+    .s_axil_awready              (lite_awready),
     .s_axil_wdata                (s_axil_wdata),
     .s_axil_wstrb                (s_axil_wstrb),
-    .s_axil_wvalid               (s_axil_wvalid),
-    .s_axil_wready               (s_axil_wready),
+    .s_axil_wvalid               (lite_wvalid),
+    .s_axil_wready               (lite_wready),
     .s_axil_bresp                (s_axil_bresp),
-    .s_axil_bvalid               (s_axil_bvalid),
-    .s_axil_bready               (s_axil_bready),
+    .s_axil_bvalid               (lite_bvalid),
+    .s_axil_bready               (lite_bready),
     .s_axil_araddr               (s_axil_araddr),
-    .s_axil_arvalid              (s_axil_arvalid),
-    .s_axil_arready              (s_axil_arready),
+    .s_axil_arvalid              (lite_arvalid),
+    .s_axil_arready              (lite_arready),
     .s_axil_rdata                (s_axil_rdata),
     .s_axil_rresp                (s_axil_rresp),
-    .s_axil_rvalid               (s_axil_rvalid),
-    .s_axil_rready               (s_axil_rready),
+    .s_axil_rvalid               (lite_rvalid),
+    .s_axil_rready               (lite_rready),
     .irq                         (irq),
     .cfg_frame_width             (cfg_frame_width),
     .cfg_frame_height            (cfg_frame_height),
@@ -278,7 +354,7 @@ module asw #(
 
   asw_job_ctrl u_job_ctrl (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (core_rst_n_q),
     .scan_en                (scan_en),
     .field_strobe           (field_strobe),
     .cfg_frame_width        (cfg_frame_width),
@@ -349,7 +425,7 @@ module asw #(
     .SAD_ELEMENTS (SAD_ELEMENTS)
   ) u_motion (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n_q),
     .scan_en              (scan_en),
     .motion_start         (motion_start),
     .job_flush            (job_flush),
@@ -387,7 +463,7 @@ module asw #(
 
   asw_vector_store u_vector_store (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n_q),
     .scan_en            (scan_en),
     .motion_start       (motion_start),
     .field_start        (field_start),
@@ -428,7 +504,7 @@ module asw #(
 
   asw_extrapolator u_extrapolator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n_q),
     .scan_en        (scan_en),
     .job_flush      (job_flush),
     .job_time_ratio (job_time_ratio),
@@ -447,7 +523,7 @@ module asw #(
 
   asw_projector u_projector (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n_q),
     .scan_en            (scan_en),
     .field_start        (field_start),
     .job_flush          (job_flush),
@@ -485,7 +561,7 @@ module asw #(
 
   asw_axi_read u_axi_read (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n_q),
     .scan_en            (scan_en),
     .job_field          (job_field),
     .job_flush          (job_flush),
@@ -512,13 +588,13 @@ module asw #(
     .proj_rd_rsp_last   (proj_rd_rsp_last),
     .m_axi_rd_araddr    (m_axi_rd_araddr),
     .m_axi_rd_arlen     (m_axi_rd_arlen),
-    .m_axi_rd_arvalid   (m_axi_rd_arvalid),
-    .m_axi_rd_arready   (m_axi_rd_arready),
+    .m_axi_rd_arvalid   (read_arvalid),
+    .m_axi_rd_arready   (read_arready),
     .m_axi_rd_rdata     (m_axi_rd_rdata),
     .m_axi_rd_rresp     (m_axi_rd_rresp),
     .m_axi_rd_rlast     (m_axi_rd_rlast),
-    .m_axi_rd_rvalid    (m_axi_rd_rvalid),
-    .m_axi_rd_rready    (m_axi_rd_rready),
+    .m_axi_rd_rvalid    (read_rvalid),
+    .m_axi_rd_rready    (),
     .read_idle          (read_idle),
     .read_error         (read_error),
     .read_beat          (read_beat)
@@ -530,7 +606,7 @@ module asw #(
 
   asw_axi_write u_axi_write (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n_q),
     .scan_en            (scan_en),
     .job_field          (job_field),
     .job_flush          (job_flush),
@@ -554,16 +630,16 @@ module asw #(
     .proj_wr_w_last     (proj_wr_w_last),
     .m_axi_wr_awaddr    (m_axi_wr_awaddr),
     .m_axi_wr_awlen     (m_axi_wr_awlen),
-    .m_axi_wr_awvalid   (m_axi_wr_awvalid),
-    .m_axi_wr_awready   (m_axi_wr_awready),
+    .m_axi_wr_awvalid   (write_awvalid),
+    .m_axi_wr_awready   (write_awready),
     .m_axi_wr_wdata     (m_axi_wr_wdata),
     .m_axi_wr_wstrb     (m_axi_wr_wstrb),
     .m_axi_wr_wlast     (m_axi_wr_wlast),
-    .m_axi_wr_wvalid    (m_axi_wr_wvalid),
-    .m_axi_wr_wready    (m_axi_wr_wready),
+    .m_axi_wr_wvalid    (write_wvalid),
+    .m_axi_wr_wready    (write_wready),
     .m_axi_wr_bresp     (m_axi_wr_bresp),
-    .m_axi_wr_bvalid    (m_axi_wr_bvalid),
-    .m_axi_wr_bready    (m_axi_wr_bready),
+    .m_axi_wr_bvalid    (write_bvalid),
+    .m_axi_wr_bready    (),
     .write_idle         (write_idle),
     .write_error        (write_error)
   );

@@ -179,15 +179,34 @@ module asw_axil_regs #(
     end
   end
 
-  assign s_axil_awready = write_ready_q & lite_rst_n;
-  assign s_axil_wready  = write_ready_q & lite_rst_n;
-  assign s_axil_bvalid  = bvalid_q & lite_rst_n;
+  assign s_axil_awready = write_ready_q;
+  assign s_axil_wready  = write_ready_q;
+  assign s_axil_bvalid  = bvalid_q;
   assign s_axil_bresp   = bresp_q;
 
   // Bits 5:0 of a write with byte 0 strobed
   logic [5:0] write_low_bits;
 
   assign write_low_bits = write_pending_q & write_strobe_q[0] ? write_data_q[5:0] : 6'd0;
+
+  // --------------------------------------------------------------------------
+  // Core pulses
+  // --------------------------------------------------------------------------
+
+  // Acknowledgements and events are two clk cycles long, so exactly one
+  // lite_clk edge takes each of them here before any logic.
+  logic [2:0] command_ack_q;
+  logic [5:0] event_q;
+
+  always_ff @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      command_ack_q <= '0;
+      event_q       <= '0;
+    end else begin
+      command_ack_q <= {ack_stop, ack_field, ack_motion};
+      event_q       <= event_bits;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Commands
@@ -197,16 +216,14 @@ module asw_axil_regs #(
   // command written again just as the core takes the first one is kept.
   logic [2:0] command_q;
   logic [2:0] command_set;
-  logic [2:0] command_ack;
 
   assign command_set = write_index_q == INDEX_COMMAND ? write_low_bits[2:0] : 3'd0;
-  assign command_ack = {ack_stop, ack_field, ack_motion};
 
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
       command_q <= '0;
     end else begin
-      command_q <= (command_q & ~command_ack) | command_set;
+      command_q <= (command_q & ~command_ack_q) | command_set;
     end
   end
 
@@ -230,7 +247,7 @@ module asw_axil_regs #(
     if (!lite_rst_n) begin
       irq_status_q <= '0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | event_bits;
+      irq_status_q <= (irq_status_q & ~irq_clear) | event_q;
     end
   end
 
@@ -363,8 +380,9 @@ module asw_axil_regs #(
     counter_candidate_count
   };
 
-  // The counters and STATUS come straight from clk registers. The clocks
-  // are synchronous, so these are timed paths and need no synchroniser.
+  // The counters and STATUS come straight from clk registers and meet no
+  // logic here but this mux. The clocks are synchronous, so these are timed
+  // paths and need no synchroniser.
   always_comb begin
     case (read_index_q)
       INDEX_ID:         read_value = ID_VALUE;
@@ -414,8 +432,8 @@ module asw_axil_regs #(
     end
   end
 
-  assign s_axil_arready = read_ready_q & lite_rst_n;
-  assign s_axil_rvalid  = rvalid_q & lite_rst_n;
+  assign s_axil_arready = read_ready_q;
+  assign s_axil_rvalid  = rvalid_q;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;
 

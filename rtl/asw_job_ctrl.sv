@@ -101,6 +101,24 @@ module asw_job_ctrl (
   assign strobe_edge = strobe_sample_q & ~strobe_last_q;
 
   // --------------------------------------------------------------------------
+  // Commands
+  // --------------------------------------------------------------------------
+
+  // The command levels are sampled before any logic, because a path from a
+  // lite_clk register to a clk register has one clk period less the
+  // 150 ps phase window. The samples take no reset, so a command written
+  // during a core reset is seen as soon as the reset ends.
+  logic cmd_motion_q;
+  logic cmd_field_q;
+  logic cmd_stop_q;
+
+  always_ff @(posedge clk) begin
+    cmd_motion_q <= cmd_motion;
+    cmd_field_q  <= cmd_field;
+    cmd_stop_q   <= cmd_stop;
+  end
+
+  // --------------------------------------------------------------------------
   // Job state
   // --------------------------------------------------------------------------
 
@@ -117,16 +135,34 @@ module asw_job_ctrl (
   logic       launch_motion_q;
   logic       launch_field_q;
   logic [2:0] ack_q;
+  logic [2:0] ack_history_q [3];
 
-  // The register file clears a taken command up to two cycles after the
-  // acknowledgement, so the level is masked while the pulse lasts.
-  logic motion_waiting;
-  logic field_armed;
-  logic stop_waiting;
+  // A taken command still shows in cmd_*_q for up to five cycles after its
+  // acknowledgement starts (two of the pulse, one lite_clk cycle in the
+  // register file, one in cmd_*_q), so the level is masked that long. The
+  // history resets to ones, so a command acknowledged just before a core
+  // reset is not taken again when the reset ends.
+  logic [2:0] ack_mask;
+  logic       motion_waiting;
+  logic       field_armed;
+  logic       stop_waiting;
 
-  assign motion_waiting = cmd_motion & ~ack_q[0];
-  assign field_armed    = cmd_field & ~ack_q[1];
-  assign stop_waiting   = cmd_stop & ~ack_q[2];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_history_q[0] <= '1;
+      ack_history_q[1] <= '1;
+      ack_history_q[2] <= '1;
+    end else begin
+      ack_history_q[0] <= ack_q;
+      ack_history_q[1] <= ack_history_q[0];
+      ack_history_q[2] <= ack_history_q[1];
+    end
+  end
+
+  assign ack_mask       = ack_q | ack_history_q[0] | ack_history_q[1] | ack_history_q[2];
+  assign motion_waiting = cmd_motion_q & ~ack_mask[0];
+  assign field_armed    = cmd_field_q & ~ack_mask[1];
+  assign stop_waiting   = cmd_stop_q & ~ack_mask[2];
 
   // Strobe outcome
   logic       strobe_pending;
@@ -286,8 +322,10 @@ module asw_job_ctrl (
   // Shadow configuration
   // --------------------------------------------------------------------------
 
-  // The shadow takes no reset. Its gate opens while rst_n is low, so it
-  // copies the register file's settled values during every core reset.
+  // The shadow is the first clk register on the cfg_* paths, and its load
+  // enable comes from registers alone. It takes no reset. Its gate opens
+  // while rst_n is low, so it copies the register file's settled values
+  // during every core reset.
   logic shadow_clk;
 
   asw_clock_gate u_shadow_gate (
@@ -322,82 +360,77 @@ module asw_job_ctrl (
   // Counters
   // --------------------------------------------------------------------------
 
-  logic motion_running;
-  logic field_running;
-  logic motion_cycles_clk;
-  logic field_cycles_clk;
-  logic strobes_missed_clk;
-  logic read_beats_clk;
+  localparam int COUNTER_MOTION_CYCLES  = 0;
+  localparam int COUNTER_FIELD_CYCLES   = 1;
+  localparam int COUNTER_STROBES_MISSED = 2;
+  localparam int COUNTER_READ_BEATS     = 3;
+  localparam int COUNTERS               = 4;
+
+  logic                motion_running;
+  logic                field_running;
+  logic                second_miss_q;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_step;
+  logic [31:0]         counter_value [COUNTERS];
 
   assign motion_running = busy_q & ~job_field_q;
   assign field_running  = busy_q & job_field_q;
 
-  // Motion cycles
-  asw_clock_gate u_motion_cycles_gate (
-    .clk         (clk),
-    .enable      (start_motion | motion_running),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (motion_cycles_clk)
-  );
-
-  always_ff @(posedge motion_cycles_clk) begin
-    if (!rst_n || start_motion) begin
-      counter_motion_cycles <= '0;
-    end else begin
-      counter_motion_cycles <= counter_motion_cycles + 32'd1;
-    end
-  end
-
-  // Field cycles
-  asw_clock_gate u_field_cycles_gate (
-    .clk         (clk),
-    .enable      (start_field | field_running),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (field_cycles_clk)
-  );
-
-  always_ff @(posedge field_cycles_clk) begin
-    if (!rst_n || start_field) begin
-      counter_field_cycles <= '0;
-    end else begin
-      counter_field_cycles <= counter_field_cycles + 32'd1;
-    end
-  end
-
-  // Missed strobes
-  asw_clock_gate u_strobes_missed_gate (
-    .clk         (clk),
-    .enable      (|missed_count),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (strobes_missed_clk)
-  );
-
-  always_ff @(posedge strobes_missed_clk) begin
+  // Two strobes missed in one cycle are counted in that cycle and the next.
+  // Strobe edges lie at least two cycles apart, so the next cycle misses none.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter_strobes_missed <= '0;
+      second_miss_q <= 1'b0;
     end else begin
-      counter_strobes_missed <= counter_strobes_missed + {30'd0, missed_count};
+      second_miss_q <= missed_count[1];
     end
   end
 
-  // Read beats of the motion job
-  asw_clock_gate u_read_beats_gate (
-    .clk         (clk),
-    .enable      (start_motion | (motion_running & read_beat)),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (read_beats_clk)
-  );
+  // Clear and step of each counter
+  assign counter_clear[COUNTER_MOTION_CYCLES]  = start_motion;
+  assign counter_step[COUNTER_MOTION_CYCLES]   = motion_running;
+  assign counter_clear[COUNTER_FIELD_CYCLES]   = start_field;
+  assign counter_step[COUNTER_FIELD_CYCLES]    = field_running;
+  assign counter_clear[COUNTER_STROBES_MISSED] = 1'b0;
+  assign counter_step[COUNTER_STROBES_MISSED]  = (|missed_count) | second_miss_q;
+  assign counter_clear[COUNTER_READ_BEATS]     = start_motion;
+  assign counter_step[COUNTER_READ_BEATS]      = motion_running & read_beat;
 
-  always_ff @(posedge read_beats_clk) begin
-    if (!rst_n || start_motion) begin
-      counter_read_beats <= '0;
-    end else begin
-      counter_read_beats <= counter_read_beats + 32'd1;
+  // The upper half steps on a registered flag of an all-ones lower half, so
+  // no carry runs through 32 bits in one cycle. Every edge of the gated
+  // clock is a step, a clear or a reset.
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count_q;
+    logic        low_full_q;
+
+    asw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_clear[c] | counter_step[c]),
+      .rst_n       (rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n || counter_clear[c]) begin
+        count_q    <= '0;
+        low_full_q <= 1'b0;
+      end else begin
+        count_q[15:0] <= count_q[15:0] + 16'd1;
+        low_full_q    <= count_q[15:0] == 16'hFFFE;
+        if (low_full_q) begin
+          count_q[31:16] <= count_q[31:16] + 16'd1;
+        end
+      end
     end
+
+    assign counter_value[c] = count_q;
   end
+
+  assign counter_motion_cycles  = counter_value[COUNTER_MOTION_CYCLES];
+  assign counter_field_cycles   = counter_value[COUNTER_FIELD_CYCLES];
+  assign counter_strobes_missed = counter_value[COUNTER_STROBES_MISSED];
+  assign counter_read_beats     = counter_value[COUNTER_READ_BEATS];
 
 endmodule
