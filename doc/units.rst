@@ -53,10 +53,12 @@ Every clock gate is an ``asw_clock_gate`` instance with ports ``clk``,
 
 The register file drives the configuration and command levels below from
 ``lite_clk`` registers, and the job controller drives the acknowledgements
-and events from ``clk`` registers. Every core-to-register pulse is two
-``clk`` cycles long, so exactly one ``lite_clk`` edge sees it. The job
-controller ignores a command level for two ``clk`` cycles after
-acknowledging it.
+and events from ``clk`` registers. Each side registers the other's signals
+before any logic, and the shadow loads straight from the ``cfg_`` signals.
+Every core-to-register pulse is two ``clk`` cycles long, so exactly one
+``lite_clk`` edge sees it. The job controller ignores a command level for
+five ``clk`` cycles from the start of its acknowledgement, and for three
+cycles after a core reset ends.
 
 ==========================  =====  =======  ==============================================
 Signal                      Dir    Width    Meaning
