@@ -10,7 +10,8 @@ NUM_CORES ?= 4
 export NUM_CORES
 export QT_QPA_PLATFORM ?= offscreen
 
-BUILD     := build/asw
+BUILD     ?= build/asw
+export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
 
@@ -48,7 +49,7 @@ define run_stage
 	@cat $(BUILD)/logs/$(1).time
 endef
 
-$(NETLIST): $(RTL_FILES) flow/synth.tcl flow/config.tcl
+$(NETLIST): design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
 $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)

@@ -41,9 +41,12 @@ Clock         Frequency   Period      Source
 ``lite_clk``  594 MHz     1683.5 ps   The controller's divide-by-two of ``clk``
 ============  ==========  ==========  ==============================================
 
-``lite_clk`` enters on its own port. It is constrained as a clock generated
-from ``clk`` with a division of two, with a source latency window of 0 to
-150 ps that covers the controller's divider at both corners. Every crossing
+``lite_clk`` enters on its own port. It is constrained as a clock of that
+port with twice the period of ``clk``, in phase with it and declared related
+to it, with a source latency window of 0 to 150 ps that covers the
+controller's divider at both corners. A generated clock is not used, because
+the block has no path from ``clk`` to ``lite_clk`` that it could trace, and
+its source latency would not be honoured. Every crossing
 between the two domains is therefore a timed synchronous path and needs no
 synchroniser. The core domain takes configuration only through the shadow
 registers loaded at each job start, and the register file reads the core's

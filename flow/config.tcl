@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 set design        asw
-set build_dir     build/asw
+set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/asw"}]
 set threads       [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
@@ -16,8 +16,7 @@ set lef_dir       $platform_dir/lef
 
 set macro_masters {fakeregfile_128x64 fakeram_256x64}
 
-# Vt flavours, by suffix; the first one gives the flops, clock gates and
-# clock buffers
+# Vt flavours by cell suffix. The first one gives the flops and tie cells.
 set vt_suffixes   {L R SL}
 set vt_names      {L LVT R RVT SL SLVT}
 
@@ -54,7 +53,8 @@ proc cell_libs {corner} {
 }
 
 # Cells kept out of mapping and repair. DFFHQx4 and the low-phase and
-# asynchronous flops have no scan twin, and latches serve only as lockups.
+# asynchronous flops have no scan twin, and the only latches are the scan
+# lockups, which the flow places itself.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -81,7 +81,7 @@ set slvt_share_limit 0.25
 set scan_twins     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains    8
 set lockup_cell    DLLx1_ASAP7_75t_L
-set scan_row_pitch 10.0
+set scan_band      10.0
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -132,7 +132,8 @@ set macro_straps {
 set v6_cut_pitch     {0.34 0.08}
 set v8_cut_pitch     0.114
 
-# The platform gives M8 and M9 no resistance (ohm per um)
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+# These are the extraction rules' values, in the platform's units.
 set m8_resistance    8.4e-3
 set m9_resistance    8.9e-3
 
@@ -141,8 +142,8 @@ set m9_resistance    8.9e-3
 # ----------------------------------------------------------------------------
 
 set place_density    0.62
-set place_pad_left   0
-set place_pad_right  0
+
+# Placed setup slack at SS that the RTL must reach, 5% of the period
 set wns_target_ps    -42
 
 # ----------------------------------------------------------------------------

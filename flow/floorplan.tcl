@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/report.tcl
 
 open_netlist $build_dir/synth/${design}_synth.v
 set block [ord::get_db_block]
@@ -22,26 +23,14 @@ swap_scan_flops
 
 set cell_area  0.0
 set macro_area 0.0
-set cell_count 0
-set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  set cell_area [expr {$cell_area + $area}]
-  incr cell_count
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt_count
-  }
-}
-
-set slvt_share [expr {double($slvt_count) / $cell_count}]
-puts [format "Cells:      %d, %.1f%% SLVT" $cell_count [expr {100 * $slvt_share}]]
-if {$slvt_share > $slvt_share_limit} {
-  error [format "SLVT share %.1f%% is over the limit" [expr {100 * $slvt_share}]]
 }
 
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -53,19 +42,16 @@ set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "Cell area:  %9.1f um2" $cell_area]
-puts [format "Macro area: %9.1f um2" $macro_area]
-puts [format "Core:       %9.3f x %.3f um (%.1f um2, %.1f%% utilization)" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "Die:        %9.3f x %.3f um" $die_width $die_height]
-
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
                    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
   -site $site
 source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "Core:       %.3f x %.3f um" $core_width $core_height]
+puts [format "Die:        %.3f x %.3f um" $die_width $die_height]
+report_cells floorplan
 
 set core [$block getCoreArea]
 set core_left   [expr {[$core xMin] / double($dbu)}]

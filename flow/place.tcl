@@ -12,8 +12,7 @@ read_constraints func
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven \
-  -pad_left $place_pad_left -pad_right $place_pad_right
+global_placement -density $place_density -timing_driven
 log_step global_placement
 
 # ----------------------------------------------------------------------------
@@ -24,7 +23,7 @@ stitch_scan_chains
 log_step scan_chains
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Repair
 # ----------------------------------------------------------------------------
 
 # The scan enable is held at 0 in func mode, and buffer_ports and
@@ -36,6 +35,12 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 log_step repair_design
+
+# The paths that need repair point at RTL stages that are too deep
+estimate_parasitics -placement
+report_unit_paths place 200 paths_before_repair.rpt
+repair_timing -setup
+log_step repair_timing
 
 # ----------------------------------------------------------------------------
 # Legalization

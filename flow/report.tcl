@@ -6,8 +6,11 @@
 # Timing
 # ----------------------------------------------------------------------------
 
-# Unit of a pin or port: the first two levels of the instance path
+# Unit of a pin: the first two levels of its instance path
 proc unit_of {pin_name} {
+  if {[string first / $pin_name] < 0} {
+    return port
+  }
   set levels [split [lindex [split $pin_name /] 0] .]
   if {[llength $levels] < 2} {
     return top
@@ -15,49 +18,57 @@ proc unit_of {pin_name} {
   return [join [lrange $levels 0 [expr {min(1, [llength $levels] - 2)}]] .]
 }
 
-# Worst paths with their start and end units, and a summary per unit pair
-proc report_unit_paths {stage count} {
+# Start point, end point and units of each path, worst first
+proc unit_rows {paths} {
   set rows {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $count \
-                  -endpoint_path_count 1 -sort_by_slack] {
+  foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     lappend rows [list [get_property $path slack] [unit_of $start] [unit_of $end] $start $end]
   }
-  set rows [lsort -real -index 0 $rows]
+  return [lsort -real -index 0 $rows]
+}
+
+# Failing endpoints by start and end unit, and the worst paths in a list
+proc report_unit_paths {stage count file} {
+  set failing [unit_rows [find_timing_paths -path_delay max -group_path_count 100000 \
+                            -endpoint_path_count 1 -slack_max 0]]
+  set worst [unit_rows [find_timing_paths -path_delay max -group_path_count $count \
+                          -endpoint_path_count 1]]
 
   set pairs {}
-  foreach row $rows {
+  foreach row $failing {
     lassign $row slack start_unit end_unit
     set key [list $start_unit $end_unit]
-    if {![dict exists $pairs $key]} {
-      dict set pairs $key [list $slack 0]
-    }
-    if {$slack < 0} {
-      dict set pairs $key [list [lindex [dict get $pairs $key] 0] \
-        [expr {[lindex [dict get $pairs $key] 1] + 1}]]
+    if {[dict exists $pairs $key]} {
+      lassign [dict get $pairs $key] wns endpoints
+      dict set pairs $key [list $wns [incr endpoints]]
+    } else {
+      dict set pairs $key [list $slack 1]
     }
   }
 
-  set channel [open [stage_report $stage paths_by_unit.rpt] w]
-  puts $channel "Worst setup slack by start and end unit, SS, func mode"
+  set channel [open [stage_report $stage $file] w]
+  puts $channel "Failing setup endpoints by start and end unit, SS, func mode"
   puts $channel ""
-  puts $channel [format "%10s  %8s  %-28s  %-28s" "Slack (ps)" Failing "Start unit" "End unit"]
+  puts $channel [format "%10s  %9s  %-26s  %-26s" "WNS (ps)" Endpoints "Start unit" "End unit"]
   dict for {key value} $pairs {
-    puts $channel [format "%10.1f  %8d  %-28s  %-28s" [lindex $value 0] [lindex $value 1] {*}$key]
+    puts $channel [format "%10.1f  %9d  %-26s  %-26s" {*}$value {*}$key]
   }
+  puts $channel [format "%10s  %9d  %s" "" [llength $failing] "in all"]
   puts $channel ""
   puts $channel "Worst $count endpoints"
   puts $channel ""
-  puts $channel [format "%10s  %-28s  %-28s  %s" "Slack (ps)" "Start unit" "End unit" "Start point -> end point"]
-  foreach row $rows {
+  puts $channel [format "%10s  %-26s  %-26s  %s" "Slack (ps)" "Start unit" "End unit" "Start point -> end point"]
+  foreach row [lrange $worst 0 [expr {$count - 1}]] {
     lassign $row slack start_unit end_unit start end
-    puts $channel [format "%10.1f  %-28s  %-28s  %s -> %s" $slack $start_unit $end_unit $start $end]
+    puts $channel [format "%10.1f  %-26s  %-26s  %s -> %s" $slack $start_unit $end_unit $start $end]
   }
   close $channel
 }
 
 proc report_stage_timing {stage} {
+  global wns_target_ps
   set file [stage_report $stage timing.rpt]
   report_tns -digits 1 > $file
   report_wns -digits 1 >> $file
@@ -65,11 +76,11 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $file
-  report_unit_paths $stage 200
+  report_unit_paths $stage 200 paths_by_unit.rpt
 
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
-  puts [format "Timing %s: WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
+  puts [format "Timing %s: WNS %.1f ps against %.1f ps, TNS %.1f ps" $stage $wns $wns_target_ps $tns]
   return $wns
 }
 

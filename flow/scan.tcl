@@ -13,7 +13,12 @@ proc swap_scan_flops {} {
   global scan_twins
   set db    [ord::get_db]
   set block [ord::get_db_block]
-  set enable [[$block findBTerm scan_en] getNet]
+  set port  [$block findBTerm scan_en]
+  set enable [$port getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    $port connect $enable
+  }
   set count 0
 
   foreach inst [$block getInsts] {
@@ -114,8 +119,8 @@ proc driver_of {net} {
   return NULL
 }
 
-# Removes the tie cell, and the pass buffer behind it, that held an output
-# port low; a tie cell that still drives other loads is kept
+# Removes the pass buffer and the tie cell that held an output port low. A
+# tie cell that still drives other loads is kept.
 proc remove_constant_driver {net} {
   set driver [driver_of $net]
   if {$driver eq "NULL" || [llength [$net getITerms]] != 1} {
@@ -139,10 +144,10 @@ proc remove_constant_driver {net} {
 # flops, so at most one chain changes domain. A lockup latch, open while the
 # launching clock is low, holds the last clk bit for half a cycle there.
 proc stitch_scan_chains {} {
-  global scan_chains scan_row_pitch lockup_cell
+  global scan_chains scan_band lockup_cell pass_buffer_cell
   set db    [ord::get_db]
   set block [ord::get_db_block]
-  set pitch [expr {int($scan_row_pitch * [$block getDbUnitsPerMicron])}]
+  set pitch [expr {int($scan_band * [$block getDbUnitsPerMicron])}]
 
   set domains {}
   foreach inst [$block getInsts] {
@@ -166,7 +171,7 @@ proc stitch_scan_chains {} {
 
   set total  [llength $order]
   set latch_master [$db findMaster $lockup_cell]
-  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set buffer_master [$db findMaster [lindex $pass_buffer_cell 0]]
   set lockups 0
   set start 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -31,6 +31,8 @@ proc stage_report {stage name} {
 proc set_parasitic_model {} {
   global platform_dir m8_resistance m9_resistance signal_layers clock_layers
   source $platform_dir/setRC.tcl
+
+  # M8 and M9 carry no signal, so only their resistance matters
   set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

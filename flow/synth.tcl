@@ -28,8 +28,9 @@ hierarchy -check -top $design
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-# ABC maps later against the Liberty files, so the generic pass skips it
-synth -top $design -noabc
+# ABC maps later against the Liberty files, so the generic pass skips it.
+# Carry chains get a Kogge-Stone prefix tree in place of the ripple default.
+synth -top $design -noabc -extra-map +/choices/kogge-stone.v
 
 # Registers are named after the signal that they hold in their own unit,
 # before flattening, so that timing reports and the equivalence check find
@@ -67,8 +68,14 @@ foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
 
+# Mapping alone: buffering and sizing are left to the repair after global
+# placement, which builds the trees of high-fanout nets from real positions
+set abc_script [join [list strash "&get -n" "&fraig -x" "&put" scorr dc2 dretime strash \
+  "&get -n" "&dch -f" "&nf -D $clock_period_ps" "&put"] ";"]
+
 setundef -zero
-abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc -script "+[string map {" " ,} $abc_script]" -D $clock_period_ps \
+  -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 # ----------------------------------------------------------------------------
 # Netlist clean-up
