@@ -49,16 +49,33 @@ define run_stage
 	@cat $(BUILD)/logs/$(1).time
 endef
 
-$(NETLIST): design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
+# Each stage depends on a digest of its own sources, whose date moves only
+# when their content does, so a fresh checkout reuses a kept build folder
+STAMPS := $(BUILD)/stamps
+
+SOURCES_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
+SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
+SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
+SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(NETLIST): $(STAMPS)/synth.sha
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
-$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
+$(FLOORPLAN): $(NETLIST) $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(POWER): $(FLOORPLAN) flow/power.tcl $(FLOW_SETUP)
+$(POWER): $(FLOORPLAN) $(STAMPS)/power.sha
 	$(call run_stage,power,$(OPENROAD) flow/power.tcl)
 
-$(PLACE): $(POWER) flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+$(PLACE): $(POWER) $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
 # Reruns one stage on the database it starts from, whatever the dependencies
@@ -89,6 +106,11 @@ ci-flow: check-floorplan early
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
+
+# Checks of every landing: model, cases, bench, mutants and the flow through placement
+.PHONY: test
+test:
+	bash scripts/test.sh
 
 .PHONY: clean
 clean:

@@ -22,25 +22,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.84175, "target_ns": 0.84175},
-    {"port": "lite_clk", "period_ns": 1.6835, "target_ns": 1.6835}
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.6835,
+      "target_ns": 1.6835
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "asw_tb",
-    "files": ["tb/asw_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/asw_tb.sv",
+      "tb/asw_axi_memory.sv",
+      "tb/asw_axil_master.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=write_backpressure",
+      "+test=stall_phases",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=stop",
+      "+test=strobes",
+      "+test=odd_height",
+      "+test=shift",
+      "+test=diverging"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/asw_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/asw_func.sdc"]},
-  "goal": {"figure": "block_cycles_at_16", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/asw_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "block_cycles_at_16",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,7 +50,82 @@ computed by the bench from ``config.hex``.
 ======
 
 The bench runs are listed in the following table. Each is selected by
-``+test=NAME``, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``+test=NAME``, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
+run also makes the checks of section 6. Sign-off allows twelve runs, so the
+error responses share the ``stop`` run and the register map checks share the
+``lite_reset`` run. The last column names the review finding that the run
+covers (Orangewood-ASW Design Review).
+
+==============================  ==============  ==========================================================  ============
+Run                             Case            Checks                                                      Finding
+==============================  ==============  ==========================================================  ============
+``+test=workload``              ``workload``    Motion job and three field jobs started by strobes, with    DR-01,
+                                                no backpressure. Vectors, fields, count and signature are   DR-02, DR-03
+                                                bit-exact. Prints ``FIGURE block_cycles`` (the rounded-up
+                                                ``MOTION_CYCLES`` over the blocks) and ``FIGURE
+                                                sad_elements`` (``BUILD``).
+``+test=backpressure +seed=1``  ``workload``    As ``workload`` under random read backpressure (section     DR-05
+                                                5.1). ``STALL_CYCLES`` and ``STALL_EVENTS`` are not zero.
+``+test=backpressure +seed=2``  ``workload``    The same with another draw.                                 DR-05
+``+test=write_backpressure``    ``workload``    Motion job with ``AWREADY`` and ``WREADY`` held low from    SR-2
+                                                its start for three block rows of 160 cycles a block and
+                                                500 cycles more, then released. Vectors are bit-exact.
+``+test=stall_phases``          ``small``       A reference motion job, then 136 motion jobs with one       DR-05
+                                                R-channel gap each, of 150 to 270 cycles. Each gap starts
+                                                one cycle later than the last, from a third of the
+                                                reference job on, so the gaps start across more than one
+                                                slot. Each gap must raise ``STALL_CYCLES``. Count,
+                                                signature and vectors are checked after every job.
+``+test=core_reset``            ``small``       ``rst_n`` alone for 8 to 12 cycles: in a motion job with    DR-04,
+                                                ``ARVALID`` waiting and read bursts owed, in a stall, in a  DR-06,
+                                                field job with a write waiting, and with every unit idle.   DR-07, SR-3
+                                                A write is offered in the first ``lite_clk`` cycle of each
+                                                reset and a read in the first cycle after it. ``STATUS``,
+                                                the counters and the events clear, a waiting strobe is
+                                                lost, and a ``MOTION_START`` written during the reset runs
+                                                after it. Every job that follows is bit-exact.
+``+test=lite_reset``            ``small``       The register map (section 6.3). ``lite_rst_n`` alone in a   DR-07
+                                                motion job and in a field job, with a write and a read
+                                                offered across its first edge and a read in the first
+                                                cycle after it. The registers read their reset values,
+                                                ``irq`` falls, an armed field job is disarmed, and the
+                                                running job ends bit-exact with its done event.
+``+test=stop``                  ``small``       ``STOP`` while idle, in a motion job with read bursts owed  DR-04
+                                                and a write burst open, and in a field job with a write
+                                                burst open. SLVERR and DECERR on a read beat and on a
+                                                write response, in both kinds of job. ``STOPPING`` is read
+                                                while a stop drains, each job ends with ``STOPPED`` (and
+                                                ``READ_ERROR`` or ``WRITE_ERROR``), and the job after it
+                                                is bit-exact.
+``+test=strobes``               ``workload``    Every row of the strobe table (Orangewood-ASW Interface,    none
+                                                section 4.7) with ``STROBES_MISSED`` and
+                                                ``STROBE_MISSED``, a waiting strobe taken before a waiting
+                                                ``MOTION_START``, and field configuration written during a
+                                                job used by the next job only. The case is moved up by
+                                                8008_0000h, so field rows that cross a 4 KB page carry
+                                                address bits 19 and 31.
+``+test=odd_height``            ``odd_height``  A frame of 72 lines, with the whole case moved up by        DR-09, SR-5
+                                                8006_0000h in memory, so that address bit 31 is used and
+                                                the field buffer crosses a 512 KB boundary. Every job is
+                                                bit-exact, with no read outside the planes and no write
+                                                below line 71.
+``+test=shift``                 ``shift``       Interior vectors are (+32, +16), and the field is computed  SR-1
+                                                in the bench from that motion and the source plane,
+                                                uncovered pixels included. Six more field jobs at the time
+                                                ratios of section 5.2. The left 96 columns as a frame of
+                                                its own, whose vector rows end inside a 32-byte word:
+                                                count, interior vectors, write strobes and the computed
+                                                field.
+``+test=diverging``             ``diverging``   The field is computed in the bench, and the uncovered       SR-4
+                                                columns keep the preloaded pattern. Six more field jobs at
+                                                the time ratios of section 5.2. Both luma frames filled
+                                                with one value, so every candidate ties: every vector and
+                                                cost is zero, and the signature is computed in the bench.
+==============================  ==============  ==========================================================  ============
+
+The whole set takes 11 to 17 s of simulation in Verilator on the RTL,
+depending on the load of the machine, and ``stall_phases`` takes a third
+of it.
 
 4 Memory model
 ==============
@@ -61,3 +136,129 @@ read burst 60 ``clk`` cycles after the address handshake, then one beat a
 cycle, bursts in order. Writes are taken every cycle and each response
 follows the last beat by 8 cycles. A read of any 32-byte word outside the
 readable regions (Orangewood-ASW Interface, section 4.3) fails the run.
+
+5 Stimulus
+==========
+
+5.1 Backpressure and faults
+---------------------------
+
+The memory model can hold back its READY outputs and its read data, and can
+return error responses. The settings that the runs use are given in the
+following table. Random draws come from a generator seeded by ``+seed``, so a
+run repeats exactly.
+
+==================  ========================  ======================================================
+Setting             Runs                      Value
+==================  ========================  ======================================================
+Read latency        ``backpressure``          60 cycles plus a draw of 0 to 199, bursts in order
+``ARREADY`` low     ``backpressure``          30% of cycles
+No new R beat       ``backpressure``          30% of cycles
+One R gap           ``stall_phases``          150 to 270 cycles
+One R gap           ``core_reset``            3,000 cycles, ended by the reset
+``ARREADY`` low     ``core_reset``            Spells of 30 cycles until ``ARVALID`` waits with
+                                              bursts owed, then until the reset
+Write READYs low    ``write_backpressure``    ``AWREADY`` and ``WREADY``, 8,180 cycles from the job
+                                              start
+Write READYs low    ``core_reset``            From a write burst in a field job until the reset
+``WREADY`` low      ``stop``                  From the job start, or a few write bursts into a field
+                                              job, until 40 cycles after ``STOP``
+Error response      ``stop``                  One read beat or one write response
+==================  ========================  ======================================================
+
+5.2 Extra jobs
+--------------
+
+Some runs add jobs on a configuration that no case file describes. They are
+checked against results that the bench derives itself: the candidate count
+of 339 a block, known vectors, and the field that the bench projects from
+the vectors in memory with the formula of the Orangewood-ASW Interface,
+section 4.4. The extra field jobs of ``shift`` and ``diverging`` use the time
+ratios 512, 1536, 2560 and 25088, which put scaled components of the case
+vectors exactly on a half, and 513 and 65535.
+
+6 Checks
+========
+
+6.1 AXI4 masters
+----------------
+
+The memory model fails the run on any of the events in the following table,
+whose rules are those of the Orangewood-ASW Interface or of AXI4.
+A stop counts from 16 ``clk`` cycles after the handshake of the ``STOP``
+write, and an error from 16 cycles after the error beat or response.
+
+==============  ========================================================  ==========================
+Check           Fails on                                                  Rule
+==============  ========================================================  ==========================
+Burst shape     An address not 32-byte aligned, a burst over 16 beats or  Interface, sections 2.2
+                a burst across a 4 KB boundary                            and 2.3
+Handshake       ``ARVALID``, ``AWVALID`` or ``WVALID`` low before its     AXI4
+                READY, or its payload changed while it waits
+Write order     ``WVALID`` of a burst before its ``AWVALID``              Interface, section 2.3
+Burst end       ``WLAST`` on another beat than the last of its burst      AXI4
+Read region     A read of a word that holds no pixel of a plane row or    Interface, section 4.3
+                vector row of a job of the case
+Write region    A byte written, with its strobe high, outside the used    Interface, section 4.4
+                part of a vector row or field buffer row
+Reset           A VALID or READY high while ``rst_n`` is low, or          Interface, section 2.5
+                ``RREADY`` or ``BREADY`` low while it is high
+Stop            A new address, or a new W beat with a strobe high, after  Interface, section 4.6
+                a stop or an error
+Drain           A transfer outstanding when a job's event is read, or     Interface, section 4.6
+                ``irq`` rising before the last R beat or B response of
+                the job
+==============  ========================================================  ==========================
+
+6.2 AXI4-Lite slave
+-------------------
+
+The driver checks every response code, and fails the run when ``AWREADY``
+and ``WREADY`` differ while it offers a write, when ``BVALID`` or ``RVALID``
+comes with nothing outstanding, or when an access is not answered within 64
+``lite_clk`` cycles. While ``lite_rst_n`` is low every READY output must be
+low, and ``BVALID`` and ``RVALID`` must be low from the second cycle of the
+reset. ``irq`` may change only at a ``lite_clk`` edge.
+
+6.3 Register map
+----------------
+
+Every run reads all registers after the first reset and expects the reset
+values of the map, with ``BUILD`` giving 12, 16 or 20 elements. The
+``lite_reset`` run also checks the read-back mask of every configuration
+register, byte strobes, that address bits 1:0 are ignored, SLVERR with no
+effect on every read-only register, DECERR with data 0 at unmapped offsets,
+that a read meeting a write on one register returns the old value,
+``COMMAND`` and ``IRQ_STATUS`` writes of zeros and of ones to clear bits, and
+``irq`` following ``IRQ_ENABLE``.
+
+6.4 Jobs
+--------
+
+A motion job is started by writing ``MOTION_START``, and a field job by
+writing ``FIELD_ARM`` and raising the strobe four ``lite_clk`` cycles after
+the write has completed. The bench waits for ``irq``, with every event
+enabled, and clears the events that it reads. After each job it checks the
+items in the following table.
+
+========================  ========================================================
+Item                      Expected
+========================  ========================================================
+Events                    Exactly those of the job's outcome
+``STATUS``                0
+``CANDIDATE_COUNT``       ``counts.hex``, and 339 a block
+``CANDIDATE_SIGNATURE``   ``counts.hex``
+``READ_BEATS``            The R beats that the memory model counted in the job
+``MOTION_CYCLES``         At most the cycles that the bench counts from the
+                          handshake of the command to ``irq``, and at most 40
+                          below them
+``FIELD_CYCLES``          The same, counted from the strobe
+Memory                    Every word of ``expected.hex`` that the job is the last
+                          to write
+========================  ========================================================
+
+A motion job must end within 500 cycles a block plus 20,000 cycles and a
+field job within 200 cycles a block plus 10,000, four times longer under
+random backpressure. A watchdog ends any run after 4,000,000 ``clk`` cycles.
+A failing run ends 200 cycles after its first error.
+

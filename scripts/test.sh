@@ -39,11 +39,6 @@ wait_for_function() {
   verdict "$out/signoff-function.txt"
 }
 
-signoff_early() {
-  signoff run signoff/asw.toml --early build/asw/place/asw_place.odb --out "$out/signoff-early" \
-    | tee "$out/signoff-early.txt"
-  verdict "$out/signoff-early.txt"
-}
 
 # Function checks in the background while the flow runs
 step cases python3 model/gen_cases.py --check
@@ -51,10 +46,10 @@ step model python3 model/test_model.py
 signoff run signoff/asw.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff-function" \
   >"$out/signoff-function.txt" 2>&1 &
 function_job=$!
-step flow-place make place THREADS=8
+step flow-place make place NUM_CORES=8
 step signoff-function wait_for_function
-step signoff-early signoff_early
-step floorplan-check python3 scripts/check_floorplan.py build/asw/place/asw_place.odb
+step floorplan-check make check-floorplan
+step signoff-early make early
 
 echo "test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -61,8 +61,6 @@ module asw_axi_memory (
 
   region_t read_regions[$];
   region_t write_regions[$];
-  string   read_names[$];
-  string   write_names[$];
 
   int errors;
 
@@ -83,6 +81,8 @@ module asw_axi_memory (
   longint hold_length;
   longint data_hold_start;
   longint data_hold_length;
+  longint address_hold_start;
+  longint address_hold_length;
   int     read_error_countdown;
   logic [1:0] read_error_code;
   int     write_error_countdown;
@@ -113,7 +113,6 @@ module asw_axi_memory (
   logic [31:0]  w_held_strobe;
   logic         w_held_last;
   bit     started;
-  bit     error_pending_read;
 
   logic         arready_q;
   logic         awready_q;
@@ -133,6 +132,7 @@ module asw_axi_memory (
   longint responses;
   longint read_errors_sent;
   longint write_errors_sent;
+  longint last_transfer_cycle;
 
   // The NoC side of both masters resets with rst_n, so its VALID and READY
   // outputs drop in the cycle in which the reset is asserted.
@@ -189,6 +189,8 @@ module asw_axi_memory (
     hold_length           = 0;
     data_hold_start       = -1;
     data_hold_length      = 0;
+    address_hold_start    = -1;
+    address_hold_length   = 0;
     read_error_countdown  = -1;
     read_error_code       = 2'b00;
     write_error_countdown = -1;
@@ -206,7 +208,6 @@ module asw_axi_memory (
     ar_waiting     = 0;
     aw_waiting     = 0;
     w_waiting      = 0;
-    error_pending_read = 0;
   endfunction
 
   function automatic void clear_statistics();
@@ -217,6 +218,7 @@ module asw_axi_memory (
     responses         = 0;
     read_errors_sent  = 0;
     write_errors_sent = 0;
+    last_transfer_cycle = -1;
   endfunction
 
   function automatic void seed(int unsigned value);
@@ -246,6 +248,12 @@ module asw_axi_memory (
   function automatic void write_hold(longint start, longint length);
     hold_start  = start;
     hold_length = length;
+  endfunction
+
+  // ARREADY is held low in the given cycles
+  function automatic void read_address_hold(longint start, longint length);
+    address_hold_start  = start;
+    address_hold_length = length;
   endfunction
 
   // WREADY alone is held low in the given cycles
@@ -298,6 +306,28 @@ module asw_axi_memory (
     $readmemh(path, words);
   endtask
 
+  // Moves the whole image by a number of words
+  function automatic void relocate(longint offset);
+    logic [255:0] moved [int unsigned];
+    foreach (words[word])
+      moved[32'(longint'(word) + offset)] = words[word];
+    words = moved;
+  endfunction
+
+  // Sets every word that holds a pixel of a plane row to one byte value
+  function automatic void fill(longint base, longint stride, longint width, longint rows, logic [7:0] value);
+    for (int row = 0; row < rows; row++)
+      for (int column = 0; column < width; column += 32)
+        words[32'((base + row * stride + column) >> 5)] = {32{value}};
+  endfunction
+
+  function automatic void set_byte(longint address, logic [7:0] value);
+    logic [255:0] data;
+    data = word_at(address >> 5);
+    data[8 * (address & 31) +: 8] = value;
+    words[32'(address >> 5)] = data;
+  endfunction
+
   function automatic logic [255:0] word_at(longint word);
     if (words.exists(int'(word)))
       return words[int'(word)];
@@ -313,28 +343,24 @@ module asw_axi_memory (
   function automatic void regions_clear();
     read_regions.delete();
     write_regions.delete();
-    read_names.delete();
-    write_names.delete();
   endfunction
 
-  function automatic void add_read_region(string name, longint base, longint stride, longint width, longint rows);
+  function automatic void add_read_region(longint base, longint stride, longint width, longint rows);
     region_t region;
     region.base   = base;
     region.stride = stride;
     region.width  = width;
     region.rows   = rows;
     read_regions.push_back(region);
-    read_names.push_back(name);
   endfunction
 
-  function automatic void add_write_region(string name, longint base, longint stride, longint width, longint rows);
+  function automatic void add_write_region(longint base, longint stride, longint width, longint rows);
     region_t region;
     region.base   = base;
     region.stride = stride;
     region.width  = width;
     region.rows   = rows;
     write_regions.push_back(region);
-    write_names.push_back(name);
   endfunction
 
   // A byte address lies in a region when it falls in the used part of a row
@@ -374,6 +400,10 @@ module asw_axi_memory (
 
   function automatic int writes_outstanding();
     return write_queue.size() + response_queue.size() + int'(bvalid_q);
+  endfunction
+
+  function automatic bit address_waiting();
+    return ar_waiting || aw_waiting || w_waiting;
   endfunction
 
   function automatic bit write_burst_open();
@@ -462,6 +492,7 @@ module asw_axi_memory (
     free = !rvalid_q;
     if (rvalid_q && rready) begin
       read_beats++;
+      last_transfer_cycle = cycle;
       if (rresp_q != 2'b00)
         stop_after(cycle + stop_margin);
       read_beat++;
@@ -589,6 +620,7 @@ module asw_axi_memory (
     free = !bvalid_q;
     if (bvalid_q && bready) begin
       responses++;
+      last_transfer_cycle = cycle;
       if (bresp_q != 2'b00)
         stop_after(cycle + stop_margin);
       free = 1;
@@ -614,9 +646,13 @@ module asw_axi_memory (
   function automatic void draw_readies();
     bit hold;
     bit data_hold;
-    hold      = hold_start >= 0 && cycle + 1 >= hold_start && cycle + 1 < hold_start + hold_length;
-    data_hold = data_hold_start >= 0 && cycle + 1 >= data_hold_start && cycle + 1 < data_hold_start + data_hold_length;
-    arready_q <= !chance(arready_low_percent);
+    bit address_hold;
+    hold         = hold_start >= 0 && cycle + 1 >= hold_start && cycle + 1 < hold_start + hold_length;
+    data_hold    = data_hold_start >= 0 && cycle + 1 >= data_hold_start
+                && cycle + 1 < data_hold_start + data_hold_length;
+    address_hold = address_hold_start >= 0 && cycle + 1 >= address_hold_start
+                && cycle + 1 < address_hold_start + address_hold_length;
+    arready_q <= !address_hold && !chance(arready_low_percent);
     awready_q <= !hold && !chance(awready_low_percent);
     wready_q  <= !hold && !data_hold && !chance(wready_low_percent);
   endfunction

@@ -67,6 +67,40 @@ module asw_tb;
 
   localparam int CANDIDATES_PER_BLOCK = 339;
 
+  // Register groups and loop sizes are variables, not constants, because a
+  // constant loop is unrolled into every place that a task is inlined and
+  // the bench would then take many minutes to compile.
+  logic [7:0] configuration_registers[$];
+  logic [7:0] base_registers[$];
+  logic [7:0] counter_registers[$];
+  logic [7:0] read_only_registers[$];
+  int         block_size;
+  int         word_bytes;
+  int         word_entries;
+  int         search_range;
+  int         refine_range;
+
+  initial begin
+    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
+      configuration_registers.push_back(8'(offset));
+    for (int offset = int'(CUR_FULL_BASE); offset <= int'(REF_QUARTER_BASE); offset += 4)
+      base_registers.push_back(8'(offset));
+    base_registers.push_back(VECTOR_BASE);
+    base_registers.push_back(SOURCE_BASE);
+    base_registers.push_back(DEST_BASE);
+    for (int offset = int'(CANDIDATE_COUNT); offset <= int'(READ_BEATS); offset += 4)
+      counter_registers.push_back(8'(offset));
+    read_only_registers.push_back(ID);
+    read_only_registers.push_back(STATUS);
+    for (int offset = int'(CANDIDATE_COUNT); offset <= int'(BUILD); offset += 4)
+      read_only_registers.push_back(8'(offset));
+    block_size   = 16;
+    word_bytes   = 32;
+    word_entries = 4;
+    search_range = 8;
+    refine_range = 2;
+  end
+
   // A command written over AXI4-Lite is taken by the core well within this
   // many clk cycles of its handshake. Stop checks start after it.
   localparam int COMMAND_LATENCY = 16;
@@ -77,6 +111,10 @@ module asw_tb;
   // Inputs change this long after the clock edge that they follow, so the
   // design never samples an input on the edge at which it changes.
   localparam real DRIVE_DELAY = 0.1;
+
+  // lite_clk rises this long after the clk edge that it follows, inside
+  // the 0 to 150 ps window of the integration
+  localparam real LITE_CLOCK_LAG = 0.05;
 
   // ==========================================================================
   // Clocks, resets and the cycle count
@@ -91,7 +129,7 @@ module asw_tb;
   logic   lite_rst_n;
   longint cycle;
 
-  // lite_clk rises 50 ps after every second clk edge
+  // Clock generation
   initial begin
     clk            = 0;
     lite_clk       = 0;
@@ -103,16 +141,16 @@ module asw_tb;
     forever begin
       lite_edge_next = 1;
       clk = 1;
-      #(0.05);
+      #(LITE_CLOCK_LAG);
       lite_clk = 1;
-      #(half_period - 0.05);
+      #(half_period - LITE_CLOCK_LAG);
       clk = 0;
       #(half_period);
       lite_edge_next = 0;
       clk = 1;
-      #(0.05);
+      #(LITE_CLOCK_LAG);
       lite_clk = 0;
-      #(half_period - 0.05);
+      #(half_period - LITE_CLOCK_LAG);
       clk = 0;
       #(half_period);
     end
@@ -319,7 +357,8 @@ module asw_tb;
     if (ending)
       return;
     ending = 1;
-    $display("test %s: %0d checks, %0d errors, %0d clk cycles", test_name, checks, total_errors(), cycle);
+    $display("test %s: %0d checks, %0d register accesses, %0d errors, %0d clk cycles", test_name, checks,
+             u_lite.accesses, total_errors(), cycle);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else
@@ -383,7 +422,7 @@ module asw_tb;
       @(posedge lite_clk);
   endtask
 
-  // Returns just after a clk edge that lite_clk follows 50 ps later
+  // Returns just after a clk edge that lite_clk follows
   task automatic wait_lite_phase();
     do
       @(posedge clk);
@@ -399,60 +438,38 @@ module asw_tb;
   // Register access
   // ==========================================================================
 
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    u_lite.write(address, data, 4'hf, OKAY, 0);
+  endtask
+
   task automatic write_register_response(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
                                          logic [1:0] response);
-    bit completed;
-    u_lite.write(address, data, strobe, response, completed);
-    checks++;
-    if (!completed)
-      fail($sformatf("write to %h did not complete", address));
-  endtask
-
-  task automatic write_register(logic [7:0] address, logic [31:0] data);
-    write_register_response(address, data, 4'hf, OKAY);
-  endtask
-
-  task automatic read_register_response(logic [7:0] address, output logic [31:0] data, input logic [1:0] response);
-    bit completed;
-    u_lite.read(address, data, response, completed);
-    checks++;
-    if (!completed)
-      fail($sformatf("read of %h did not complete", address));
+    u_lite.write(address, data, strobe, response, 0);
   endtask
 
   task automatic read_register(logic [7:0] address, output logic [31:0] data);
-    read_register_response(address, data, OKAY);
+    u_lite.read(address, data, OKAY, 0);
+  endtask
+
+  task automatic read_register_response(logic [7:0] address, output logic [31:0] data, input logic [1:0] response);
+    u_lite.read(address, data, response, 0);
   endtask
 
   // Offered in the lite_clk cycle under way, not from the next edge
   task automatic write_register_now(logic [7:0] address, logic [31:0] data);
-    bit completed;
-    u_lite.write(address, data, 4'hf, OKAY, completed, 1);
-    checks++;
-    if (!completed)
-      fail($sformatf("write to %h did not complete", address));
+    u_lite.write(address, data, 4'hf, OKAY, 1);
   endtask
 
   task automatic read_register_now(logic [7:0] address, output logic [31:0] data);
-    bit completed;
-    u_lite.read(address, data, OKAY, completed, 1);
-    checks++;
-    if (!completed)
-      fail($sformatf("read of %h did not complete", address));
+    u_lite.read(address, data, OKAY, 1);
   endtask
 
   task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
-    logic [31:0] value;
-    read_register(address, value);
-    if (value !== expected)
-      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    u_lite.check(address, 32'hffff_ffff, expected, what);
   endtask
 
   task automatic expect_register_masked(logic [7:0] address, logic [31:0] mask, logic [31:0] expected, string what);
-    logic [31:0] value;
-    read_register(address, value);
-    if ((value & mask) !== expected)
-      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    u_lite.check(address, mask, expected, what);
   endtask
 
   // ==========================================================================
@@ -515,14 +532,48 @@ module asw_tb;
     return owner;
   endfunction
 
-  task automatic load_case(string name);
+  // Frame size, blocks and the regions of the memory model follow the
+  // configuration words
+  function automatic void derive();
+    field_count  = int'(config_words[0]);
+    frame_width  = int'(config_register(FRAME_SIZE) & 32'h1fff);
+    frame_height = int'((config_register(FRAME_SIZE) >> 16) & 32'h1fff);
+    blocks_x     = frame_width / 16;
+    blocks_y     = (frame_height + 15) / 16;
+    if (blocks() == 0)
+      fail($sformatf("case %s: empty frame", case_name));
+
+    u_memory.regions_clear();
+    u_memory.add_read_region(config_register(CUR_FULL_BASE), config_register(FULL_STRIDE),
+                             frame_width, frame_height);
+    u_memory.add_read_region(config_register(CUR_HALF_BASE), config_register(HALF_STRIDE),
+                             frame_width / 2, (frame_height + 1) / 2);
+    u_memory.add_read_region(config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE),
+                             frame_width / 4, (frame_height + 3) / 4);
+    u_memory.add_read_region(config_register(REF_FULL_BASE), config_register(FULL_STRIDE),
+                             frame_width, frame_height);
+    u_memory.add_read_region(config_register(REF_HALF_BASE), config_register(HALF_STRIDE),
+                             frame_width / 2, (frame_height + 1) / 2);
+    u_memory.add_read_region(config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE),
+                             frame_width / 4, (frame_height + 3) / 4);
+    u_memory.add_read_region(config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
+                             8 * blocks_x, blocks_y);
+    u_memory.add_write_region(config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
+                              8 * blocks_x, blocks_y);
+    for (int field = 0; field < field_count; field++) begin
+      u_memory.add_read_region(field_source(field), config_register(CHANNEL_STRIDE), frame_width, frame_height);
+      u_memory.add_write_region(field_dest(field), config_register(CHANNEL_STRIDE), frame_width, frame_height);
+    end
+  endfunction
+
+  // A relocation moves the whole case by that many bytes in memory
+  task automatic load_case(string name, longint relocation);
     string path;
     int    owner;
-    int    per_owner [int];
+    logic [255:0] moved [int unsigned];
     case_name = name;
     path = {"tests/cases/", name};
-    foreach (config_words[i])
-      config_words[i] = '0;
+    config_words = '{default: '0};
     count_words[0] = '0;
     count_words[1] = '0;
     expected_words.delete();
@@ -541,38 +592,20 @@ module asw_tb;
     if (expected_words.size() == 0)
       fail($sformatf("case %s: expected.hex is missing or empty", name));
 
-    field_count  = int'(config_words[0]);
-    frame_width  = int'(config_register(FRAME_SIZE) & 32'h1fff);
-    frame_height = int'((config_register(FRAME_SIZE) >> 16) & 32'h1fff);
-    blocks_x     = frame_width / 16;
-    blocks_y     = (frame_height + 15) / 16;
-    if (blocks() == 0)
-      fail($sformatf("case %s: empty frame", name));
-
-    // Readable and writable regions
-    u_memory.regions_clear();
-    u_memory.add_read_region("current full", config_register(CUR_FULL_BASE), config_register(FULL_STRIDE),
-                             frame_width, frame_height);
-    u_memory.add_read_region("current half", config_register(CUR_HALF_BASE), config_register(HALF_STRIDE),
-                             frame_width / 2, (frame_height + 1) / 2);
-    u_memory.add_read_region("current quarter", config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE),
-                             frame_width / 4, (frame_height + 3) / 4);
-    u_memory.add_read_region("previous full", config_register(REF_FULL_BASE), config_register(FULL_STRIDE),
-                             frame_width, frame_height);
-    u_memory.add_read_region("previous half", config_register(REF_HALF_BASE), config_register(HALF_STRIDE),
-                             frame_width / 2, (frame_height + 1) / 2);
-    u_memory.add_read_region("previous quarter", config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE),
-                             frame_width / 4, (frame_height + 3) / 4);
-    u_memory.add_read_region("vector field", config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
-                             8 * blocks_x, blocks_y);
-    u_memory.add_write_region("vector field", config_register(VECTOR_BASE), config_register(VECTOR_STRIDE),
-                              8 * blocks_x, blocks_y);
-    for (int field = 0; field < field_count; field++) begin
-      u_memory.add_read_region($sformatf("source %0d", field), field_source(field),
-                               config_register(CHANNEL_STRIDE), frame_width, frame_height);
-      u_memory.add_write_region($sformatf("field %0d", field), field_dest(field),
-                                config_register(CHANNEL_STRIDE), frame_width, frame_height);
+    // Relocation of the image, the expected words and every base address
+    if (relocation != 0) begin
+      u_memory.relocate(relocation >> 5);
+      foreach (expected_words[word])
+        moved[32'(longint'(word) + (relocation >> 5))] = expected_words[word];
+      expected_words = moved;
+      foreach (base_registers[i])
+        config_words[1 + (int'(base_registers[i]) - int'(FRAME_SIZE)) / 4] += 32'(relocation);
+      for (int field = 0; field < int'(config_words[0]) && field < 3; field++) begin
+        config_words[17 + 3 * field] += 32'(relocation);
+        config_words[18 + 3 * field] += 32'(relocation);
+      end
     end
+    derive();
 
     // Owners of the expected words
     foreach (expected_words[word]) begin
@@ -580,14 +613,11 @@ module asw_tb;
       if (owner == -2)
         fail($sformatf("case %s: expected word %h lies outside the vector field and field buffers", name, word));
       expected_owner[word] = owner;
-      if (per_owner.exists(owner))
-        per_owner[owner]++;
-      else
-        per_owner[owner] = 1;
     end
 
-    $display("case %s: %0dx%0d, %0d blocks, %0d field jobs, %0d memory words, %0d expected words",
-             name, frame_width, frame_height, blocks(), field_count, u_memory.words.size(), expected_words.size());
+    $display("case %s: %0dx%0d, %0d blocks, %0d field jobs, %0d memory words, %0d expected words%s",
+             name, frame_width, frame_height, blocks(), field_count, u_memory.words.size(), expected_words.size(),
+             (relocation != 0) ? $sformatf(", moved up by %h", relocation) : "");
   endtask
 
   // ==========================================================================
@@ -595,12 +625,23 @@ module asw_tb;
   // ==========================================================================
 
   task automatic configure();
-    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
-      write_register(8'(offset), config_register(8'(offset)));
-    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
-      expect_register(8'(offset), config_register(8'(offset)), "configuration read-back");
+    foreach (configuration_registers[i])
+      write_register(configuration_registers[i], config_register(configuration_registers[i]));
+    foreach (configuration_registers[i])
+      expect_register(configuration_registers[i], config_register(configuration_registers[i]),
+                      "configuration read-back");
     write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
   endtask
+
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    case (address)
+      FRAME_SIZE:                                  return 32'h1fff_1fff;
+      FULL_STRIDE, HALF_STRIDE, QUARTER_STRIDE,
+      VECTOR_STRIDE, CHANNEL_STRIDE:               return 32'h0000_ffe0;
+      TIME_RATIO:                                  return 32'h0000_ffff;
+      default:                                     return 32'hffff_ffe0;
+    endcase
+  endfunction
 
   task automatic configure_field(int field);
     write_register(SOURCE_BASE, field_source(field));
@@ -614,12 +655,12 @@ module asw_tb;
     expect_register(COMMAND, 0, what);
     expect_register(IRQ_STATUS, 0, what);
     expect_register(IRQ_ENABLE, 0, what);
-    for (int offset = int'(FRAME_SIZE); offset <= int'(TIME_RATIO); offset += 4)
-      expect_register(8'(offset), 0, what);
+    foreach (configuration_registers[i])
+      expect_register(configuration_registers[i], 0, what);
     if (core_too) begin
       expect_register(STATUS, 0, what);
-      for (int offset = int'(CANDIDATE_COUNT); offset <= int'(READ_BEATS); offset += 4)
-        expect_register(8'(offset), 0, what);
+      foreach (counter_registers[i])
+        expect_register(counter_registers[i], 0, what);
     end
     read_register(BUILD, value);
     if (!(value[7:0] inside {8'd12, 8'd16, 8'd20}))
@@ -685,6 +726,9 @@ module asw_tb;
 
   longint strobe_cycle;
 
+  initial
+    strobe_cycle = 0;
+
   task automatic pulse_strobe();
     @(posedge clk);
     #(DRIVE_DELAY);
@@ -712,7 +756,7 @@ module asw_tb;
     offset = word * 32 - longint'(config_register(VECTOR_BASE));
     row    = int'(offset / config_register(VECTOR_STRIDE));
     column = int'((offset % config_register(VECTOR_STRIDE)) / 8);
-    for (int entry = 0; entry < 4; entry++)
+    for (int entry = 0; entry < word_entries; entry++)
       if (seen[64 * entry +: 64] !== wanted[64 * entry +: 64])
         $display("  block (%0d, %0d): %s, expected %s", column + entry, row,
                  vector_text(seen[64 * entry +: 64]), vector_text(wanted[64 * entry +: 64]));
@@ -727,7 +771,7 @@ module asw_tb;
     row    = int'(offset / config_register(CHANNEL_STRIDE));
     column = int'(offset % config_register(CHANNEL_STRIDE));
     shown  = 0;
-    for (int i = 0; i < 32 && shown < 4; i++)
+    for (int i = 0; i < word_bytes && shown < 4; i++)
       if (seen[8 * i +: 8] !== wanted[8 * i +: 8]) begin
         $display("  field %0d pixel (%0d, %0d): %0d, expected %0d", field, column + i, row,
                  seen[8 * i +: 8], wanted[8 * i +: 8]);
@@ -768,16 +812,23 @@ module asw_tb;
   endtask
 
   task automatic check_candidates(string what);
-    expect_register(CANDIDATE_COUNT, count_words[0], {what, ": CANDIDATE_COUNT against counts.hex"});
     expect_register(CANDIDATE_COUNT, CANDIDATES_PER_BLOCK * blocks(), {what, ": CANDIDATE_COUNT against 339 a block"});
-    expect_register(CANDIDATE_SIGNATURE, count_words[1], {what, ": CANDIDATE_SIGNATURE"});
+    if (compare_outputs) begin
+      expect_register(CANDIDATE_COUNT, count_words[0], {what, ": CANDIDATE_COUNT against counts.hex"});
+      expect_register(CANDIDATE_SIGNATURE, count_words[1], {what, ": CANDIDATE_SIGNATURE"});
+    end
   endtask
 
+  // A job ends after its last R beat and B response, so its event, and the
+  // irq that it raises, come later than both
   task automatic check_quiet(string what);
     checks++;
     if (!u_memory.quiet())
       fail($sformatf("%s: AXI4 transfers still outstanding after the job ended (%0d reads, %0d writes)",
                      what, u_memory.reads_outstanding(), u_memory.writes_outstanding()));
+    if (irq_rise_cycle > job_start_cycle && irq_rise_cycle <= u_memory.last_transfer_cycle)
+      fail($sformatf("%s: irq rose at cycle %0d, before the last R beat or B response at %0d", what,
+                     irq_rise_cycle, u_memory.last_transfer_cycle));
   endtask
 
   function automatic logic [63:0] vector_at(int column, int row);
@@ -794,6 +845,16 @@ module asw_tb;
 
   longint job_start_cycle;
   longint motion_beats_start;
+  bit     measure_cycles;
+  bit     compare_outputs;
+
+  // Jobs on a configuration that no case file describes are checked
+  // without expected.hex and counts.hex
+  initial begin
+    measure_cycles  = 1;
+    compare_outputs = 1;
+    job_start_cycle = 0;
+  end
 
   function automatic longint motion_timeout();
     return slow * (longint'(blocks()) * 500 + 20000);
@@ -814,7 +875,7 @@ module asw_tb;
     longint measured;
     read_register(address, value);
     measured = irq_rise_cycle - start;
-    if (irq_rise_cycle <= start)
+    if (irq_rise_cycle <= start || !measure_cycles)
       return;
     checks++;
     if (longint'(value) > measured || measured - longint'(value) > CYCLE_SLACK)
@@ -833,7 +894,8 @@ module asw_tb;
     check_cycles(MOTION_CYCLES, job_start_cycle, {what, ": MOTION_CYCLES"});
     check_candidates(what);
     expect_register(READ_BEATS, 32'(u_memory.read_beats - motion_beats_start), {what, ": READ_BEATS"});
-    check_outputs(MOTION_OWNER, {what, ": vector field"});
+    if (compare_outputs)
+      check_outputs(MOTION_OWNER, {what, ": vector field"});
     check_irq_idle(what);
     if (figures) begin
       read_register(MOTION_CYCLES, value);
@@ -868,7 +930,8 @@ module asw_tb;
     check_quiet(what);
     expect_register(STATUS, 0, {what, ": STATUS after the job"});
     check_cycles(FIELD_CYCLES, strobe_cycle, {what, ": FIELD_CYCLES"});
-    check_outputs(field, $sformatf("%s: field buffer %0d", what, field));
+    if (compare_outputs)
+      check_outputs(field, $sformatf("%s: field buffer %0d", what, field));
     check_irq_idle(what);
   endtask
 
@@ -940,8 +1003,8 @@ module asw_tb;
   // Test start
   // ==========================================================================
 
-  task automatic begin_test(string name);
-    load_case(name);
+  task automatic begin_test(string name, longint relocation = 0);
+    load_case(name, relocation);
     initial_reset();
     check_reset_values(1, "reset values");
     configure();
@@ -1022,13 +1085,15 @@ module asw_tb;
   task automatic test_stall_phases();
     int     runs;
     int     step;
-    int     stalled;
+    int     fewest;
+    int     most;
     longint reference;
-    longint start;
     longint first;
+    longint start;
     longint length;
     logic [31:0] value;
-    logic [31:0] baseline;
+    logic [31:0] before_gap;
+    logic [31:0] after_gap;
     begin_test(pick_case("small"));
     if (!$value$plusargs("sweeps=%d", runs))
       runs = 136;
@@ -1038,35 +1103,63 @@ module asw_tb;
     run_motion(0, "reference motion job");
     read_register(MOTION_CYCLES, value);
     reference = value;
-    read_register(STALL_EVENTS, baseline);
 
-    // Gaps start at every cycle of a window in the middle of the job
-    first   = reference / 3;
-    stalled = 0;
-    slow    = 2;
+    // Gaps start at every cycle of a window longer than a slot, a third of
+    // the way into the job. Each must stall the search while it lasts.
+    first  = reference / 3;
+    fewest = 1 << 30;
+    most   = 0;
+    slow   = 2;
     for (int run = 0; run < runs; run++) begin
-      length = 80 + (run * 37) % 121;
+      length = 150 + (run * 37) % 121;
       start_motion();
-      u_memory.read_gap(job_start_cycle + first + run * step, length);
+      start = job_start_cycle + first + run * step;
+      u_memory.read_gap(start, length);
+      wait_until_cycle(start);
+      read_register(STALL_CYCLES, before_gap);
+      wait_until_cycle(start + length);
+      read_register(STALL_CYCLES, after_gap);
       finish_motion(0, $sformatf("gap of %0d cycles at %0d", length, first + run * step));
-      read_register(STALL_EVENTS, value);
-      if (value > baseline)
-        stalled++;
+      checks++;
+      if (after_gap == before_gap)
+        fail($sformatf("stall sweep: the gap of %0d cycles at %0d did not stall the search", length,
+                       first + run * step));
+      if (int'(after_gap - before_gap) < fewest)
+        fewest = int'(after_gap - before_gap);
+      if (int'(after_gap - before_gap) > most)
+        most = int'(after_gap - before_gap);
       if (total_errors() > 0)
         break;
     end
     u_memory.read_gap(-1, 0);
-    $display("stall sweep: %0d of %0d jobs stalled more than the reference", stalled, runs);
-    checks++;
-    if (stalled * 4 < runs * 3)
-      fail($sformatf("stall sweep: only %0d of %0d gaps stalled the search", stalled, runs));
+    $display("stall sweep: %0d gaps from cycle %0d, %0d to %0d stalled cycles in each gap", runs, first,
+             fewest, most);
   endtask
 
   // ==========================================================================
   // Core reset
   // ==========================================================================
 
+  // Holds ARREADY low for short spells until ARVALID waits while read
+  // bursts are still owed, then keeps holding it so that a reset meets
+  // ARVALID high with beats outstanding
+  task automatic catch_read_address(output bit caught);
+    caught = 0;
+    for (int attempt = 0; attempt < 40 && !caught; attempt++) begin
+      u_memory.read_address_hold(cycle, 30);
+      for (int waited = 0; waited < 30 && !caught; waited++) begin
+        @(posedge clk);
+        caught = u_memory.address_waiting() && u_memory.reads_outstanding() > 0;
+      end
+      if (!caught)
+        wait_clk(13);
+    end
+    if (caught)
+      u_memory.read_address_hold(cycle, 1000);
+  endtask
+
   task automatic test_core_reset();
+    bit     caught;
     longint reference;
     longint deadline;
     longint bursts;
@@ -1089,18 +1182,17 @@ module asw_tb;
     pulse_strobe();
     expect_register_masked(STATUS, BUSY | STROBE_WAITING, BUSY | STROBE_WAITING, "strobe during a job");
     wait_until_cycle(job_start_cycle + reference / 2);
-    deadline = cycle + 2000;
-    while (u_memory.reads_outstanding() == 0 && cycle < deadline)
-      @(posedge clk);
+
+    catch_read_address(caught);
     checks++;
-    if (u_memory.reads_outstanding() == 0)
-      fail("core reset: no read burst outstanding in mid-job");
-    note($sformatf("rst_n with %0d read bursts and %0d write transfers outstanding",
-                   u_memory.reads_outstanding(), u_memory.writes_outstanding()));
+    if (!caught)
+      fail("core reset: ARVALID never waited with read bursts outstanding");
+    note($sformatf("rst_n with ARVALID waiting and %0d read bursts outstanding", u_memory.reads_outstanding()));
     core_reset(12, IRQ_ENABLE, 32'(ALL_EVENTS));
+    u_memory.read_address_hold(-1, 0);
     expect_register(STATUS, 0, "STATUS after rst_n");
-    for (int offset = int'(CANDIDATE_COUNT); offset <= int'(READ_BEATS); offset += 4)
-      expect_register(8'(offset), 0, "counters after rst_n");
+    foreach (counter_registers[i])
+      expect_register(counter_registers[i], 0, "counters after rst_n");
     wait_clk(100);
     expect_register(IRQ_STATUS, 0, "no event from the abandoned job");
     check_quiet("after rst_n");
@@ -1149,8 +1241,17 @@ module asw_tb;
       while (u_memory.write_bursts == bursts && cycle < deadline)
         @(posedge clk);
       wait_clk(50);
+
+      // Write READYs are held low until AWVALID or WVALID waits
+      u_memory.write_hold(cycle, 2000);
+      while (!u_memory.address_waiting() && cycle < deadline)
+        @(posedge clk);
+      checks++;
+      if (!u_memory.address_waiting())
+        fail("core reset: no write address or data waiting in the field job");
       note($sformatf("rst_n in a field job with %0d write transfers outstanding", u_memory.writes_outstanding()));
       core_reset(8, IRQ_ENABLE, 32'(ALL_EVENTS));
+      u_memory.write_hold(-1, 0);
       expect_register(STATUS, 0, "STATUS after rst_n in a field job");
       run_field(0, "field job after rst_n");
       note("rst_n with every unit idle");
@@ -1167,14 +1268,17 @@ module asw_tb;
   // ==========================================================================
 
   task automatic test_lite_reset();
+    logic [31:0] missed;
     longint reference;
     longint deadline;
     longint bursts;
     logic [31:0] value;
     begin_test(pick_case("small"));
+    check_register_file();
     run_motion(0, "reference motion job");
     read_register(MOTION_CYCLES, value);
     reference = value;
+    read_register(STROBES_MISSED, missed);
 
     // An event pending and a field job armed before the reset
     pulse_strobe();
@@ -1184,25 +1288,27 @@ module asw_tb;
       fail("lite reset: irq low with STROBE_MISSED pending and enabled");
     write_register(COMMAND, FIELD_ARM);
     start_motion();
-    wait_until_cycle(job_start_cycle + reference / 2);
+    wait_until_cycle(job_start_cycle + reference / 3);
     note("lite_rst_n in a motion job");
     lite_reset(6);
+    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY, "the motion job goes on after lite_rst_n");
     checks++;
     if (irq)
       fail("lite reset: irq high after lite_rst_n");
     check_reset_values(0, "registers after lite_rst_n");
-    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY, "the motion job goes on after lite_rst_n");
 
-    // The job ends on its shadow configuration
+    // The job ends on its shadow configuration. Its done event may be set
+    // before the enable is written again, so its time is not measured.
     write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
+    measure_cycles = 0;
     finish_motion(0, "motion job across lite_rst_n");
-    expect_register(STROBES_MISSED, 1, "STROBES_MISSED survives lite_rst_n");
+    expect_register(STROBES_MISSED, missed + 1, "STROBES_MISSED survives lite_rst_n");
 
     // FIELD_ARM was cleared, so a strobe is missed
     pulse_strobe();
     wait_events(STROBE_MISSED, 200, "strobe after lite_rst_n");
     expect_events(STROBE_MISSED, "strobe after lite_rst_n");
-    expect_register(STROBES_MISSED, 2, "strobe after lite_rst_n");
+    expect_register(STROBES_MISSED, missed + 2, "strobe after lite_rst_n");
 
     // Reset in a field job
     if (field_count > 0) begin
@@ -1219,6 +1325,7 @@ module asw_tb;
       expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY | FIELD_JOB, "the field job goes on after lite_rst_n");
       write_register(IRQ_ENABLE, 32'(ALL_EVENTS));
       finish_field(0, "field job across lite_rst_n");
+      measure_cycles = 1;
     end else begin
       fail("lite reset: the case has no field job");
     end
@@ -1229,10 +1336,10 @@ module asw_tb;
   endtask
 
   // ==========================================================================
-  // Stop
+  // Stop and error responses
   // ==========================================================================
 
-  task automatic stop_job(string what);
+  task automatic stop_job();
     write_register(COMMAND, STOP);
     u_memory.stop_after(u_lite.write_taken_cycle + COMMAND_LATENCY);
   endtask
@@ -1250,9 +1357,40 @@ module asw_tb;
     u_memory.write_hold(-1, 0);
   endtask
 
+  task automatic error_job(bit field, bit write_side, logic [1:0] code, int after, string what);
+    logic [5:0] cause;
+    cause = write_side ? WRITE_ERROR : READ_ERROR;
+    if (write_side)
+      u_memory.write_error(after, code);
+    else
+      u_memory.read_error(after, code);
+    if (field) begin
+      configure_field(0);
+      arm_field();
+      pulse_strobe();
+    end else begin
+      start_motion();
+    end
+    wait_events(STOPPED, field ? field_timeout() : motion_timeout(), what);
+    wait_lite(4);
+    if (irq)
+      collect_events();
+    expect_events(STOPPED | cause, what);
+    check_quiet(what);
+    checks++;
+    if ((write_side ? u_memory.write_errors_sent : u_memory.read_errors_sent) == 0)
+      fail($sformatf("%s: the error response was never sent", what));
+    expect_register(STATUS, 0, {what, ": STATUS"});
+    u_memory.stop_clear();
+    u_memory.read_error(-1, OKAY);
+    u_memory.write_error(-1, OKAY);
+    u_memory.clear_statistics();
+  endtask
+
   task automatic test_stop();
     longint deadline;
     longint bursts;
+    logic [31:0] beats;
     begin_test(pick_case("small"));
 
     // Stop while idle
@@ -1273,7 +1411,7 @@ module asw_tb;
     if (!u_memory.write_burst_open())
       fail("stop: no write burst opened during the motion job");
     note($sformatf("STOP with %0d read bursts outstanding and a write burst open", u_memory.reads_outstanding()));
-    stop_job("motion job");
+    stop_job();
     wait_clk(40);
     expect_register(STATUS, BUSY | STOPPING, "STATUS while the stop drains");
     u_memory.write_data_hold(-1, 0);
@@ -1296,7 +1434,7 @@ module asw_tb;
       if (!u_memory.write_burst_open())
         fail("stop: no write burst opened during the field job");
       note($sformatf("STOP in a field job with %0d read bursts outstanding", u_memory.reads_outstanding()));
-      stop_job("field job");
+      stop_job();
       wait_clk(40);
       expect_register(STATUS, BUSY | FIELD_JOB | STOPPING, "STATUS while the stop drains");
       u_memory.write_data_hold(-1, 0);
@@ -1305,10 +1443,23 @@ module asw_tb;
     end else begin
       fail("stop: the case has no field job");
     end
+
+    // Error responses end a job like a stop
+    read_register(READ_BEATS, beats);
+    error_job(0, 0, SLVERR, int'(beats) / 2, "motion job with a read SLVERR");
+    run_motion(0, "motion job after a read error");
+    error_job(0, 1, DECERR, 0, "motion job with a write DECERR");
+    run_motion(0, "motion job after a write error");
+    if (field_count > 0) begin
+      error_job(1, 0, DECERR, 40, "field job with a read DECERR");
+      run_field(0, "field job after a read error");
+      error_job(1, 1, SLVERR, 2, "field job with a write SLVERR");
+      run_field(0, "field job after a write error");
+    end
   endtask
 
   // ==========================================================================
-  // Error responses
+  // Register map
   // ==========================================================================
 
   task automatic check_register_file();
@@ -1318,28 +1469,10 @@ module asw_tb;
     longint read_cycle;
 
     // Read-back masks
-    write_register(FRAME_SIZE, 32'hffff_ffff);
-    expect_register(FRAME_SIZE, 32'h1fff_1fff, "FRAME_SIZE mask");
-    for (int offset = int'(CUR_FULL_BASE); offset <= int'(REF_QUARTER_BASE); offset += 4) begin
-      write_register(8'(offset), 32'hffff_ffff);
-      expect_register(8'(offset), 32'hffff_ffe0, "base mask");
+    foreach (configuration_registers[i]) begin
+      write_register(configuration_registers[i], 32'hffff_ffff);
+      expect_register(configuration_registers[i], register_mask(configuration_registers[i]), "read-back mask");
     end
-    for (int offset = int'(FULL_STRIDE); offset <= int'(QUARTER_STRIDE); offset += 4) begin
-      write_register(8'(offset), 32'hffff_ffff);
-      expect_register(8'(offset), 32'h0000_ffe0, "stride mask");
-    end
-    write_register(VECTOR_BASE, 32'hffff_ffff);
-    expect_register(VECTOR_BASE, 32'hffff_ffe0, "base mask");
-    write_register(VECTOR_STRIDE, 32'hffff_ffff);
-    expect_register(VECTOR_STRIDE, 32'h0000_ffe0, "stride mask");
-    write_register(SOURCE_BASE, 32'hffff_ffff);
-    expect_register(SOURCE_BASE, 32'hffff_ffe0, "base mask");
-    write_register(DEST_BASE, 32'hffff_ffff);
-    expect_register(DEST_BASE, 32'hffff_ffe0, "base mask");
-    write_register(CHANNEL_STRIDE, 32'hffff_ffff);
-    expect_register(CHANNEL_STRIDE, 32'h0000_ffe0, "stride mask");
-    write_register(TIME_RATIO, 32'hffff_ffff);
-    expect_register(TIME_RATIO, 32'h0000_ffff, "TIME_RATIO mask");
     write_register(IRQ_ENABLE, 32'hffff_ffff);
     expect_register(IRQ_ENABLE, 32'h0000_003f, "IRQ_ENABLE mask");
 
@@ -1353,16 +1486,14 @@ module asw_tb;
     expect_register(FRAME_SIZE + 8'h2, 32'h0040_0080, "address bits 1:0");
 
     // Read-only registers answer SLVERR and keep their values
-    for (int offset = int'(ID); offset <= int'(BUILD); offset += 4) begin
-      if (offset == int'(ID) || offset == int'(STATUS) || offset >= int'(CANDIDATE_COUNT)) begin
-        read_register(8'(offset), original);
-        write_register_response(8'(offset), ~original, 4'hf, SLVERR);
-        expect_register(8'(offset), original, "write to a read-only register");
-      end
+    foreach (read_only_registers[i]) begin
+      read_register(read_only_registers[i], original);
+      write_register_response(read_only_registers[i], ~original, 4'hf, SLVERR);
+      expect_register(read_only_registers[i], original, "write to a read-only register");
     end
 
     // Unmapped addresses answer DECERR with data 0
-    for (int offset = int'(BUILD) + 4; offset < 256; offset += 20) begin
+    for (int offset = int'(BUILD) + 4; offset < 256; offset += word_bytes - 12) begin
       read_register_response(8'(offset), value, DECERR);
       write_register_response(8'(offset), 32'hffff_ffff, 4'hf, DECERR);
     end
@@ -1412,65 +1543,15 @@ module asw_tb;
     configure();
   endtask
 
-  task automatic error_job(bit field, bit write_side, logic [1:0] code, int after, string what);
-    logic [5:0] cause;
-    cause = write_side ? WRITE_ERROR : READ_ERROR;
-    if (write_side)
-      u_memory.write_error(after, code);
-    else
-      u_memory.read_error(after, code);
-    if (field) begin
-      configure_field(0);
-      arm_field();
-      pulse_strobe();
-    end else begin
-      start_motion();
-    end
-    wait_events(STOPPED, field ? field_timeout() : motion_timeout(), what);
-    wait_lite(4);
-    if (irq)
-      collect_events();
-    expect_events(STOPPED | cause, what);
-    check_quiet(what);
-    checks++;
-    if ((write_side ? u_memory.write_errors_sent : u_memory.read_errors_sent) == 0)
-      fail($sformatf("%s: the error response was never sent", what));
-    expect_register(STATUS, 0, {what, ": STATUS"});
-    u_memory.stop_clear();
-    u_memory.read_error(-1, OKAY);
-    u_memory.write_error(-1, OKAY);
-    u_memory.clear_statistics();
-  endtask
-
-  task automatic test_errors();
-    logic [31:0] beats;
-    begin_test(pick_case("small"));
-    check_register_file();
-    run_motion(0, "reference motion job");
-    read_register(READ_BEATS, beats);
-
-    error_job(0, 0, SLVERR, int'(beats) / 2, "motion job with a read SLVERR");
-    run_motion(0, "motion job after a read error");
-    error_job(0, 1, DECERR, 0, "motion job with a write DECERR");
-    run_motion(0, "motion job after a write error");
-
-    if (field_count > 0) begin
-      error_job(1, 0, DECERR, 40, "field job with a read DECERR");
-      run_field(0, "field job after a read error");
-      error_job(1, 1, SLVERR, 2, "field job with a write SLVERR");
-      run_field(0, "field job after a write error");
-    end else begin
-      fail("errors: the case has no field job");
-    end
-  endtask
-
   // ==========================================================================
   // Field strobes
   // ==========================================================================
 
+  // The case is moved up by 8008_0000h, so its field rows, whose stride of
+  // 320 bytes lets some of them cross a 4 KB page, carry address bits 19
+  // and 31
   task automatic test_strobes();
-    logic [31:0] value;
-    begin_test(pick_case("workload"));
+    begin_test(pick_case("workload"), 64'h8008_0000);
     if (field_count < 2)
       fail("strobes: the case needs two field jobs");
     configure_field(0);
@@ -1544,8 +1625,10 @@ module asw_tb;
   // Frame height not a multiple of 16
   // ==========================================================================
 
+  // The case is moved up by 8006_0000h, so address bit 31 is used on every
+  // port and the field buffer crosses a 512 KB boundary
   task automatic test_odd_height();
-    begin_test(pick_case("odd_height"));
+    begin_test(pick_case("odd_height"), 64'h8006_0000);
     checks++;
     if (frame_height % 16 == 0)
       fail("odd_height: the case height is a multiple of 16");
@@ -1582,11 +1665,14 @@ module asw_tb;
 
   int last_uncovered;
 
+  initial
+    last_uncovered = 0;
+
   // Projects one field in the bench from the source plane and the vectors
   // in memory (interior vectors replaced by the known motion when given)
   // and compares the whole field buffer, uncovered pixels included.
-  task automatic check_projection(int field, logic [7:0] original[], bit known, int known_dx, int known_dy,
-                                  string what);
+  task automatic check_projection(int field, int ratio, logic [7:0] original[], bit known, int known_dx,
+                                  int known_dy, string what);
     logic [7:0] source[];
     logic [7:0] result[];
     bit         covered[];
@@ -1594,7 +1680,6 @@ module asw_tb;
     longint source_base;
     longint dest_base;
     longint stride;
-    int     ratio;
     int     vx;
     int     vy;
     int     ex;
@@ -1614,7 +1699,6 @@ module asw_tb;
     source_base = field_source(field);
     dest_base   = field_dest(field);
     stride      = config_register(CHANNEL_STRIDE);
-    ratio       = int'(field_ratio(field) & 32'hffff);
     source  = new[frame_width * frame_height];
     result  = new[frame_width * frame_height];
     covered = new[frame_width * frame_height];
@@ -1630,7 +1714,7 @@ module asw_tb;
         entry = vector_at(bx, by);
         vx = int'($signed(entry[15:0]));
         vy = int'($signed(entry[31:16]));
-        if (known && bx >= 1 && bx <= blocks_x - 2 && by >= 1 && by <= blocks_y - 2) begin
+        if (known && bx >= 1 && by >= 1) begin
           vx = known_dx;
           vy = known_dy;
         end
@@ -1640,10 +1724,10 @@ module asw_tb;
         iy = ey >>> 2;
         fx = ex & 3;
         fy = ey & 3;
-        for (int j = 0; j < 16; j++)
-          for (int i = 0; i < 16; i++) begin
-            x = 16 * bx + i;
-            y = 16 * by + j;
+        for (int j = 0; j < block_size; j++)
+          for (int i = 0; i < block_size; i++) begin
+            x = block_size * bx + i;
+            y = block_size * by + j;
             px = x + ix;
             py = y + iy;
             if (x < frame_width && y < frame_height && px >= 0 && px < frame_width && py >= 0 && py < frame_height) begin
@@ -1692,16 +1776,17 @@ module asw_tb;
         plane[row * frame_width + column] = u_memory.byte_at(base + row * stride + column);
   endtask
 
-  // Interior blocks of the shift case see the whole frame moved by
-  // (+8, +4) pixels, so their vector is (+32, +16) in quarter pixels.
+  // The latest frame of the shift case is the previous one moved by (+8, +4)
+  // pixels, so every block that touches no exposed left column or top row
+  // has the vector (+32, +16) in quarter pixels.
   task automatic check_shift_vectors();
     logic [63:0] entry;
     int interior;
     int wrong;
     interior = 0;
     wrong    = 0;
-    for (int by = 1; by <= blocks_y - 2; by++)
-      for (int bx = 1; bx <= blocks_x - 2; bx++) begin
+    for (int by = 1; by < blocks_y; by++)
+      for (int bx = 1; bx < blocks_x; bx++) begin
         entry = vector_at(bx, by);
         interior++;
         if ($signed(entry[15:0]) != 32 || $signed(entry[31:16]) != 16) begin
@@ -1719,59 +1804,294 @@ module asw_tb;
       $display("shift: %0d interior vectors are (+32, +16)", interior);
   endtask
 
-  task automatic projection_case(string name, bit shift);
+  // A field job of field 0 at any time ratio, checked against the bench's
+  // own projection only
+  task automatic projected_field(int ratio, bit shift, string what);
     logic [7:0] original[];
-    load_case(name);
-    configure();
-    run_motion(0, {name, ": motion job"});
+    snapshot_field(0, original);
+    compare_outputs = 0;
+    configure_field(0);
+    write_register(TIME_RATIO, 32'(ratio));
+    arm_field();
+    pulse_strobe();
+    finish_field(0, what);
+    compare_outputs = 1;
+    check_projection(0, ratio, original, shift, 32, 16, what);
+  endtask
+
+  // These ratios put scaled components of the case vectors exactly on a
+  // half (512, 1536, 2560, 25088), just above one (513), and near the top
+  // of the range (65535), so the rounding of the extrapolator is seen.
+  task automatic extra_ratios(bit shift);
+    int ratios[$];
+    ratios = '{512, 513, 1536, 2560, 25088, 65535};
+    foreach (ratios[i])
+      projected_field(ratios[i], shift, $sformatf("%s: TIME_RATIO %0d", case_name, ratios[i]));
+  endtask
+
+  task automatic projection_case(bit shift);
+    logic [7:0] original[];
+    run_motion(0, {case_name, ": motion job"});
     if (shift)
       check_shift_vectors();
     for (int field = 0; field < field_count; field++) begin
       snapshot_field(field, original);
-      run_field(field, $sformatf("%s: field job %0d", name, field));
-      check_projection(field, original, shift, 32, 16, $sformatf("%s: field job %0d", name, field));
+      run_field(field, $sformatf("%s: field job %0d", case_name, field));
+      check_projection(field, int'(field_ratio(field) & 32'hffff), original, shift, 32, 16,
+                       $sformatf("%s: field job %0d", case_name, field));
       if (!shift) begin
         checks++;
         if (last_uncovered == 0)
-          fail($sformatf("%s: field job %0d leaves no pixel uncovered", name, field));
+          fail($sformatf("%s: field job %0d leaves no pixel uncovered", case_name, field));
       end
     end
     if (field_count == 0)
-      fail($sformatf("%s: the case has no field job", name));
+      fail($sformatf("%s: the case has no field job", case_name));
+    else
+      extra_ratios(shift);
   endtask
 
-  task automatic test_projection();
-    initial_reset();
-    check_reset_values(1, "reset values");
-    projection_case("shift", 1);
-    projection_case("diverging", 0);
+  // The left 96 columns of the shift case form a frame of six blocks a
+  // row, whose vector rows of 48 bytes end inside a 32-byte word
+  task automatic narrow_frame();
+    config_words[1] = (config_register(FRAME_SIZE) & 32'h1fff_0000) | 32'd96;
+    derive();
+    write_register(FRAME_SIZE, config_register(FRAME_SIZE));
+    compare_outputs = 0;
+    run_motion(0, "narrow frame: motion job");
+    compare_outputs = 1;
+    check_shift_vectors();
+    projected_field(int'(field_ratio(0) & 32'hffff), 1, "narrow frame: field job");
+  endtask
+
+  // Candidate signature of a frame in which every candidate scores 0, so
+  // every level's winner is its centre
+  function automatic logic [31:0] flat_signature();
+    logic [31:0] sum;
+    sum = '0;
+    for (int qy = -search_range; qy <= search_range; qy++)
+      for (int qx = -search_range; qx <= search_range; qx++)
+        sum += {2'd1, 5'(qy + 8), 5'(qx + 8), 20'd0};
+    for (int level = 2; level <= 3; level++)
+      for (int oy = -refine_range; oy <= refine_range; oy++)
+        for (int ox = -refine_range; ox <= refine_range; ox++)
+          sum += {2'(level), 5'(oy + 8), 5'(ox + 8), 20'd0};
+    return sum * 32'(blocks());
+  endfunction
+
+  // Both luma frames of the diverging case made flat, so every candidate
+  // ties and the distance and raster tie-breaks decide every level
+  task automatic flat_frame();
+    logic [63:0] entry;
+    int wrong;
+    u_memory.fill(config_register(CUR_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, 8'h80);
+    u_memory.fill(config_register(CUR_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
+                  (frame_height + 1) / 2, 8'h80);
+    u_memory.fill(config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
+                  (frame_height + 3) / 4, 8'h80);
+    u_memory.fill(config_register(REF_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, 8'h80);
+    u_memory.fill(config_register(REF_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
+                  (frame_height + 1) / 2, 8'h80);
+    u_memory.fill(config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
+                  (frame_height + 3) / 4, 8'h80);
+    compare_outputs = 0;
+    run_motion(0, "flat frame: motion job");
+    compare_outputs = 1;
+    expect_register(CANDIDATE_SIGNATURE, flat_signature(), "flat frame: CANDIDATE_SIGNATURE");
+    wrong = 0;
+    for (int by = 0; by < blocks_y; by++)
+      for (int bx = 0; bx < blocks_x; bx++) begin
+        entry = vector_at(bx, by);
+        if (entry != '0) begin
+          wrong++;
+          if (wrong <= 6)
+            $display("  block (%0d, %0d): %s, expected dx 0 dy 0 cost 0", bx, by, vector_text(entry));
+        end
+      end
+    checks += blocks();
+    if (wrong > 0)
+      fail($sformatf("flat frame: %0d of %0d vectors are not zero", wrong, blocks()));
+    projected_field(int'(field_ratio(0) & 32'hffff), 0, "flat frame: field job");
+  endtask
+
+  // Both luma frames of the diverging case made a function of x + y, the
+  // latest one 32 pixels further along it. Every quarter-level candidate on
+  // the line dx + dy = 8 then scores 0, and the raster order must pick
+  // (+8, 0), which only the rounds of dx +8 score. Blocks whose winning
+  // windows stay inside the frame end at (+32, 0), stored as dx -128.
+  task automatic diagonal_frame();
+    int   line[];
+    int   coarser[];
+    int   length;
+    int   width;
+    int   height;
+    int   wrong;
+    int   checked;
+    logic [63:0] entry;
+    logic [63:0] wanted;
+    longint current_base[3];
+    longint previous_base[3];
+    longint stride[3];
+
+    current_base[0]  = config_register(CUR_FULL_BASE);
+    current_base[1]  = config_register(CUR_HALF_BASE);
+    current_base[2]  = config_register(CUR_QUARTER_BASE);
+    previous_base[0] = config_register(REF_FULL_BASE);
+    previous_base[1] = config_register(REF_HALF_BASE);
+    previous_base[2] = config_register(REF_QUARTER_BASE);
+    stride[0] = config_register(FULL_STRIDE);
+    stride[1] = config_register(HALF_STRIDE);
+    stride[2] = config_register(QUARTER_STRIDE);
+
+    // Pixel values along x + y, each level a 1-2-1 average of the one above
+    length = frame_width + frame_height + 64;
+    line = new[length];
+    for (int t = 0; t < length; t++)
+      line[t] = int'(((32'(t) * 32'h9e37_79b1) >> 11) & 32'hff);
+    for (int level = 0; level < 3; level++) begin
+      width  = frame_width >> level;
+      height = (frame_height + (1 << level) - 1) >> level;
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++) begin
+          u_memory.set_byte(previous_base[level] + y * stride[level] + x, 8'(line[x + y]));
+          u_memory.set_byte(current_base[level] + y * stride[level] + x, 8'(line[x + y + (32 >> level)]));
+        end
+      coarser = new[line.size() / 2 - 1];
+      for (int t = 0; t < coarser.size(); t++)
+        coarser[t] = (line[2 * t] + 2 * line[2 * t + 1] + line[2 * t + 2] + 2) >> 2;
+      line = coarser;
+    end
+
+    compare_outputs = 0;
+    run_motion(0, "diagonal frame: motion job");
+    compare_outputs = 1;
+    wanted  = {16'd0, 16'd0, 16'd0, 16'hff80};
+    wrong   = 0;
+    checked = 0;
+    for (int by = 0; by < blocks_y; by++)
+      for (int bx = 0; 16 * bx + 47 < frame_width; bx++) begin
+        entry = vector_at(bx, by);
+        checked++;
+        if (entry !== wanted) begin
+          wrong++;
+          if (wrong <= 6)
+            $display("  block (%0d, %0d): %s, expected dx -128 dy 0 cost 0", bx, by, vector_text(entry));
+        end
+      end
+    checks += checked;
+    if (wrong > 0)
+      fail($sformatf("diagonal frame: %0d of %0d vectors differ from (-128, 0) with cost 0", wrong, checked));
+    else
+      $display("diagonal frame: %0d vectors are (-128, 0) with cost 0", checked);
+    projected_field(int'(field_ratio(0) & 32'hffff), 0, "diagonal frame: field job");
+  endtask
+
+  task automatic test_shift();
+    begin_test(pick_case("shift"));
+    projection_case(1);
+    narrow_frame();
+  endtask
+
+  task automatic test_diverging();
+    begin_test(pick_case("diverging"));
+    projection_case(0);
+    flat_frame();
+    diagonal_frame();
   endtask
 
   // ==========================================================================
   // Run selection
   // ==========================================================================
 
+  // Each test runs in its own process, which keeps the compiled bench small
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      chosen = "workload";
+    return chosen == name;
+  endfunction
+
+  task automatic conclude();
+    wait_clk(20);
+    finish();
+  endtask
+
   initial begin
     slow = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s", test_name);
-    case (test_name)
-      "workload":           test_workload(0);
-      "backpressure":       test_workload(1);
-      "write_backpressure": test_write_backpressure();
-      "stall_phases":       test_stall_phases();
-      "core_reset":         test_core_reset();
-      "lite_reset":         test_lite_reset();
-      "stop":               test_stop();
-      "errors":             test_errors();
-      "strobes":            test_strobes();
-      "odd_height":         test_odd_height();
-      "projection":         test_projection();
-      default:              fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_clk(20);
-    finish();
+    if (!(test_name inside {"workload", "backpressure", "write_backpressure", "stall_phases", "core_reset",
+                            "lite_reset", "stop", "strobes", "odd_height", "shift", "diverging"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish();
+    end
   end
+
+  initial
+    if (selected("workload")) begin
+      test_workload(0);
+      conclude();
+    end
+
+  initial
+    if (selected("backpressure")) begin
+      test_workload(1);
+      conclude();
+    end
+
+  initial
+    if (selected("write_backpressure")) begin
+      test_write_backpressure();
+      conclude();
+    end
+
+  initial
+    if (selected("stall_phases")) begin
+      test_stall_phases();
+      conclude();
+    end
+
+  initial
+    if (selected("core_reset")) begin
+      test_core_reset();
+      conclude();
+    end
+
+  initial
+    if (selected("lite_reset")) begin
+      test_lite_reset();
+      conclude();
+    end
+
+  initial
+    if (selected("stop")) begin
+      test_stop();
+      conclude();
+    end
+
+  initial
+    if (selected("strobes")) begin
+      test_strobes();
+      conclude();
+    end
+
+  initial
+    if (selected("odd_height")) begin
+      test_odd_height();
+      conclude();
+    end
+
+  initial
+    if (selected("shift")) begin
+      test_shift();
+      conclude();
+    end
+
+  initial
+    if (selected("diverging")) begin
+      test_diverging();
+      conclude();
+    end
 
 endmodule
