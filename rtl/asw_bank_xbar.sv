@@ -29,7 +29,7 @@ module asw_bank_xbar #(
 
   // Segments, one register set per element group
   output logic                   segment_valid,
-  output logic                   segment_quarter,
+  output logic [SEGMENTS-1:0]    segment_quarter,
   output logic                   segment_first,
   output logic                   segment_last,
   output logic [1:0]             segment_level,
@@ -40,7 +40,7 @@ module asw_bank_xbar #(
   output logic                   segment_final,
   output logic [SEGMENTS*96-1:0] segment_lane_a,
   output logic [SEGMENTS*64-1:0] segment_lane_b,
-  output logic [63:0]            segment_current
+  output logic [SEGMENTS*64-1:0] segment_current
 );
 
   localparam int MAIN_COLUMNS = (SAD_ELEMENTS < 17) ? SAD_ELEMENTS : 17;
@@ -232,21 +232,25 @@ module asw_bank_xbar #(
 
     logic [95:0] lane_a_register;
     logic [63:0] lane_b_register;
+    logic [63:0] current_register;
+    logic        quarter_register;
 
+    // Each group of elements has its own copy of the current block word and
+    // of the quarter select.
     always_ff @(posedge segment_clk) begin
-      lane_a_register <= lane_a[96*segment +: 96];
-      lane_b_register <= lane_b[64*segment +: 64];
+      lane_a_register  <= lane_a[96*segment +: 96];
+      lane_b_register  <= lane_b[64*segment +: 64];
+      current_register <= bank_word[448 +: 64];
+      quarter_register <= (output_mode != MODE_LEVEL);
     end
 
-    assign segment_lane_a[96*segment +: 96] = lane_a_register;
-    assign segment_lane_b[64*segment +: 64] = lane_b_register;
+    assign segment_lane_a[96*segment +: 96]  = lane_a_register;
+    assign segment_lane_b[64*segment +: 64]  = lane_b_register;
+    assign segment_current[64*segment +: 64] = current_register;
+    assign segment_quarter[segment]          = quarter_register;
 
     if (segment == 0) begin : g_tag
-      // The current block word is copied for each group at the operand
-      // stage of the array.
       always_ff @(posedge segment_clk) begin
-        segment_current     <= bank_word[448 +: 64];
-        segment_quarter     <= (output_mode != MODE_LEVEL);
         segment_first       <= output_first;
         segment_last        <= output_last;
         segment_level       <= output_level;

@@ -107,6 +107,10 @@ module asw_fetch (
   localparam int QUEUE_WORDS = 8;
   localparam int COUNT_BITS  = $clog2(QUEUE_WORDS + 3);
 
+  // A window row that spans two beats starts at byte 13 (full) or 21
+  // (half) of its first beat, so at most 19 bytes wait for the second.
+  localparam int HELD_BYTES = 19;
+
   // Residue modulo 7. Folding octal digits works because 8 mod 7 is 1.
   function automatic logic [2:0] modulo7(input logic [5:0] value);
     logic [4:0] sum;
@@ -136,21 +140,52 @@ module asw_fetch (
     return ~gap[5] && (gap != 6'd0);
   endfunction
 
-  // Clamp to the plane
-  function automatic logic [12:0] clamp_plane(input logic signed [14:0] value, input logic [12:0] limit);
-    if (value < 0) begin
+  // Clamp a row to the plane
+  function automatic logic [12:0] clamp_row(input logic signed [14:0] row, input logic [12:0] last_row);
+    if (row < 0) begin
       return '0;
-    end else if (value >= $signed({2'b00, limit})) begin
-      return limit - 13'd1;
+    end else if (row > $signed({2'b00, last_row})) begin
+      return last_row;
     end
-    return value[12:0];
+    return row[12:0];
   endfunction
 
-  // Beat rotated down by a byte amount
-  function automatic logic [191:0] rotate_beat(input logic [255:0] data, input logic [4:0] amount);
-    logic [511:0] twice;
-    twice = {data, data} >> {amount, 3'b000};
-    return twice[191:0];
+  // ==========================================================================
+  // Row addresses
+  // ==========================================================================
+
+  // A context address is kept as low, middle and top parts of 10, 10 and 7
+  // bits with the carries out of the lower two parts still pending, so no
+  // carry chain spans the address. Its value is
+  // (top + upper) 2^20 + (middle + lower) 2^10 + low.
+  typedef struct packed {
+    logic [6:0] top;
+    logic       upper;
+    logic [9:0] middle;
+    logic       lower;
+    logic [9:0] low;
+  } address_t;
+
+  function automatic address_t address_step(input address_t value, input logic [10:0] amount);
+    address_t   result;
+    logic [10:0] low_sum;
+    logic [10:0] middle_sum;
+    low_sum       = 11'(value.low) + 11'(amount[9:0]);
+    middle_sum    = 11'(value.middle) + 11'({value.lower & amount[10], value.lower ^ amount[10]});
+    result.low    = low_sum[9:0];
+    result.lower  = low_sum[10];
+    result.middle = middle_sum[9:0];
+    result.upper  = middle_sum[10];
+    result.top    = value.top + 7'(value.upper);
+    return result;
+  endfunction
+
+  function automatic logic [26:0] address_value(input address_t value);
+    logic [9:0] middle_sum;
+    logic       carry;
+    middle_sum = value.middle + 10'(value.lower);
+    carry      = value.lower & (&value.middle);
+    return {value.top + 7'({value.upper & carry, value.upper ^ carry}), middle_sum, value.low};
   endfunction
 
   // ==========================================================================
@@ -158,13 +193,18 @@ module asw_fetch (
   // ==========================================================================
 
   logic        geometry_clk;
-  logic [8:0]  blocks_across;
-  logic [8:0]  blocks_down;
+  logic [5:0]  blocks_across;
+  logic [8:0]  last_column;
+  logic [8:0]  last_pair_column;
+  logic [8:0]  last_block_row;
   logic [12:0] plane_width  [3];
-  logic [12:0] plane_height [3];
+  logic [12:0] window_limit [2];
+  logic [12:0] last_row     [3];
+  logic [12:0] step_limit   [3];
   logic [6:0]  last_beat    [3];
   logic [1:0]  last_group   [3];
   logic [5:0]  strip_beats;
+  logic [10:0] stride       [3];
 
   asw_clock_gate u_geometry_gate (
     .clk         (clk),
@@ -175,16 +215,25 @@ module asw_fetch (
   );
 
   // The last pixel of a row sits at the end of 8-pixel group last_group of
-  // its final beat.
+  // its final beat. A row whose start lies at or below window_limit reaches
+  // 24 pixels into the plane, and a row at or above step_limit does not
+  // step to the next.
   always_ff @(posedge geometry_clk) begin
-    blocks_across         <= job_frame_width[12:4];
-    blocks_down           <= 9'((job_frame_height + 13'd15) >> 4);
+    blocks_across         <= 6'(job_frame_width[12:4]);
+    last_column           <= job_frame_width[12:4] - 9'd1;
+    last_pair_column      <= job_frame_width[12:4] - 9'd2;
+    last_block_row        <= 9'((job_frame_height - 13'd1) >> 4);
     plane_width[FULL]     <= job_frame_width;
     plane_width[HALF]     <= job_frame_width >> 1;
     plane_width[QUARTER]  <= job_frame_width >> 2;
-    plane_height[FULL]    <= job_frame_height;
-    plane_height[HALF]    <= (job_frame_height + 13'd1) >> 1;
-    plane_height[QUARTER] <= (job_frame_height + 13'd3) >> 2;
+    window_limit[FULL]    <= job_frame_width - 13'd24;
+    window_limit[HALF]    <= (job_frame_width >> 1) - 13'd24;
+    last_row[FULL]        <= job_frame_height - 13'd1;
+    last_row[HALF]        <= ((job_frame_height + 13'd1) >> 1) - 13'd1;
+    last_row[QUARTER]     <= ((job_frame_height + 13'd3) >> 2) - 13'd1;
+    step_limit[FULL]      <= job_frame_height - 13'd2;
+    step_limit[HALF]      <= ((job_frame_height + 13'd1) >> 1) - 13'd2;
+    step_limit[QUARTER]   <= ((job_frame_height + 13'd3) >> 2) - 13'd2;
     last_beat[FULL]       <= 7'((job_frame_width >> 5) - 13'd1);
     last_beat[HALF]       <= 7'((((job_frame_width >> 1) + 13'd31) >> 5) - 13'd1);
     last_beat[QUARTER]    <= 7'((((job_frame_width >> 2) + 13'd31) >> 5) - 13'd1);
@@ -192,7 +241,15 @@ module asw_fetch (
     last_group[HALF]      <= job_frame_width[5] ? 2'd1 : 2'd3;
     last_group[QUARTER]   <= 2'(job_frame_width[6:5] - 2'd1);
     strip_beats           <= 6'(job_frame_width[12:7]);
+    stride[FULL]          <= job_full_stride;
+    stride[HALF]          <= job_half_stride;
+    stride[QUARTER]       <= job_quarter_stride;
   end
+
+  // Step flag of a row
+  function automatic logic row_steps(input logic signed [14:0] row, input logic [12:0] last);
+    return (row >= 0) && (row < $signed({2'b00, last}));
+  endfunction
 
   // ==========================================================================
   // Search progress
@@ -233,7 +290,7 @@ module asw_fetch (
   logic [8:0] need_next_column;
   logic [5:0] need_next_row_jobs;
 
-  assign need_column_wrap   = (need_quarter_column == blocks_across - 9'd1);
+  assign need_column_wrap   = (need_quarter_column == last_column);
   assign need_next_column   = need_column_wrap ? 9'd0 : need_quarter_column + 9'd1;
   assign need_next_row_jobs = need_quarter_row_jobs + (need_column_wrap ? strip_beats + 6'd1 : 6'd0);
   assign need_quarter_strip = need_quarter_row_jobs + 6'(({1'b0, need_quarter_column[8:1]} + 9'd1) >> 2);
@@ -321,24 +378,41 @@ module asw_fetch (
 
   assign stall = stall_copy;
 
+  // Stall counters. A flag register says that the lower half is all ones,
+  // and the upper half counts on it, so no carry chain is longer than
+  // sixteen bits.
   logic stall_previous;
+  logic stall_begins;
+  logic cycles_low_full;
+  logic events_low_full;
+
+  assign stall_begins = stall_copy[0] & ~stall_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush || motion_start) begin
-      stall_previous <= 1'b0;
-      stall_cycles   <= '0;
-      stall_events   <= '0;
+      stall_previous  <= 1'b0;
+      stall_cycles    <= '0;
+      stall_events    <= '0;
+      cycles_low_full <= 1'b0;
+      events_low_full <= 1'b0;
     end else begin
       stall_previous <= stall_copy[0];
       if (stall_copy[0]) begin
-        stall_cycles <= stall_cycles + 32'd1;
+        stall_cycles[15:0] <= stall_cycles[15:0] + 16'd1;
+        cycles_low_full    <= (stall_cycles[15:0] == 16'hFFFE);
+        if (cycles_low_full) begin
+          stall_cycles[31:16] <= stall_cycles[31:16] + 16'd1;
+        end
       end
-      if (stall_copy[0] && !stall_previous) begin
-        stall_events <= stall_events + 32'd1;
+      if (stall_begins) begin
+        stall_events[15:0] <= stall_events[15:0] + 16'd1;
+        events_low_full    <= (stall_events[15:0] == 16'hFFFE);
+        if (events_low_full) begin
+          stall_events[31:16] <= stall_events[31:16] + 16'd1;
+        end
       end
     end
   end
-
 
   // ==========================================================================
   // Window jobs
@@ -363,7 +437,7 @@ module asw_fetch (
     end else begin
       if (quarter_winner_valid) begin
         window_half_parity <= ~window_half_parity;
-        if (window_half_column == blocks_across - 9'd1) begin
+        if (window_half_column == last_column) begin
           window_half_column <= '0;
           window_half_row    <= window_half_row + 9'd1;
         end else begin
@@ -372,7 +446,7 @@ module asw_fetch (
       end
       if (half_winner_valid) begin
         window_full_parity <= ~window_full_parity;
-        if (window_full_column == blocks_across - 9'd1) begin
+        if (window_full_column == last_column) begin
           window_full_column <= '0;
           window_full_row    <= window_full_row + 9'd1;
         end else begin
@@ -422,23 +496,34 @@ module asw_fetch (
 
   // Beats, alignment and clamping of the window rows. A row needs a second
   // beat when it runs past its first one and the plane has a next beat.
-  logic [12:0]        origin_width;
+  // Pixels left of the plane take its first pixel and pixels right of it
+  // its last.
+  logic signed [9:0]  origin_beat;
   logic [6:0]         origin_last;
-  logic signed [14:0] origin_beat;
   logic [6:0]         origin_start;
   logic               origin_two;
-  logic signed [14:0] origin_left;
-  logic signed [14:0] origin_right;
+  logic [4:0]         origin_left;
+  logic [4:0]         origin_right;
+  logic               origin_outside;
+  logic               origin_inside;
+  logic [4:0]         origin_negative;
+  logic [4:0]         origin_remaining;
 
   always_comb begin
-    origin_width = origin_full ? plane_width[FULL] : plane_width[HALF];
-    origin_last  = origin_full ? last_beat[FULL] : last_beat[HALF];
-    origin_beat  = origin_x >>> 5;
-    origin_start = (origin_x < 0) ? 7'd0 : (origin_beat > $signed({8'd0, origin_last})) ? origin_last : origin_beat[6:0];
-    origin_two   = (origin_x >= 0) && ({1'b0, origin_x[4:0]} >= (origin_full ? 6'd13 : 6'd21)) &&
-                   (origin_beat < $signed({8'd0, origin_last}));
-    origin_left  = -origin_x;
-    origin_right = $signed({2'b00, origin_width}) - origin_x;
+    origin_last      = origin_full ? last_beat[FULL] : last_beat[HALF];
+    origin_beat      = 10'(origin_x >>> 5);
+    origin_start     = (origin_x < 0) ? 7'd0 : (origin_beat > $signed({3'd0, origin_last})) ? origin_last
+                                                                                           : origin_beat[6:0];
+    origin_two       = (origin_x >= 0) && ({1'b0, origin_x[4:0]} >= (origin_full ? 6'd13 : 6'd21)) &&
+                       (origin_beat < $signed({3'd0, origin_last}));
+    origin_negative  = 5'd0 - origin_x[4:0];
+    origin_remaining = (origin_full ? plane_width[FULL][4:0] : plane_width[HALF][4:0]) - origin_x[4:0];
+    origin_left      = (origin_x >= 0) ? 5'd0 : (origin_x <= -15'sd24) ? 5'd24 : origin_negative;
+    origin_outside   = origin_full ? (origin_x >= $signed({2'b00, plane_width[FULL]}))
+                                   : (origin_x >= $signed({2'b00, plane_width[HALF]}));
+    origin_inside    = origin_full ? (origin_x <= $signed({2'b00, window_limit[FULL]}))
+                                   : (origin_x <= $signed({2'b00, window_limit[HALF]}));
+    origin_right     = origin_outside ? 5'd0 : origin_inside ? 5'd24 : origin_remaining;
   end
 
   logic               window_entry_full   [JOB_DEPTH];
@@ -488,8 +573,8 @@ module asw_fetch (
       beat   <= origin_start;
       two    <= origin_two;
       shift  <= origin_x[4:0];
-      left   <= (origin_left <= 0) ? 5'd0 : (origin_left >= 24) ? 5'd24 : origin_left[4:0];
-      right  <= (origin_right <= 0) ? 5'd0 : (origin_right >= 24) ? 5'd24 : origin_right[4:0];
+      left   <= origin_left;
+      right  <= origin_right;
     end
 
     assign window_entry_full[entry]   = full;
@@ -513,6 +598,7 @@ module asw_fetch (
   logic [8:0]         strip_row;
   logic [5:0]         strip_beat;
   logic [5:0]         strip_row_start;
+  logic [5:0]         strip_mark;
   logic [2:0]         strip_ring;
   logic signed [13:0] strip_remaining;
   logic               strip_allowed;
@@ -529,14 +615,10 @@ module asw_fetch (
   assign strip_queue_full = (strip_write_pointer - strip_read_pointer) == 3'(JOB_DEPTH);
 
   // Beat 0 of row by reuses the buffer of row by - 2. With a second beat in
-  // every row the order of the sequence already guarantees that.
-  always_comb begin
-    if (strip_beat == 6'd0) begin
-      strip_allowed = (strip_beats != 6'd0) || reached(quarter_done + 6'(blocks_across), strip_row_start);
-    end else begin
-      strip_allowed = reached(quarter_done + 6'd4, strip_row_start + {strip_beat[2:0], 3'd0});
-    end
-  end
+  // every row the order of the sequence already guarantees that. The mark
+  // is the quarter block whose reads must be done: the row start less the
+  // blocks across for beat 0, and the row start plus 8 n - 4 for beat n.
+  assign strip_allowed = ((strip_beat == 6'd0) && (strip_beats != 6'd0)) || reached(quarter_done, strip_mark);
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush) begin
@@ -546,18 +628,21 @@ module asw_fetch (
       strip_row             <= '0;
       strip_beat            <= '0;
       strip_row_start       <= '0;
+      strip_mark            <= 6'd0 - 6'(job_frame_width[12:4]);
       strip_ring            <= '0;
       strip_remaining       <= $signed({3'd0, job_frame_width[12:2]});
     end else if (strip_start) begin
       if (strip_beat == strip_beats) begin
         strip_beat            <= '0;
         strip_row             <= strip_row + 9'd1;
-        strip_row_start       <= strip_row_start + 6'(blocks_across);
+        strip_row_start       <= strip_row_start + blocks_across;
+        strip_mark            <= strip_row_start;
         strip_ring            <= '0;
         strip_remaining       <= $signed({1'b0, plane_width[QUARTER]});
-        strip_sequence_active <= (strip_row + 9'd1 != blocks_down);
+        strip_sequence_active <= (strip_row != last_block_row);
       end else begin
         strip_beat      <= strip_beat + 6'd1;
+        strip_mark      <= (strip_beat == 6'd0) ? strip_row_start + 6'd4 : strip_mark + 6'd8;
         strip_ring      <= (strip_ring >= 3'd3) ? strip_ring - 3'd3 : strip_ring + 3'd4;
         strip_remaining <= strip_remaining - 14'sd32;
       end
@@ -610,17 +695,17 @@ module asw_fetch (
   logic        slot_step;
   logic [1:0]  slot_count;
 
-  logic [5:0]  pair_quarter_block;
+  logic [5:0]  pair_quarter_mark;
   logic [8:0]  pair_quarter_column;
   logic [8:0]  pair_quarter_row;
   logic [1:0]  pair_quarter_mod4;
   logic        pair_quarter_exists;
-  logic [5:0]  pair_half_block;
+  logic [5:0]  pair_half_mark;
   logic [8:0]  pair_half_column;
   logic [8:0]  pair_half_row;
   logic [1:0]  pair_half_mod3;
   logic        pair_half_exists;
-  logic [5:0]  single_full_block;
+  logic [5:0]  single_full_mark;
   logic [8:0]  single_full_column;
   logic [8:0]  single_full_row;
   logic [1:0]  single_full_mod3;
@@ -630,19 +715,22 @@ module asw_fetch (
   logic        current_allowed;
   logic        current_skip;
   logic        current_start;
+  logic        current_ready_to_start;
   logic [1:0]  current_job;
 
   logic [1:0]  current_entry_job    [JOB_DEPTH];
   logic [6:0]  current_entry_first  [JOB_DEPTH];
   logic [6:0]  current_entry_second [JOB_DEPTH];
-  logic [4:0]  current_entry_shift  [JOB_DEPTH];
+  logic [1:0]  current_entry_word   [JOB_DEPTH];
   logic [2:0]  current_write_pointer;
   logic [2:0]  current_read_pointer;
   logic        current_queue_full;
 
   assign current_queue_full = (current_write_pointer - current_read_pointer) == 3'(JOB_DEPTH);
 
-  // Four quarter buffers and three half and full buffers in bank 7
+  // Four quarter buffers and three half and full buffers in bank 7. A job
+  // may start once the reads of a given block are done, and each mark
+  // holds that block, counted modulo 64.
   always_comb begin
     current_job       = CURRENT_FULL_JOB;
     current_candidate = 1'b0;
@@ -651,15 +739,15 @@ module asw_fetch (
       if (!slot_odd) begin
         current_job       = CURRENT_QUARTER_JOB;
         current_candidate = pair_quarter_exists;
-        current_allowed   = reached(quarter_done + 6'd2, pair_quarter_block);
+        current_allowed   = reached(quarter_done, pair_quarter_mark);
       end else begin
         current_job       = CURRENT_HALF_JOB;
         current_candidate = pair_half_exists;
-        current_allowed   = reached(half_done + 6'd1, pair_half_block);
+        current_allowed   = reached(half_done, pair_half_mark);
       end
     end else begin
       current_candidate = single_full_exists && (slot_count == 2'd2);
-      current_allowed   = reached(full_done + 6'd2, single_full_block);
+      current_allowed   = reached(full_done, single_full_mark);
     end
     current_skip = ~current_candidate;
   end
@@ -676,17 +764,17 @@ module asw_fetch (
       slot_odd            <= 1'b0;
       slot_step           <= 1'b0;
       slot_count          <= '0;
-      pair_quarter_block  <= '0;
+      pair_quarter_mark   <= -6'sd2;
       pair_quarter_column <= '0;
       pair_quarter_row    <= '0;
       pair_quarter_mod4   <= '0;
       pair_quarter_exists <= 1'b1;
-      pair_half_block     <= '0;
+      pair_half_mark      <= -6'sd1;
       pair_half_column    <= '0;
       pair_half_row       <= '0;
       pair_half_mod3      <= '0;
       pair_half_exists    <= 1'b1;
-      single_full_block   <= '0;
+      single_full_mark    <= -6'sd2;
       single_full_column  <= '0;
       single_full_row     <= '0;
       single_full_mod3    <= '0;
@@ -702,34 +790,34 @@ module asw_fetch (
       if (current_start) begin
         case (current_job)
           CURRENT_QUARTER_JOB: begin
-            pair_quarter_block <= pair_quarter_block + 6'd2;
+            pair_quarter_mark  <= pair_quarter_mark + 6'd2;
             pair_quarter_mod4  <= pair_quarter_mod4 + 2'd2;
-            if (pair_quarter_column + 9'd2 == blocks_across) begin
+            if (pair_quarter_column == last_pair_column) begin
               pair_quarter_column <= '0;
               pair_quarter_row    <= pair_quarter_row + 9'd1;
-              pair_quarter_exists <= (pair_quarter_row + 9'd1 != blocks_down);
+              pair_quarter_exists <= (pair_quarter_row != last_block_row);
             end else begin
               pair_quarter_column <= pair_quarter_column + 9'd2;
             end
           end
           CURRENT_HALF_JOB: begin
-            pair_half_block <= pair_half_block + 6'd2;
+            pair_half_mark  <= pair_half_mark + 6'd2;
             pair_half_mod3  <= modulo3_increment(pair_half_mod3, 2'd2);
-            if (pair_half_column + 9'd2 == blocks_across) begin
+            if (pair_half_column == last_pair_column) begin
               pair_half_column <= '0;
               pair_half_row    <= pair_half_row + 9'd1;
-              pair_half_exists <= (pair_half_row + 9'd1 != blocks_down);
+              pair_half_exists <= (pair_half_row != last_block_row);
             end else begin
               pair_half_column <= pair_half_column + 9'd2;
             end
           end
           default: begin
-            single_full_block <= single_full_block + 6'd1;
+            single_full_mark  <= single_full_mark + 6'd1;
             single_full_mod3  <= modulo3_increment(single_full_mod3, 2'd1);
-            if (single_full_column + 9'd1 == blocks_across) begin
+            if (single_full_column == last_column) begin
               single_full_column <= '0;
               single_full_row    <= single_full_row + 9'd1;
-              single_full_exists <= (single_full_row + 9'd1 != blocks_down);
+              single_full_exists <= (single_full_row != last_block_row);
             end else begin
               single_full_column <= single_full_column + 9'd1;
             end
@@ -747,13 +835,14 @@ module asw_fetch (
     end
   end
 
-  // Bank 7 words of the job and the byte of its first pixel in the beat
+  // Bank 7 words of the job and the 8-byte word of its first pixel in the
+  // beat. A pair of blocks and a full block both start on a word.
   for (genvar entry = 0; entry < JOB_DEPTH; entry++) begin : g_current_entry
     logic       entry_clk;
     logic [1:0] job;
     logic [6:0] first;
     logic [6:0] second;
-    logic [4:0] shift;
+    logic [1:0] word;
 
     asw_clock_gate u_entry_gate (
       .clk         (clk),
@@ -769,17 +858,17 @@ module asw_fetch (
         CURRENT_QUARTER_JOB: begin
           first  <= CURRENT_QUARTER + {4'd0, pair_quarter_mod4, 1'b0};
           second <= CURRENT_QUARTER + {4'd0, pair_quarter_mod4 + 2'd1, 1'b0};
-          shift  <= {pair_quarter_column[2:0], 2'd0};
+          word   <= pair_quarter_column[2:1];
         end
         CURRENT_HALF_JOB: begin
           first  <= CURRENT_HALF + {2'd0, pair_half_mod3, 3'd0};
           second <= CURRENT_HALF + {2'd0, modulo3_increment(pair_half_mod3, 2'd1), 3'd0};
-          shift  <= {pair_half_column[1:0], 3'd0};
+          word   <= {pair_half_column[1], 1'b0};
         end
         default: begin
           first  <= CURRENT_FULL + {single_full_mod3, 5'd0};
           second <= CURRENT_FULL + {single_full_mod3, 5'd1};
-          shift  <= {single_full_column[0], 4'd0};
+          word   <= {single_full_column[0], 1'b0};
         end
       endcase
     end
@@ -787,7 +876,7 @@ module asw_fetch (
     assign current_entry_job[entry]    = job;
     assign current_entry_first[entry]  = first;
     assign current_entry_second[entry] = second;
-    assign current_entry_shift[entry]  = shift;
+    assign current_entry_word[entry]   = word;
   end
 
   // ==========================================================================
@@ -795,82 +884,126 @@ module asw_fetch (
   // ==========================================================================
 
   // Each context walks the rows of one job. A row below the plane repeats
-  // the last row and a row above it repeats the first.
+  // the last row and a row above it repeats the first, so the step to the
+  // next row is the stride or zero, and it is registered ahead.
   logic [1:0]         strip_state;
-  logic [26:0]        strip_address;
+  address_t           strip_address;
   logic signed [14:0] strip_y;
+  logic               strip_steps;
   logic [4:0]         strip_rows;
-  logic [12:0]        strip_start_row;
   logic [6:0]         strip_column;
 
   logic [1:0]         window_state;
-  logic [26:0]        window_address;
+  address_t           window_address;
+  address_t           window_cross_address;
   logic signed [14:0] window_y;
+  logic [10:0]        window_step;
   logic [4:0]         window_rows;
   logic               window_full;
   logic               window_two;
   logic               window_second;
-  logic [12:0]        window_start_row;
   logic [6:0]         window_column;
 
   logic [1:0]         current_state;
-  logic [26:0]        current_address;
+  address_t           current_address;
   logic signed [14:0] current_y;
+  logic [10:0]        current_step;
   logic [4:0]         current_rows;
   logic [4:0]         current_row;
   logic [1:0]         current_type;
-  logic [12:0]        current_start_row;
   logic [6:0]         current_column;
-  logic [10:0]        current_stride;
-  logic [12:0]        current_height;
 
   logic               window_start;
 
   assign window_start  = (window_state == CONTEXT_IDLE) && (window_write_pointer != window_request_pointer);
   assign strip_start   = (strip_state == CONTEXT_IDLE) && strip_sequence_active && strip_allowed && !strip_queue_full;
-  assign current_start = (current_state == CONTEXT_IDLE) && current_candidate && current_allowed && !current_queue_full;
+  // A current job starts one cycle after its checks pass, so the checks
+  // do not reach the sequence counters in the same cycle.
+  assign current_ready_to_start = (current_state == CONTEXT_IDLE) && !current_start && current_candidate &&
+                                  current_allowed && !current_queue_full;
 
-  // Row pitch and height of the plane of each context
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush || motion_start) begin
+      current_start <= 1'b0;
+    end else begin
+      current_start <= current_ready_to_start;
+    end
+  end
+
+  // Plane of each context
   logic [10:0] window_stride;
-  logic [12:0] window_height;
+  logic [12:0] window_last_row;
+  logic [12:0] window_step_limit;
+  logic [10:0] current_stride;
+  logic [12:0] current_last_row;
+  logic [12:0] current_step_limit;
+  logic [26:0] current_base;
 
-  assign window_stride  = window_full ? job_full_stride : job_half_stride;
-  assign window_height  = window_full ? plane_height[FULL] : plane_height[HALF];
+  assign window_stride      = window_full ? stride[FULL] : stride[HALF];
+  assign window_last_row    = window_full ? last_row[FULL] : last_row[HALF];
+  assign window_step_limit  = window_full ? step_limit[FULL] : step_limit[HALF];
 
-  function automatic logic row_steps(input logic signed [14:0] row, input logic [12:0] height);
-    return (row >= 0) && (row < $signed({2'b00, height}) - 15'sd1);
+  always_comb begin
+    case (current_type)
+      CURRENT_QUARTER_JOB: begin
+        current_stride     = stride[QUARTER];
+        current_last_row   = last_row[QUARTER];
+        current_step_limit = step_limit[QUARTER];
+        current_base       = job_cur_quarter_base;
+      end
+      CURRENT_HALF_JOB: begin
+        current_stride     = stride[HALF];
+        current_last_row   = last_row[HALF];
+        current_step_limit = step_limit[HALF];
+        current_base       = job_cur_half_base;
+      end
+      default: begin
+        current_stride     = stride[FULL];
+        current_last_row   = last_row[FULL];
+        current_step_limit = step_limit[FULL];
+        current_base       = job_cur_full_base;
+      end
+    endcase
+  end
+
+  // Step flag of the row after the present one
+  function automatic logic next_steps(input logic signed [14:0] row, input logic [12:0] limit);
+    return (row >= -15'sd1) && (row < $signed({2'b00, limit}));
   endfunction
 
   // ==========================================================================
   // Row address multiplier
   // ==========================================================================
 
-  // base + column + row x stride, in two stages. The column is added in
-  // the partial product of the low row bits.
+  // The operands take the first row clamped to the plane, the plane base
+  // and the start column. row x stride follows in carry-save form beside
+  // the column added to the base's low ten bits, and the context then adds
+  // the base.
   logic        multiply_valid;
   logic [1:0]  multiply_stream;
   logic [12:0] multiply_row;
   logic [10:0] multiply_stride;
-  logic [26:0] multiply_base;
+  logic [16:0] multiply_base;
+  logic [9:0]  multiply_base_low;
   logic [6:0]  multiply_column;
   logic        product_valid;
   logic [1:0]  product_stream;
-  logic [17:0] product_low;
-  logic [17:0] product_high;
-  logic [26:0] product_base;
-  logic [26:0] row_address;
+  logic [23:0] product_sum;
+  logic [23:0] product_carry;
+  logic [16:0] product_base;
+  logic [10:0] product_base_low;
   logic        multiply_free;
   logic        multiply_window;
   logic        multiply_current;
   logic        multiply_strip;
   logic        multiply_clk;
   logic        product_clk;
+  address_t    row_address;
 
   assign multiply_free    = ~multiply_valid & ~product_valid;
   assign multiply_window  = multiply_free && (window_state == CONTEXT_MULTIPLY);
   assign multiply_current = multiply_free && !multiply_window && (current_state == CONTEXT_MULTIPLY);
   assign multiply_strip   = multiply_free && !multiply_window && !multiply_current && (strip_state == CONTEXT_MULTIPLY);
-  assign row_address      = product_base + {9'd0, product_low} + {3'd0, product_high, 6'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush) begin
@@ -891,29 +1024,32 @@ module asw_fetch (
   );
 
   always_ff @(posedge multiply_clk) begin
+    logic [12:0] row;
+    logic [26:0] base;
+    logic [6:0]  column;
     if (multiply_window) begin
       multiply_stream <= STREAM_WINDOW;
-      multiply_row    <= window_start_row;
       multiply_stride <= window_stride;
-      multiply_base   <= window_full ? job_ref_full_base : job_ref_half_base;
-      multiply_column <= window_column;
+      row             = clamp_row(window_y, window_last_row);
+      base            = window_full ? job_ref_full_base : job_ref_half_base;
+      column          = window_column;
     end else if (multiply_current) begin
       multiply_stream <= STREAM_CURRENT;
-      multiply_row    <= current_start_row;
       multiply_stride <= current_stride;
-      multiply_column <= current_column;
-      case (current_type)
-        CURRENT_QUARTER_JOB: multiply_base <= job_cur_quarter_base;
-        CURRENT_HALF_JOB:    multiply_base <= job_cur_half_base;
-        default:             multiply_base <= job_cur_full_base;
-      endcase
+      row             = clamp_row(current_y, current_last_row);
+      base            = current_base;
+      column          = current_column;
     end else begin
       multiply_stream <= STREAM_STRIP;
-      multiply_row    <= strip_start_row;
-      multiply_stride <= job_quarter_stride;
-      multiply_base   <= job_ref_quarter_base;
-      multiply_column <= strip_column;
+      multiply_stride <= stride[QUARTER];
+      row             = clamp_row(strip_y, last_row[QUARTER]);
+      base            = job_ref_quarter_base;
+      column          = strip_column;
     end
+    multiply_row      <= row;
+    multiply_base     <= base[26:10];
+    multiply_base_low <= base[9:0];
+    multiply_column   <= column;
   end
 
   asw_clock_gate u_product_gate (
@@ -924,11 +1060,64 @@ module asw_fetch (
     .gated_clk   (product_clk)
   );
 
+  // Thirteen partial products reduced to two in five carry-save levels
   always_ff @(posedge product_clk) begin
-    product_stream <= multiply_stream;
-    product_low    <= {12'd0, multiply_row[5:0]} * {7'd0, multiply_stride} + {11'd0, multiply_column};
-    product_high   <= {11'd0, multiply_row[12:6]} * {7'd0, multiply_stride};
-    product_base   <= multiply_base;
+    logic [23:0] operand [13];
+    int          count;
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      operand[bit_index] = multiply_row[bit_index] ? (24'(multiply_stride) << bit_index) : 24'd0;
+    end
+    count = 13;
+    for (int level = 0; level < 5; level++) begin
+      int next;
+      next = 0;
+      for (int group = 0; group < 4; group++) begin
+        if (group < count / 3) begin
+          logic [23:0] a;
+          logic [23:0] b;
+          logic [23:0] c;
+          a = operand[3*group];
+          b = operand[3*group + 1];
+          c = operand[3*group + 2];
+          operand[next]     = a ^ b ^ c;
+          operand[next + 1] = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0};
+          next = next + 2;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (rest < count % 3) begin
+          operand[next] = operand[3*(count/3) + rest];
+          next = next + 1;
+        end
+      end
+      count = next;
+    end
+    product_stream   <= multiply_stream;
+    product_sum      <= operand[0];
+    product_carry    <= operand[1];
+    product_base     <= multiply_base;
+    product_base_low <= 11'(multiply_base_low) + 11'(multiply_column);
+  end
+
+  // base + product in the split form: one carry-save layer, then the three
+  // parts add in parallel and their carries stay pending.
+  always_comb begin
+    logic [26:0] base;
+    logic [26:0] sum;
+    logic [26:0] carry;
+    logic [10:0] low_sum;
+    logic [10:0] middle_sum;
+    base  = {product_base, product_base_low[9:0]};
+    sum   = base ^ 27'(product_sum) ^ 27'(product_carry);
+    carry = {(base[25:0] & 26'(product_sum)) | (base[25:0] & 26'(product_carry)) |
+             (26'(product_sum) & 26'(product_carry)), 1'b0};
+    low_sum            = 11'(sum[9:0]) + 11'(carry[9:0]);
+    middle_sum         = 11'(sum[19:10]) + 11'(carry[19:10]) + 11'(product_base_low[10]);
+    row_address.low    = low_sum[9:0];
+    row_address.lower  = low_sum[10];
+    row_address.middle = middle_sum[9:0];
+    row_address.upper  = middle_sum[10];
+    row_address.top    = sum[26:20] + carry[26:20];
   end
 
   // ==========================================================================
@@ -942,7 +1131,6 @@ module asw_fetch (
   logic                  grant_any;
   logic                  prefer_current;
   logic                  window_cross;
-  logic [26:0]           window_burst_address;
   logic [3:0]            window_burst_length;
   logic                  window_row_end;
   logic                  current_words;
@@ -960,25 +1148,25 @@ module asw_fetch (
   logic                  tag_push;
   logic [1:0]            request_stream;
   logic                  tag_pop;
-  logic                  tag_empty_next;
   logic [TAG_BITS-1:0]   tag_read_next;
   logic [1:0]            tag_head;
-  logic                  response_current;
+  logic                  read_current_valid;
 
-  // A row that crosses a 4 KB boundary goes out as two single beats.
-  assign window_cross         = window_two && (window_address[6:0] == 7'h7F);
-  assign window_burst_address = window_address + (window_second ? 27'd1 : 27'd0);
-  assign window_burst_length  = (window_two && !window_cross) ? 4'd1 : 4'd0;
-  assign window_row_end       = !window_cross || window_second;
+  // A row that crosses a 4 KB boundary goes out as two single beats, the
+  // second from an address of its own.
+  assign window_cross        = window_two && (window_address.low[6:0] == 7'h7F);
+  assign window_burst_length = (window_two && !window_cross) ? 4'd1 : 4'd0;
+  assign window_row_end      = !window_cross || window_second;
 
   // Bank 7 takes one word a cycle and a current beat brings two, so the
   // credit replays the queue as if every issued beat arrived back to back.
   // Reference beats drain it. With no current beat in flight
-  // (current_settled) the queue itself is the bound.
+  // (current_settled) the queue itself is the bound. A beat of two words
+  // fits when the credit is at most seven.
   assign current_words = !((current_type == CURRENT_QUARTER_JOB) && !current_row[0]);
   assign credit_base   = current_settled ? queue_count : credit;
   assign credit_after  = credit_base + (current_words ? COUNT_BITS'(2) : '0) - ((credit_base != '0) ? COUNT_BITS'(1) : '0);
-  assign current_ready = (current_state == CONTEXT_RUN) && (credit_after <= COUNT_BITS'(QUEUE_WORDS));
+  assign current_ready = (current_state == CONTEXT_RUN) && (!current_words || (credit_base <= COUNT_BITS'(QUEUE_WORDS - 1)));
 
   // The full window is the longest dependency of a slot, so it goes first.
   // Other reference bursts alternate with current ones.
@@ -1032,13 +1220,13 @@ module asw_fetch (
   always_ff @(posedge request_clk) begin
     request_stream <= grant_stream;
     if (grant_window) begin
-      fetch_rd_req_addr <= window_burst_address;
+      fetch_rd_req_addr <= address_value(window_second ? window_cross_address : window_address);
       fetch_rd_req_len  <= window_burst_length;
     end else if (grant_strip) begin
-      fetch_rd_req_addr <= strip_address;
+      fetch_rd_req_addr <= address_value(strip_address);
       fetch_rd_req_len  <= 4'd0;
     end else begin
-      fetch_rd_req_addr <= current_address;
+      fetch_rd_req_addr <= address_value(current_address);
       fetch_rd_req_len  <= 4'd0;
     end
   end
@@ -1060,9 +1248,9 @@ module asw_fetch (
       end else begin
         credit <= credit_base;
       end
-      current_outstanding <= current_outstanding + (grant_current ? 7'd1 : 7'd0) - (response_current ? 7'd1 : 7'd0);
+      current_outstanding <= current_outstanding + (grant_current ? 7'd1 : 7'd0) - (read_current_valid ? 7'd1 : 7'd0);
       current_settled     <= !grant_current && ((current_outstanding == 7'd0) ||
-                                                (current_outstanding == 7'd1 && response_current));
+                                                (current_outstanding == 7'd1 && read_current_valid));
     end
   end
 
@@ -1094,17 +1282,30 @@ module asw_fetch (
     end
   end
 
-  // The stream of the head burst is kept in a register, so the rotation of
-  // an arriving beat starts from a flip-flop. A tag written into an empty
-  // FIFO becomes the head at once.
-  assign tag_read_next  = tag_read_pointer + TAG_BITS'(tag_pop);
-  assign tag_empty_next = (tag_count == (tag_pop ? (TAG_BITS+1)'(1) : '0));
+  // The streams of the two oldest bursts are kept in registers, so the last
+  // beat of a burst only selects between registers. A tag pushed into a
+  // FIFO too short to hold it yet is taken from the request register.
+  logic [1:0] tag_next;
+
+  assign tag_read_next = tag_read_pointer + TAG_BITS'(2);
 
   always_ff @(posedge clk) begin
-    if (tag_empty_next) begin
-      tag_head <= request_stream;
+    logic [1:0] later;
+    later = tags[tag_read_next];
+    if (tag_pop) begin
+      tag_head <= (tag_count == (TAG_BITS+1)'(1)) ? request_stream : tag_next;
+      if (tag_count == (TAG_BITS+1)'(2)) begin
+        tag_next <= request_stream;
+      end else begin
+        tag_next <= later;
+      end
     end else begin
-      tag_head <= tags[tag_read_next];
+      if (tag_count == '0) begin
+        tag_head <= request_stream;
+      end
+      if (tag_count == (TAG_BITS+1)'(1)) begin
+        tag_next <= request_stream;
+      end
     end
   end
 
@@ -1120,11 +1321,15 @@ module asw_fetch (
       case (strip_state)
         CONTEXT_IDLE: begin
           if (strip_start) begin
+            logic signed [14:0] row;
+            logic [6:0]         column;
+            row             = $signed({4'd0, strip_row, 2'd0}) - 15'sd8;
+            column          = (strip_beat > 6'(last_beat[QUARTER])) ? last_beat[QUARTER] : 7'(strip_beat);
             strip_state     <= CONTEXT_MULTIPLY;
-            strip_y         <= $signed({4'd0, strip_row, 2'd0}) - 15'sd8;
+            strip_y         <= row;
+            strip_steps     <= row_steps(row, last_row[QUARTER]);
             strip_rows      <= 5'd19;
-            strip_start_row <= clamp_plane($signed({4'd0, strip_row, 2'd0}) - 15'sd8, plane_height[QUARTER]);
-            strip_column    <= (strip_beat > 6'(last_beat[QUARTER])) ? last_beat[QUARTER] : 7'(strip_beat);
+            strip_column    <= column;
           end
         end
         CONTEXT_MULTIPLY: begin
@@ -1140,11 +1345,10 @@ module asw_fetch (
         end
         default: begin
           if (grant_strip) begin
-            strip_y <= strip_y + 15'sd1;
-            if (row_steps(strip_y, plane_height[QUARTER])) begin
-              strip_address <= strip_address + 27'(job_quarter_stride);
-            end
-            strip_rows <= strip_rows - 5'd1;
+            strip_y       <= strip_y + 15'sd1;
+            strip_steps   <= next_steps(strip_y, step_limit[QUARTER]);
+            strip_address <= address_step(strip_address, strip_steps ? stride[QUARTER] : 11'd0);
+            strip_rows    <= strip_rows - 5'd1;
             if (strip_rows == 5'd0) begin
               strip_state <= CONTEXT_IDLE;
             end
@@ -1164,14 +1368,18 @@ module asw_fetch (
       case (window_state)
         CONTEXT_IDLE: begin
           if (window_start) begin
+            logic               full;
+            logic signed [14:0] row;
+            logic [12:0]        last;
+            full                   = window_entry_full[window_request_pointer[1:0]];
+            row                    = window_entry_y[window_request_pointer[1:0]];
+            last                   = full ? last_row[FULL] : last_row[HALF];
             window_state           <= CONTEXT_MULTIPLY;
-            window_full            <= window_entry_full[window_request_pointer[1:0]];
+            window_full            <= full;
             window_two             <= window_entry_two[window_request_pointer[1:0]];
-            window_y               <= window_entry_y[window_request_pointer[1:0]];
-            window_rows            <= window_entry_full[window_request_pointer[1:0]] ? 5'd19 : 5'd11;
-            window_start_row       <= clamp_plane(window_entry_y[window_request_pointer[1:0]],
-                                                  window_entry_full[window_request_pointer[1:0]] ? plane_height[FULL]
-                                                                                                 : plane_height[HALF]);
+            window_y               <= row;
+            window_step            <= row_steps(row, last) ? (full ? stride[FULL] : stride[HALF]) : 11'd0;
+            window_rows            <= full ? 5'd19 : 5'd11;
             window_column          <= window_entry_beat[window_request_pointer[1:0]];
             window_request_pointer <= window_request_pointer + 3'd1;
           end
@@ -1190,14 +1398,14 @@ module asw_fetch (
         default: begin
           if (grant_window) begin
             if (!window_row_end) begin
-              window_second <= 1'b1;
+              window_second        <= 1'b1;
+              window_cross_address <= address_step(window_address, 11'd1);
             end else begin
-              window_second <= 1'b0;
-              window_y      <= window_y + 15'sd1;
-              if (row_steps(window_y, window_height)) begin
-                window_address <= window_address + 27'(window_stride);
-              end
-              window_rows <= window_rows - 5'd1;
+              window_second  <= 1'b0;
+              window_y       <= window_y + 15'sd1;
+              window_step    <= next_steps(window_y, window_step_limit) ? window_stride : 11'd0;
+              window_address <= address_step(window_address, window_step);
+              window_rows    <= window_rows - 5'd1;
               if (window_rows == 5'd0) begin
                 window_state <= CONTEXT_IDLE;
               end
@@ -1221,33 +1429,25 @@ module asw_fetch (
             current_row   <= '0;
             case (current_job)
               CURRENT_QUARTER_JOB: begin
-                current_stride    <= job_quarter_stride;
-                current_height    <= plane_height[QUARTER];
                 current_y         <= $signed({4'd0, pair_quarter_row, 2'd0});
                 current_rows      <= 5'd3;
-                current_start_row <= {2'd0, pair_quarter_row, 2'd0};
                 current_column    <= {1'd0, pair_quarter_column[8:3]};
               end
               CURRENT_HALF_JOB: begin
-                current_stride    <= job_half_stride;
-                current_height    <= plane_height[HALF];
                 current_y         <= $signed({3'd0, pair_half_row, 3'd0});
                 current_rows      <= 5'd7;
-                current_start_row <= {1'd0, pair_half_row, 3'd0};
                 current_column    <= pair_half_column[8:2];
               end
               default: begin
-                current_stride    <= job_full_stride;
-                current_height    <= plane_height[FULL];
                 current_y         <= $signed({2'd0, single_full_row, 4'd0});
                 current_rows      <= 5'd15;
-                current_start_row <= {single_full_row, 4'd0};
                 current_column    <= single_full_column[7:1];
               end
             endcase
           end
         end
         CONTEXT_MULTIPLY: begin
+          current_step <= row_steps(current_y, current_last_row) ? current_stride : 11'd0;
           if (multiply_current) begin
             current_state <= CONTEXT_WAIT;
           end
@@ -1260,12 +1460,11 @@ module asw_fetch (
         end
         default: begin
           if (grant_current) begin
-            current_y   <= current_y + 15'sd1;
-            current_row <= current_row + 5'd1;
-            if (row_steps(current_y, current_height)) begin
-              current_address <= current_address + 27'(current_stride);
-            end
-            current_rows <= current_rows - 5'd1;
+            current_y       <= current_y + 15'sd1;
+            current_row     <= current_row + 5'd1;
+            current_step    <= next_steps(current_y, current_step_limit) ? current_stride : 11'd0;
+            current_address <= address_step(current_address, current_step);
+            current_rows    <= current_rows - 5'd1;
             if (current_rows == 5'd0) begin
               current_state <= CONTEXT_IDLE;
             end
@@ -1282,9 +1481,7 @@ module asw_fetch (
   logic [1:0]   response_stream;
   logic         response_strip;
   logic         response_window;
-  logic [4:0]   response_shift;
-  logic [1:0]   response_last_group;
-  logic [191:0] response_rotated;
+  logic         response_current;
 
   // Strip, window and current job at the head of each stream
   logic         head_strip_buffer;
@@ -1300,7 +1497,7 @@ module asw_fetch (
   logic [1:0]   head_current_job;
   logic [6:0]   head_current_first;
   logic [6:0]   head_current_second;
-  logic [4:0]   head_current_shift;
+  logic [1:0]   head_current_word;
 
   assign head_strip_buffer   = strip_entry_buffer[strip_read_pointer[1:0]];
   assign head_strip_ring     = strip_entry_ring[strip_read_pointer[1:0]];
@@ -1315,31 +1512,12 @@ module asw_fetch (
   assign head_current_job    = current_entry_job[current_read_pointer[1:0]];
   assign head_current_first  = current_entry_first[current_read_pointer[1:0]];
   assign head_current_second = current_entry_second[current_read_pointer[1:0]];
-  assign head_current_shift  = current_entry_shift[current_read_pointer[1:0]];
+  assign head_current_word   = current_entry_word[current_read_pointer[1:0]];
 
   assign response_stream  = tag_head;
   assign response_strip   = fetch_rd_rsp_valid && (tag_count != '0) && (response_stream == STREAM_STRIP);
   assign response_window  = fetch_rd_rsp_valid && (tag_count != '0) && (response_stream == STREAM_WINDOW);
   assign response_current = fetch_rd_rsp_valid && (tag_count != '0) && (response_stream == STREAM_CURRENT);
-
-  always_comb begin
-    case (response_stream)
-      STREAM_WINDOW: begin
-        response_shift      = head_window_shift;
-        response_last_group = head_window_full ? last_group[FULL] : last_group[HALF];
-      end
-      STREAM_CURRENT: begin
-        response_shift      = head_current_shift;
-        response_last_group = last_group[QUARTER];
-      end
-      default: begin
-        response_shift      = '0;
-        response_last_group = last_group[QUARTER];
-      end
-    endcase
-  end
-
-  assign response_rotated = rotate_beat(fetch_rd_rsp_data, response_shift);
 
   // Row positions inside the job at each stream head
   logic [4:0] strip_response_row;
@@ -1350,16 +1528,20 @@ module asw_fetch (
   logic [4:0] current_response_row;
   logic       strip_response_end;
   logic       window_response_write;
+  logic       window_response_hold;
   logic       window_response_end;
   logic       current_response_end;
+  logic       current_response_words;
 
-  assign strip_response_end    = response_strip && (strip_response_row == 5'd19);
-  assign window_response_write = response_window && (!head_window_two || window_response_second);
-  assign window_response_end   = window_response_write &&
-                                 (window_response_row == (head_window_full ? 5'd19 : 5'd11));
-  assign current_response_end  = response_current &&
-                                 (current_response_row == ((head_current_job == CURRENT_QUARTER_JOB) ? 5'd3 :
-                                                           (head_current_job == CURRENT_HALF_JOB) ? 5'd7 : 5'd15));
+  assign strip_response_end     = response_strip && (strip_response_row == 5'd19);
+  assign window_response_write  = response_window && (!head_window_two || window_response_second);
+  assign window_response_hold   = response_window && head_window_two && !window_response_second;
+  assign window_response_end    = window_response_write &&
+                                  (window_response_row == (head_window_full ? 5'd19 : 5'd11));
+  assign current_response_end   = response_current &&
+                                  (current_response_row == ((head_current_job == CURRENT_QUARTER_JOB) ? 5'd3 :
+                                                            (head_current_job == CURRENT_HALF_JOB) ? 5'd7 : 5'd15));
+  assign current_response_words = !((head_current_job == CURRENT_QUARTER_JOB) && !current_response_row[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush || motion_start) begin
@@ -1404,128 +1586,178 @@ module asw_fetch (
   end
 
   // ==========================================================================
-  // Reference beat stage
+  // Read stage
   // ==========================================================================
 
-  logic         beat_clk;
-  logic         beat_write;
-  logic [255:0] beat_data;
-  logic [7:0]   beat_first_pixel;
-  logic [7:0]   beat_last_pixel;
-  logic [23:0]  beat_left_mask;
-  logic [31:0]  beat_right_mask;
-  logic [23:0]  beat_held_mask;
-  logic [6:0]   beat_address;
-  logic [2:0]   beat_rotation;
-  logic [6:0]   beat_words;
-  logic [1:0]   beat_landed;
-  logic         held_clk;
-  logic [191:0] held_row;
+  // Every beat is registered as it arrives, together with what the stream
+  // heads say about it, and is aligned and written from these registers.
+  logic         read_clk;
+  logic         read_write;
+  logic         read_hold;
+  logic [255:0] read_data;
+  logic [4:0]   read_shift;
+  logic [4:0]   read_left;
+  logic [5:0]   read_right;
+  logic [4:0]   read_held;
+  logic [1:0]   read_last_group;
+  logic [6:0]   read_address;
+  logic [2:0]   read_rotation;
+  logic [6:0]   read_words;
+  logic [1:0]   read_landed;
+  logic         read_push;
+  logic         read_quarter;
+  logic [6:0]   read_first_address;
+  logic [6:0]   read_second_address;
+  logic [1:0]   read_current_landed;
 
-  asw_clock_gate u_beat_gate (
+  asw_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (response_strip | window_response_write),
+    .enable      (fetch_rd_rsp_valid),
     .rst_n       (rst_n),
     .test_enable (scan_en),
-    .gated_clk   (beat_clk)
+    .gated_clk   (read_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush) begin
-      beat_write  <= 1'b0;
-      beat_landed <= LEVEL_NONE;
+      read_write         <= 1'b0;
+      read_hold          <= 1'b0;
+      read_current_valid <= 1'b0;
     end else begin
-      beat_write  <= response_strip | window_response_write;
-      beat_landed <= strip_response_end ? LEVEL_QUARTER :
-                     !window_response_end ? LEVEL_NONE : head_window_full ? LEVEL_FULL : LEVEL_HALF;
+      read_write         <= response_strip | window_response_write;
+      read_hold          <= window_response_hold;
+      read_current_valid <= response_current;
     end
   end
 
-  // Strip groups past the right edge repeat the last pixel of the row, and
-  // the group left of the plane (ring position 6) repeats its first pixel.
-  always_ff @(posedge beat_clk) begin
-    beat_data        <= {fetch_rd_rsp_data[255:192], response_rotated};
-    beat_first_pixel <= fetch_rd_rsp_data[7:0];
-    beat_last_pixel  <= fetch_rd_rsp_data[64*response_last_group + 56 +: 8];
+  always_ff @(posedge read_clk) begin
+    read_data <= fetch_rd_rsp_data;
     if (response_strip) begin
-      beat_left_mask  <= '0;
-      beat_held_mask  <= '0;
-      beat_right_mask <= 32'(~((33'd1 << head_strip_right) - 33'd1));
-      beat_address    <= STRIP_REGION + (head_strip_buffer ? STRIP_SIZE : 7'd0) + {2'd0, strip_response_row};
-      beat_rotation   <= modulo7({3'd0, head_strip_ring} + {3'd0, strip_response_rotation});
-      beat_words      <= {head_strip_first, 6'b001111};
-    end else begin
-      beat_left_mask  <= (24'd1 << head_window_left) - 24'd1;
-      beat_held_mask  <= head_window_two ? 24'((33'd1 << (6'd32 - {1'b0, head_window_shift})) - 33'd1) : 24'd0;
-      beat_right_mask <= 32'(~((33'd1 << head_window_right) - 33'd1));
-      beat_address    <= (head_window_full ? (FULL_REGION + (head_window_parity ? FULL_SIZE : 7'd0))
+      read_shift      <= '0;
+      read_left       <= '0;
+      read_right      <= head_strip_right;
+      read_held       <= '0;
+      read_last_group <= last_group[QUARTER];
+      read_address    <= STRIP_REGION + (head_strip_buffer ? STRIP_SIZE : 7'd0) + {2'd0, strip_response_row};
+      read_rotation   <= modulo7({3'd0, head_strip_ring} + {3'd0, strip_response_rotation});
+      read_words      <= {head_strip_first, 6'b001111};
+      read_landed     <= strip_response_end ? LEVEL_QUARTER : LEVEL_NONE;
+    end else if (response_window) begin
+      read_shift      <= head_window_shift;
+      read_left       <= head_window_left;
+      read_right      <= {1'b0, head_window_right};
+      read_held       <= head_window_two ? 5'd0 - head_window_shift : 5'd0;
+      read_last_group <= head_window_full ? last_group[FULL] : last_group[HALF];
+      read_address    <= (head_window_full ? (FULL_REGION + (head_window_parity ? FULL_SIZE : 7'd0))
                                            : (HALF_REGION + (head_window_parity ? HALF_SIZE : 7'd0))) +
                          {2'd0, window_response_row};
-      beat_rotation   <= window_response_rotation;
-      beat_words      <= head_window_full ? 7'b0000111 : 7'b0000011;
+      read_rotation   <= window_response_rotation;
+      read_words      <= head_window_full ? 7'b0000111 : 7'b0000011;
+      read_landed     <= !window_response_end ? LEVEL_NONE : head_window_full ? LEVEL_FULL : LEVEL_HALF;
+    end else begin
+      read_shift      <= {head_current_word, 3'd0};
     end
+    read_push           <= current_response_words;
+    read_quarter        <= (head_current_job == CURRENT_QUARTER_JOB);
+    read_current_landed <= current_response_end ? head_current_job : LEVEL_NONE;
+    case (head_current_job)
+      CURRENT_QUARTER_JOB: begin
+        read_first_address  <= head_current_first + {6'd0, current_response_row[1]};
+        read_second_address <= head_current_second + {6'd0, current_response_row[1]};
+      end
+      CURRENT_HALF_JOB: begin
+        read_first_address  <= head_current_first + {2'd0, current_response_row};
+        read_second_address <= head_current_second + {2'd0, current_response_row};
+      end
+      default: begin
+        read_first_address  <= head_current_first + {1'd0, current_response_row, 1'b0};
+        read_second_address <= head_current_second + {1'd0, current_response_row, 1'b0};
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Beat alignment
+  // ==========================================================================
+
+  // A window row is rotated so that its first pixel leads, and a current
+  // beat so that its first block leads. The search reads no pixel past the
+  // twentieth of a window row, so the rotation yields 20 bytes, and strip
+  // beats, with a shift of zero, take the rest unrotated.
+  localparam int ALIGNED_BYTES = 20;
+
+  logic [8*ALIGNED_BYTES-1:0] aligned;
+  logic [7:0]   first_pixel;
+  logic [7:0]   last_pixel;
+  logic [151:0] held_row;
+
+  always_comb begin
+    logic [255:0] stage;
+    stage = read_data;
+    for (int step = 4; step >= 0; step--) begin
+      if (read_shift[step]) begin
+        stage = 256'({stage, stage} >> (8 << step));
+      end
+    end
+    aligned     = stage[8*ALIGNED_BYTES-1:0];
+    first_pixel = read_data[7:0];
+    last_pixel  = read_data[64*read_last_group + 56 +: 8];
   end
 
   // First beat of a row that spans two beats
+  logic held_clk;
+
   asw_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (response_window & head_window_two & ~window_response_second),
+    .enable      (read_hold),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    held_row <= response_rotated;
+    held_row <= aligned[151:0];
   end
 
-  // ==========================================================================
-  // Reference bank writes
-  // ==========================================================================
+  // Logical words 0 to 3 of the row, and the strip's word 6, which repeats
+  // the first pixel for the group left of the plane
+  logic [63:0] logical_word [4];
 
-  logic [63:0] logical_word [7];
-  logic [63:0] write_word   [7];
-  logic [6:0]  write_used;
-
+  // Each byte takes one of four sources, selected from the registered
+  // counts alone, so the selects settle while the rotation does.
   always_comb begin
     for (int position = 0; position < 32; position++) begin
-      logic [7:0] value;
-      value = beat_data[8*position +: 8];
-      if (position < 24 && beat_held_mask[position]) begin
-        value = held_row[8*position +: 8];
-      end
-      if (beat_right_mask[position]) begin
-        value = beat_last_pixel;
-      end
-      if (position < 24 && beat_left_mask[position]) begin
-        value = beat_first_pixel;
-      end
-      logical_word[position/8][8*(position%8) +: 8] = value;
+      logic       take_first;
+      logic       take_last;
+      logic       take_held;
+      logic       take_data;
+      logic [7:0] data;
+      logic [7:0] held;
+      take_first = (position < ALIGNED_BYTES) && (position < read_left);
+      take_last  = !take_first && (position >= read_right);
+      take_held  = !take_first && !take_last && (position < HELD_BYTES) && (position < read_held);
+      take_data  = !take_first && !take_last && !take_held;
+      data       = (position < ALIGNED_BYTES) ? aligned[8*position +: 8] : read_data[8*position +: 8];
+      held       = (position < HELD_BYTES) ? held_row[8*position +: 8] : 8'd0;
+      logical_word[position/8][8*(position%8) +: 8] = ({8{take_data}} & data) | ({8{take_held}} & held) |
+                                                      ({8{take_last}} & last_pixel) | ({8{take_first}} & first_pixel);
     end
-    logical_word[4] = '0;
-    logical_word[5] = '0;
-    logical_word[6] = {8{beat_first_pixel}};
   end
 
-  // Bank b takes logical word (b - rotation) mod 7
+  // Bank b takes logical word (b - rotation) mod 7.
+  logic [6:0]  bank_used;
+  logic [63:0] bank_word [7];
+
   always_comb begin
-    logic [2:0]  amount;
-    logic [63:0] stage_one [7];
-    logic [63:0] stage_two [7];
-    logic [6:0]  used_one;
-    logic [6:0]  used_two;
-    amount = (beat_rotation == 3'd0) ? 3'd0 : 3'd7 - beat_rotation;
     for (int bank = 0; bank < 7; bank++) begin
-      stage_one[bank] = amount[0] ? logical_word[(bank + 1) % 7] : logical_word[bank];
-      used_one[bank]  = amount[0] ? beat_words[(bank + 1) % 7] : beat_words[bank];
-    end
-    for (int bank = 0; bank < 7; bank++) begin
-      stage_two[bank] = amount[1] ? stage_one[(bank + 2) % 7] : stage_one[bank];
-      used_two[bank]  = amount[1] ? used_one[(bank + 2) % 7] : used_one[bank];
-    end
-    for (int bank = 0; bank < 7; bank++) begin
-      write_word[bank] = amount[2] ? stage_two[(bank + 4) % 7] : stage_two[bank];
-      write_used[bank] = amount[2] ? used_two[(bank + 4) % 7] : used_two[bank];
+      logic [2:0] word;
+      word            = modulo7(6'(bank + 7) - {3'd0, read_rotation});
+      bank_used[bank] = read_words[word];
+      bank_word[bank] = '0;
+      for (int index = 0; index < 4; index++) begin
+        bank_word[bank] = bank_word[bank] | ({64{word == 3'(index)}} & logical_word[index]);
+      end
+      bank_word[bank] = bank_word[bank] | ({64{word == 3'd6}} & {8{first_pixel}});
     end
   end
 
@@ -1533,10 +1765,11 @@ module asw_fetch (
   // Current word queue
   // ==========================================================================
 
-  // Each entry holds the two words of one beat. A quarter block word packs
-  // two 4-pixel rows, so the beat of an even row waits in current_held.
-  localparam int ENTRIES      = QUEUE_WORDS / 2;
-  localparam int ENTRY_BITS   = $clog2(ENTRIES);
+  // Each entry holds the two words of one beat, one for each block of a
+  // pair or the two halves of a full block row. A quarter block word packs
+  // two 4-pixel rows, so the word of an even row waits in current_held.
+  localparam int ENTRIES    = QUEUE_WORDS / 2;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   logic [63:0]           queue_first_data     [ENTRIES];
   logic [63:0]           queue_second_data    [ENTRIES];
@@ -1548,53 +1781,32 @@ module asw_fetch (
   logic                  queue_read_second;
   logic                  queue_push;
   logic                  queue_pop;
-  logic                  current_words_arriving;
+  logic [63:0]           current_first_word;
+  logic [63:0]           current_second_word;
   logic [63:0]           push_first_data;
   logic [63:0]           push_second_data;
-  logic [6:0]            push_first_address;
-  logic [6:0]            push_second_address;
   logic                  current_held_clk;
   logic [63:0]           current_held;
   logic                  current_write;
   logic [1:0]            current_landed;
 
-  assign current_words_arriving = !((head_current_job == CURRENT_QUARTER_JOB) && !current_response_row[0]);
-  assign queue_push             = response_current && current_words_arriving;
-  assign queue_pop              = (queue_count != '0);
-
-  always_comb begin
-    case (head_current_job)
-      CURRENT_QUARTER_JOB: begin
-        push_first_data     = {response_rotated[31:0], current_held[31:0]};
-        push_second_data    = {response_rotated[63:32], current_held[63:32]};
-        push_first_address  = head_current_first + {6'd0, current_response_row[1]};
-        push_second_address = head_current_second + {6'd0, current_response_row[1]};
-      end
-      CURRENT_HALF_JOB: begin
-        push_first_data     = response_rotated[63:0];
-        push_second_data    = response_rotated[127:64];
-        push_first_address  = head_current_first + {2'd0, current_response_row};
-        push_second_address = head_current_second + {2'd0, current_response_row};
-      end
-      default: begin
-        push_first_data     = response_rotated[63:0];
-        push_second_data    = response_rotated[127:64];
-        push_first_address  = head_current_first + {1'd0, current_response_row, 1'b0};
-        push_second_address = head_current_second + {1'd0, current_response_row, 1'b0};
-      end
-    endcase
-  end
+  assign queue_push          = read_current_valid & read_push;
+  assign queue_pop           = (queue_count != '0);
+  assign current_first_word  = aligned[63:0];
+  assign current_second_word = aligned[127:64];
+  assign push_first_data     = read_quarter ? {current_first_word[31:0], current_held[31:0]} : current_first_word;
+  assign push_second_data    = read_quarter ? {current_first_word[63:32], current_held[63:32]} : current_second_word;
 
   asw_clock_gate u_current_held_gate (
     .clk         (clk),
-    .enable      (response_current & ~current_words_arriving),
+    .enable      (read_current_valid & ~read_push),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (current_held_clk)
   );
 
   always_ff @(posedge current_held_clk) begin
-    current_held <= response_rotated[63:0];
+    current_held <= current_first_word;
   end
 
   always_ff @(posedge clk) begin
@@ -1636,9 +1848,9 @@ module asw_fetch (
     always_ff @(posedge entry_clk) begin
       first_data     <= push_first_data;
       second_data    <= push_second_data;
-      first_address  <= push_first_address;
-      second_address <= push_second_address;
-      landed         <= current_response_end ? head_current_job : LEVEL_NONE;
+      first_address  <= read_first_address;
+      second_address <= read_second_address;
+      landed         <= read_current_landed;
     end
 
     assign queue_first_data[entry]     = first_data;
@@ -1657,14 +1869,14 @@ module asw_fetch (
 
   always_comb begin
     for (int bank = 0; bank < 7; bank++) begin
-      bank_write_data[64*bank +: 64]  = write_word[bank];
-      bank_write_address[7*bank +: 7] = beat_address;
+      bank_write_data[64*bank +: 64]  = bank_word[bank];
+      bank_write_address[7*bank +: 7] = read_address;
     end
     bank_write_data[448 +: 64]  = queue_read_second ? queue_second_data[queue_read_pointer]
                                                     : queue_first_data[queue_read_pointer];
     bank_write_address[49 +: 7] = queue_read_second ? queue_second_address[queue_read_pointer]
                                                     : queue_first_address[queue_read_pointer];
-    bank_write_enable           = {current_write, {7{beat_write}} & write_used};
+    bank_write_enable           = {current_write, {7{read_write}} & bank_used};
   end
 
   // Counted in the cycle of the bank write
@@ -1677,13 +1889,13 @@ module asw_fetch (
       current_half_landed    <= '0;
       current_full_landed    <= '0;
     end else begin
-      if (beat_write && beat_landed == LEVEL_QUARTER) begin
+      if (read_write && read_landed == LEVEL_QUARTER) begin
         strip_landed <= strip_landed + 6'd1;
       end
-      if (beat_write && beat_landed == LEVEL_HALF) begin
+      if (read_write && read_landed == LEVEL_HALF) begin
         half_landed <= half_landed + 6'd1;
       end
-      if (beat_write && beat_landed == LEVEL_FULL) begin
+      if (read_write && read_landed == LEVEL_FULL) begin
         full_landed <= full_landed + 6'd1;
       end
       if (current_landed == CURRENT_QUARTER_JOB) begin

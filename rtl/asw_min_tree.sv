@@ -51,6 +51,7 @@ module asw_min_tree #(
   localparam int ROWS_PER_ROUND = (GROUPS < 3) ? GROUPS : 3;
   localparam int MAIN_COLUMNS   = (SAD_ELEMENTS < 17) ? SAD_ELEMENTS : 17;
 
+  // Tree nodes: quads of elements, then pairs, then the last two or three
   localparam int FIRST_NODES  = (SAD_ELEMENTS + 3) / 4;
   localparam int SECOND_NODES = (FIRST_NODES + 1) / 2;
 
@@ -62,20 +63,174 @@ module asw_min_tree #(
   // last two fields order candidates as the raster index does.
   typedef logic [31:0] key_t;
 
-  function automatic key_t better(input key_t left, input key_t right);
-    return (right < left) ? right : left;
+  typedef struct packed {
+    logic              valid;
+    logic signed [6:0] x;
+    logic signed [6:0] y;
+  } candidate_t;
+
+  // Pairs of a quad in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  function automatic int pair_index(input int left, input int right);
+    return left * (7 - left) / 2 + right - left - 1;
   endfunction
 
+  // Offset of an element's candidate in a round
+  function automatic candidate_t candidate(input logic [1:0] level, input logic [5:0] round, input int element);
+    int         segment;
+    int         offset;
+    candidate_t result;
+    segment = (element < 5 * GROUPS) ? element / 5 : GROUPS;
+    offset  = element - 5 * segment;
+    if (level == LEVEL_QUARTER) begin
+      if (round < 6'd17) begin
+        result.y     = 7'(round) - 7'sd8;
+        result.x     = 7'(element - 8);
+        result.valid = (element <= 16);
+      end else if (MAIN_COLUMNS == 16) begin
+        result.y     = 7'(round - 6'd17) * 7'(SEGMENTS) - 7'sd8 + 7'(segment);
+        result.x     = 7'sd8;
+        result.valid = (offset == 0) && (result.y <= 7'sd8);
+      end else begin
+        result.y     = 7'(round - 6'd17) - 7'sd8;
+        result.x     = 7'(MAIN_COLUMNS + offset - 8);
+        result.valid = (segment == 0) && (MAIN_COLUMNS + offset <= 16);
+      end
+    end else begin
+      result.y     = 7'(round) * 7'(ROWS_PER_ROUND) - 7'sd2 + 7'(segment);
+      result.x     = 7'(offset - 2);
+      result.valid = (segment < ROWS_PER_ROUND) && (segment < GROUPS) && (result.y <= 7'sd2);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] distance_of(input candidate_t value);
+    return 5'((value.x < 0) ? -value.x : value.x) + 5'((value.y < 0) ? -value.y : value.y);
+  endfunction
+
+  function automatic logic [9:0] position_of(input candidate_t value);
+    logic [6:0] shifted_x;
+    logic [6:0] shifted_y;
+    shifted_x = 7'(value.x + 7'sd8);
+    shifted_y = 7'(value.y + 7'sd8);
+    return {shifted_y[4:0], shifted_x[4:0]};
+  endfunction
+
+  // Round modes: half and full rounds, main quarter rounds, tail rounds
+  localparam logic [1:0] MODE_LEVEL = 2'd0;
+  localparam logic [1:0] MODE_MAIN  = 2'd1;
+  localparam logic [1:0] MODE_TAIL  = 2'd2;
+
+  // {|ox|+|oy|, oy+8, ox+8} of an element from its segment's row
+  function automatic logic [14:0] element_order(input logic [1:0] mode, input logic [5*SEGMENTS-1:0] row_position,
+                                                input logic [4*SEGMENTS-1:0] row_distance, input int element);
+    int         segment;
+    candidate_t value;
+    logic [6:0] shifted_x;
+    logic [3:0] column_distance;
+    segment = (element < 5 * GROUPS) ? element / 5 : GROUPS;
+    case (mode)
+      MODE_MAIN: value = candidate(LEVEL_QUARTER, 6'd0, element);
+      MODE_TAIL: value = candidate(LEVEL_QUARTER, 6'd17, element);
+      default:   value = candidate(LEVEL_HALF, 6'd0, element);
+    endcase
+    shifted_x       = 7'(value.x + 7'sd8);
+    column_distance = 4'((value.x < 0) ? -value.x : value.x);
+    return {5'(column_distance) + 5'(row_distance[4*segment +: 4]), row_position[5*segment +: 5], shifted_x[4:0]};
+  endfunction
+
+  // Full keys, compared in 8-bit slices
+  function automatic logic key_less(input key_t left, input key_t right);
+    logic [3:0] less;
+    logic [3:0] equal;
+    for (int slice = 0; slice < 4; slice++) begin
+      less[slice]  = left[8*slice +: 8] < right[8*slice +: 8];
+      equal[slice] = left[8*slice +: 8] == right[8*slice +: 8];
+    end
+    return less[3] | (equal[3] & (less[2] | (equal[2] & (less[1] | (equal[1] & less[0])))));
+  endfunction
+
+  // Cost with a tie bit below it, in two slices
+  function automatic logic cost_less(input logic [17:0] left, input logic [17:0] right);
+    return (left[17:9] < right[17:9]) | ((left[17:9] == right[17:9]) & (left[8:0] < right[8:0]));
+  endfunction
+
+  function automatic key_t better(input key_t left, input key_t right);
+    return key_less(right, left) ? right : left;
+  endfunction
+
+  // Position terms and count of a round, summed over its valid candidates
+  function automatic logic [16:0] round_sum(input logic [1:0] level, input logic [5:0] round);
+    logic [11:0] term;
+    logic [4:0]  count;
+    term  = '0;
+    count = '0;
+    if (level != 2'd0) begin
+      for (int element = 0; element < SAD_ELEMENTS; element++) begin
+        logic [14:0] value;
+        value = candidate(level, round, element);
+        if (value[14]) begin
+          term  = term + {level, position_of(value)};
+          count = count + 5'd1;
+        end
+      end
+    end
+    return {count, term};
+  endfunction
+
+  // Validity of each element and, for every pair in a quad, whether the
+  // later element wins a tie
+  localparam int LEAF_BITS = SAD_ELEMENTS + 6 * FIRST_NODES;
+
+  function automatic logic [LEAF_BITS-1:0] leaf_entry(input logic [1:0] level, input logic [5:0] round);
+    logic [LEAF_BITS-1:0] entry;
+    entry = '0;
+    for (int element = 0; element < SAD_ELEMENTS; element++) begin
+      logic [14:0] value;
+      value          = candidate(level, round, element);
+      entry[element] = value[14];
+    end
+    for (int node = 0; node < FIRST_NODES; node++) begin
+      for (int left = 0; left < 4; left++) begin
+        for (int right = 0; right < 4; right++) begin
+          if ((right > left) && (4 * node + right < SAD_ELEMENTS)) begin
+            logic [14:0] first;
+            logic [14:0] second;
+            first  = candidate(level, round, 4 * node + left);
+            second = candidate(level, round, 4 * node + right);
+            entry[SAD_ELEMENTS + 6 * node + pair_index(left, right)] = {distance_of(second), position_of(second)} <
+                                                                       {distance_of(first), position_of(first)};
+          end
+        end
+      end
+    end
+    return entry;
+  endfunction
+
+  // Both tables by level and round, constant after synthesis
+  logic [17*256-1:0]        round_sums;
+  logic [LEAF_BITS*256-1:0] leaf_entries;
+
+  for (genvar level = 0; level < 4; level++) begin : g_table_level
+    for (genvar round = 0; round < 64; round++) begin : g_table_round
+      assign round_sums[17*(64*level + round) +: 17]               = round_sum(2'(level), 6'(round));
+      assign leaf_entries[LEAF_BITS*(64*level + round) +: LEAF_BITS] = leaf_entry(2'(level), 6'(round));
+    end
+  end
+
   // ==========================================================================
-  // Candidate keys
+  // Candidate stage
   // ==========================================================================
 
-  logic        key_clk;
-  logic        leaf_tie      [(SAD_ELEMENTS + 1) / 2];
-  logic        leaf_valid    [SAD_ELEMENTS];
-  logic [4:0]  leaf_distance [SAD_ELEMENTS];
-  logic [9:0]  leaf_position [SAD_ELEMENTS];
-  logic [1:0]  leaf_level;
+  // Registered a cycle ahead of the results: validity, and for every pair
+  // of elements in a quad which of the two wins when their costs are equal.
+  logic                     key_clk;
+  logic [5:0]               leaf_round;
+  logic [1:0]               leaf_mode;
+  logic [5*SEGMENTS-1:0]    leaf_row_position;
+  logic [4*SEGMENTS-1:0]    leaf_row_distance;
+  logic [SAD_ELEMENTS-1:0]  leaf_valid;
+  logic [5:0]               leaf_prefer [FIRST_NODES];
+  logic [6*FIRST_NODES-1:0] leaf_prefer_bits;
 
   asw_clock_gate u_key_gate (
     .clk         (clk),
@@ -85,81 +240,37 @@ module asw_min_tree #(
     .gated_clk   (key_clk)
   );
 
-  logic        candidate_valid    [SAD_ELEMENTS];
-  logic [4:0]  candidate_distance [SAD_ELEMENTS];
-  logic [9:0]  candidate_position [SAD_ELEMENTS];
-
-  for (genvar element = 0; element < SAD_ELEMENTS; element++) begin : g_leaf
-    localparam int SEGMENT = (element < 5 * GROUPS) ? element / 5 : GROUPS;
-    localparam int OFFSET  = element - 5 * SEGMENT;
-
-    logic signed [6:0] offset_x;
-    logic signed [6:0] offset_y;
-    logic [6:0]        shifted_x;
-    logic [6:0]        shifted_y;
-
-    always_comb begin
-      offset_x                    = '0;
-      offset_y                    = '0;
-      candidate_valid[element]    = 1'b0;
-      if (key_level == LEVEL_QUARTER) begin
-        if (key_round < 6'd17) begin
-          offset_y                 = 7'(key_round) - 7'sd8;
-          offset_x                 = 7'(-8 + 5 * SEGMENT + OFFSET);
-          candidate_valid[element] = (-8 + 5 * SEGMENT + OFFSET) <= 8;
-        end else if (MAIN_COLUMNS == 16) begin
-          offset_y                 = 7'(key_round - 6'd17) * 7'(SEGMENTS) - 7'sd8 + 7'(SEGMENT);
-          offset_x                 = 7'sd8;
-          candidate_valid[element] = (OFFSET == 0) && (offset_y <= 7'sd8);
-        end else begin
-          offset_y                 = 7'(key_round - 6'd17) - 7'sd8;
-          offset_x                 = 7'(-8 + MAIN_COLUMNS + OFFSET);
-          candidate_valid[element] = (SEGMENT == 0) && ((-8 + MAIN_COLUMNS + OFFSET) <= 8);
-        end
-      end else begin
-        offset_y                 = 7'(key_round) * 7'(ROWS_PER_ROUND) - 7'sd2 + 7'(SEGMENT);
-        offset_x                 = 7'(OFFSET - 2);
-        candidate_valid[element] = (SEGMENT < ROWS_PER_ROUND) && (SEGMENT < GROUPS) && (offset_y <= 7'sd2);
-      end
-      shifted_x                   = 7'(offset_x + 7'sd8);
-      shifted_y                   = 7'(offset_y + 7'sd8);
-      candidate_distance[element] = 5'((offset_x < 0) ? -offset_x : offset_x) +
-                                    5'((offset_y < 0) ? -offset_y : offset_y);
-      candidate_position[element] = {shifted_y[4:0], shifted_x[4:0]};
+  // Rows are held per segment. The column offset of an element depends
+  // only on the mode, a level round, a main quarter round or a tail round.
+  always_ff @(posedge key_clk) begin
+    leaf_round <= key_round;
+    leaf_mode  <= (key_level != LEVEL_QUARTER) ? MODE_LEVEL : (key_round < 6'd17) ? MODE_MAIN : MODE_TAIL;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      candidate_t value;
+      logic [9:0] position;
+      value                      = candidate(key_level, key_round, 5 * segment);
+      position                   = position_of(value);
+      leaf_row_position[5*segment +: 5] <= position[9:5];
+      leaf_row_distance[4*segment +: 4] <= 4'((value.y < 0) ? -value.y : value.y);
     end
+    {leaf_prefer_bits, leaf_valid} <= leaf_entries[LEAF_BITS*{key_level, key_round} +: LEAF_BITS];
   end
 
-  // Within a round the tie-break fields of a candidate are fixed, so the
-  // first compare level decides its ties here and compares only costs.
-  always_ff @(posedge key_clk) begin
-    leaf_level <= key_level;
-    for (int pair = 0; pair < (SAD_ELEMENTS + 1) / 2; pair++) begin
-      if (2 * pair + 1 < SAD_ELEMENTS) begin
-        leaf_tie[pair] <= {candidate_distance[2*pair + 1], candidate_position[2*pair + 1]} <
-                          {candidate_distance[2*pair], candidate_position[2*pair]};
-      end else begin
-        leaf_tie[pair] <= 1'b0;
-      end
-    end
-    for (int element = 0; element < SAD_ELEMENTS; element++) begin
-      leaf_valid[element]    <= candidate_valid[element];
-      leaf_distance[element] <= candidate_distance[element];
-      leaf_position[element] <= candidate_position[element];
-    end
+  for (genvar node = 0; node < FIRST_NODES; node++) begin : g_prefer
+    assign leaf_prefer[node] = leaf_prefer_bits[6*node +: 6];
   end
 
   // ==========================================================================
   // First stage, beside the elements
   // ==========================================================================
 
-  // Keys meet two levels here, SAD and offset sums one.
+  // Each quad compares all six pairs at once, so its winner takes one
+  // compare and a select.
   logic        first_clk;
   logic        first_valid;
-  key_t        first_key    [FIRST_NODES];
-  logic [16:0] first_sad    [2*FIRST_NODES];
-  logic [11:0] first_term   [2*FIRST_NODES];
-  logic [1:0]  first_count  [2*FIRST_NODES];
+  key_t        first_key  [FIRST_NODES];
   logic [1:0]  first_level;
+  logic [5:0]  first_round;
   logic        first_phase_first;
   logic        first_phase_last;
   logic        first_parity;
@@ -173,51 +284,61 @@ module asw_min_tree #(
     .gated_clk   (first_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    for (int node = 0; node < FIRST_NODES; node++) begin
-      key_t pair_key [2];
-      for (int pair = 0; pair < 2; pair++) begin
-        logic [16:0] sad_sum;
-        logic [11:0] term_sum;
-        logic [1:0]  count;
-        sad_sum        = '0;
-        term_sum       = '0;
-        count          = '0;
-        pair_key[pair] = '1;
-        if (4 * node + 2 * pair + 1 < SAD_ELEMENTS) begin
-          int   left;
-          int   right;
-          logic right_wins;
-          left       = 4 * node + 2 * pair;
-          right      = left + 1;
-          right_wins = ({~leaf_valid[right], result_sad[16*right +: 16]} < {~leaf_valid[left], result_sad[16*left +: 16]}) ||
-                       (({~leaf_valid[right], result_sad[16*right +: 16]} == {~leaf_valid[left], result_sad[16*left +: 16]}) &&
-                        leaf_tie[2*node + pair]);
-          pair_key[pair] = right_wins ? {~leaf_valid[right], result_sad[16*right +: 16], leaf_distance[right], leaf_position[right]}
-                                      : {~leaf_valid[left], result_sad[16*left +: 16], leaf_distance[left], leaf_position[left]};
-        end else if (4 * node + 2 * pair < SAD_ELEMENTS) begin
-          int single;
-          single         = 4 * node + 2 * pair;
-          pair_key[pair] = {~leaf_valid[single], result_sad[16*single +: 16], leaf_distance[single], leaf_position[single]};
+  for (genvar node = 0; node < FIRST_NODES; node++) begin : g_first
+    localparam int MEMBERS = (SAD_ELEMENTS - 4 * node < 4) ? SAD_ELEMENTS - 4 * node : 4;
+
+    logic [16:0] cost  [4];
+    logic [14:0] order [4];
+    logic [3:0]  winner;
+    key_t        key;
+
+    always_comb begin
+      logic [3:0] beats [4];
+      for (int member = 0; member < 4; member++) begin
+        if (member < MEMBERS) begin
+          cost[member]  = {~leaf_valid[4*node + member], result_sad[16*(4*node + member) +: 16]};
+          order[member] = element_order(leaf_mode, leaf_row_position, leaf_row_distance, 4 * node + member);
+        end else begin
+          cost[member]  = '1;
+          order[member] = '1;
         end
-        for (int side = 0; side < 2; side++) begin
-          int element;
-          element = 4 * node + 2 * pair + side;
-          if (element < SAD_ELEMENTS) begin
-            if (leaf_valid[element]) begin
-              sad_sum  = sad_sum + 17'(result_sad[16*element +: 16]);
-              term_sum = term_sum + {leaf_level, leaf_position[element]};
-              count    = count + 2'd1;
-            end
+        beats[member] = '0;
+      end
+
+      // beats[left][right]: right wins against left. The tie bit sits below
+      // the cost, so one compare settles both.
+      for (int left = 0; left < 4; left++) begin
+        for (int right = 0; right < 4; right++) begin
+          if (right > left) begin
+            beats[left][right] = cost_less({cost[right], 1'b0}, {cost[left], leaf_prefer[node][pair_index(left, right)]});
           end
         end
-        first_sad[2*node + pair]   <= sad_sum;
-        first_term[2*node + pair]  <= term_sum;
-        first_count[2*node + pair] <= count;
       end
-      first_key[node] <= better(pair_key[0], pair_key[1]);
+      for (int member = 0; member < 4; member++) begin
+        winner[member] = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (other < member) begin
+            winner[member] = winner[member] & beats[other][member];
+          end else if (other > member) begin
+            winner[member] = winner[member] & ~beats[member][other];
+          end
+        end
+      end
+
+      key = '0;
+      for (int member = 0; member < 4; member++) begin
+        key = key | ({32{winner[member]}} & {cost[member], order[member]});
+      end
     end
+
+    always_ff @(posedge first_clk) begin
+      first_key[node] <= key;
+    end
+  end
+
+  always_ff @(posedge first_clk) begin
     first_level       <= result_level;
+    first_round       <= leaf_round;
     first_phase_first <= result_phase_first;
     first_phase_last  <= result_phase_last;
     first_parity      <= result_parity;
@@ -230,11 +351,9 @@ module asw_min_tree #(
 
   logic        second_clk;
   logic        second_valid;
-  key_t        second_key   [SECOND_NODES];
-  logic [18:0] second_sad   [SECOND_NODES];
-  logic [11:0] second_term  [SECOND_NODES];
-  logic [3:0]  second_count [SECOND_NODES];
+  key_t        second_key  [SECOND_NODES];
   logic [1:0]  second_level;
+  logic [5:0]  second_round;
   logic        second_phase_first;
   logic        second_phase_last;
   logic        second_parity;
@@ -250,22 +369,6 @@ module asw_min_tree #(
 
   always_ff @(posedge second_clk) begin
     for (int node = 0; node < SECOND_NODES; node++) begin
-      logic [18:0] sad_sum;
-      logic [11:0] term_sum;
-      logic [3:0]  count;
-      sad_sum  = '0;
-      term_sum = '0;
-      count    = '0;
-      for (int part = 0; part < 4; part++) begin
-        if (4 * node + part < 2 * FIRST_NODES) begin
-          sad_sum  = sad_sum + 19'(first_sad[4*node + part]);
-          term_sum = term_sum + first_term[4*node + part];
-          count    = count + 4'(first_count[4*node + part]);
-        end
-      end
-      second_sad[node]   <= sad_sum;
-      second_term[node]  <= term_sum;
-      second_count[node] <= count;
       if (2 * node + 1 < FIRST_NODES) begin
         second_key[node] <= better(first_key[2*node], first_key[2*node + 1]);
       end else begin
@@ -273,6 +376,7 @@ module asw_min_tree #(
       end
     end
     second_level       <= first_level;
+    second_round       <= first_round;
     second_phase_first <= first_phase_first;
     second_phase_last  <= first_phase_last;
     second_parity      <= first_parity;
@@ -286,9 +390,6 @@ module asw_min_tree #(
   logic        third_clk;
   logic        third_valid;
   key_t        third_key;
-  logic [19:0] third_sad;
-  logic [11:0] third_term;
-  logic [4:0]  third_count;
   logic [1:0]  third_level;
   logic        third_phase_first;
   logic        third_phase_last;
@@ -303,25 +404,34 @@ module asw_min_tree #(
     .gated_clk   (third_clk)
   );
 
-  always_ff @(posedge third_clk) begin
-    key_t        key;
-    logic [19:0] sad_sum;
-    logic [11:0] term_sum;
-    logic [4:0]  count;
-    key      = second_key[0];
-    sad_sum  = 20'(second_sad[0]);
-    term_sum = second_term[0];
-    count    = 5'(second_count[0]);
-    for (int node = 1; node < SECOND_NODES; node++) begin
-      key      = better(key, second_key[node]);
-      sad_sum  = sad_sum + 20'(second_sad[node]);
-      term_sum = term_sum + second_term[node];
-      count    = count + 5'(second_count[node]);
+  // Up to three keys meet here, all pairs compared at once.
+  if (SECOND_NODES == 3) begin : g_third_of_three
+    always_ff @(posedge third_clk) begin
+      logic second_beats_first;
+      logic third_beats_first;
+      logic third_beats_second;
+      second_beats_first = key_less(second_key[1], second_key[0]);
+      third_beats_first  = key_less(second_key[2], second_key[0]);
+      third_beats_second = key_less(second_key[2], second_key[1]);
+      if (third_beats_first && third_beats_second) begin
+        third_key <= second_key[2];
+      end else if (second_beats_first) begin
+        third_key <= second_key[1];
+      end else begin
+        third_key <= second_key[0];
+      end
     end
-    third_key         <= key;
-    third_sad         <= sad_sum;
-    third_term        <= term_sum;
-    third_count       <= count;
+  end else if (SECOND_NODES == 2) begin : g_third_of_two
+    always_ff @(posedge third_clk) begin
+      third_key <= better(second_key[0], second_key[1]);
+    end
+  end else begin : g_third_of_one
+    always_ff @(posedge third_clk) begin
+      third_key <= second_key[0];
+    end
+  end
+
+  always_ff @(posedge third_clk) begin
     third_level       <= second_level;
     third_phase_first <= second_phase_first;
     third_phase_last  <= second_phase_last;
@@ -342,7 +452,7 @@ module asw_min_tree #(
   end
 
   // ==========================================================================
-  // Running best and statistics
+  // Running best
   // ==========================================================================
 
   logic  best_clk;
@@ -365,14 +475,203 @@ module asw_min_tree #(
     best_key <= round_best;
   end
 
-  // The signature term is {level, oy+8, ox+8, 4'b0, sad}, summed modulo 2^32.
-  always_ff @(posedge best_clk) begin
-    if (!rst_n || job_flush || motion_start) begin
-      candidate_count     <= '0;
-      candidate_signature <= '0;
+  // ==========================================================================
+  // SAD sums of a round
+  // ==========================================================================
+
+  // The low and high bytes of the valid SADs are summed apart, two values
+  // to an adder and one adder level to a stage, so no carry chain is longer
+  // than thirteen bits. Levels up to the third move with the key stages and
+  // later ones follow the running best.
+  localparam int PAIRS = (SAD_ELEMENTS + 1) / 2;
+
+  function automatic int sum_count(input int level);
+    int count;
+    count = PAIRS;
+    for (int step = 0; step < level; step++) begin
+      count = (count + 1) / 2;
+    end
+    return count;
+  endfunction
+
+  function automatic int sum_levels();
+    int level;
+    level = 0;
+    while (sum_count(level) > 1) begin
+      level = level + 1;
+    end
+    return level;
+  endfunction
+
+  localparam int LAST_LEVEL = sum_levels();
+
+  logic [LAST_LEVEL+1:0] sum_valid;
+
+  // A level counts as valid while it holds a round that the running best
+  // has taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush) begin
+      sum_valid <= '0;
     end else begin
-      candidate_count     <= candidate_count + 32'(third_count);
-      candidate_signature <= candidate_signature + {third_term, 20'd0} + 32'(third_sad);
+      sum_valid <= {sum_valid[LAST_LEVEL:3], third_valid & ~stall, 3'b000};
+    end
+  end
+
+  // Level 0 holds the pairs of elements. The round's position terms and
+  // count join at level 2, beside the third stage.
+  for (genvar level = 0; level <= LAST_LEVEL; level++) begin : g_sum_level
+    localparam int COUNT = sum_count(level);
+
+    logic                level_clk;
+    logic [13*COUNT-1:0] low;
+    logic [13*COUNT-1:0] high;
+    logic [16:0]         terms;
+
+    if (level == 0) begin : g_first
+      assign level_clk = first_clk;
+    end else if (level == 1) begin : g_second
+      assign level_clk = second_clk;
+    end else if (level == 2) begin : g_third
+      assign level_clk = third_clk;
+    end else if (level == 3) begin : g_best
+      assign level_clk = best_clk;
+    end else begin : g_later
+      asw_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (sum_valid[level-1] | job_flush),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (level_clk)
+      );
+    end
+
+    if (level == 0) begin : g_pairs
+      always_ff @(posedge level_clk) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          logic [7:0] low_byte  [2];
+          logic [7:0] high_byte [2];
+          for (int side = 0; side < 2; side++) begin
+            if ((2 * pair + side < SAD_ELEMENTS) && leaf_valid[2*pair + side]) begin
+              low_byte[side]  = result_sad[16*(2*pair + side) +: 8];
+              high_byte[side] = result_sad[16*(2*pair + side) + 8 +: 8];
+            end else begin
+              low_byte[side]  = '0;
+              high_byte[side] = '0;
+            end
+          end
+          low[13*pair +: 13]  <= 13'(low_byte[0]) + 13'(low_byte[1]);
+          high[13*pair +: 13] <= 13'(high_byte[0]) + 13'(high_byte[1]);
+        end
+      end
+      assign terms = '0;
+    end else begin : g_nodes
+      localparam int BELOW = sum_count(level - 1);
+
+      always_ff @(posedge level_clk) begin
+        for (int node = 0; node < COUNT; node++) begin
+          if (2 * node + 1 < BELOW) begin
+            low[13*node +: 13]  <= g_sum_level[level-1].low[13*(2*node) +: 13] +
+                                   g_sum_level[level-1].low[13*(2*node + 1) +: 13];
+            high[13*node +: 13] <= g_sum_level[level-1].high[13*(2*node) +: 13] +
+                                   g_sum_level[level-1].high[13*(2*node + 1) +: 13];
+          end else begin
+            low[13*node +: 13]  <= g_sum_level[level-1].low[13*(2*node) +: 13];
+            high[13*node +: 13] <= g_sum_level[level-1].high[13*(2*node) +: 13];
+          end
+        end
+      end
+
+      if (level == 1) begin : g_no_terms
+        assign terms = '0;
+      end else if (level == 2) begin : g_round_terms
+        always_ff @(posedge level_clk) begin
+          terms <= round_sums[17*{second_level, second_round} +: 17];
+        end
+      end else begin : g_carried_terms
+        always_ff @(posedge level_clk) begin
+          terms <= g_sum_level[level-1].terms;
+        end
+      end
+    end
+  end
+
+  // Both byte sums joined, one stage after the last level
+  logic        join_clk;
+  logic [19:0] join_sad;
+  logic [16:0] join_terms;
+
+  asw_clock_gate u_join_gate (
+    .clk         (clk),
+    .enable      (sum_valid[LAST_LEVEL] | job_flush),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (join_clk)
+  );
+
+  always_ff @(posedge join_clk) begin
+    join_sad[7:0]  <= g_sum_level[LAST_LEVEL].low[7:0];
+    join_sad[19:8] <= 12'(g_sum_level[LAST_LEVEL].low[12:8]) + 12'(g_sum_level[LAST_LEVEL].high[12:0]);
+    join_terms     <= g_sum_level[LAST_LEVEL].terms;
+  end
+
+  // ==========================================================================
+  // Candidate count and signature
+  // ==========================================================================
+
+  // The counters add in parts of at most twelve bits, and the carry out of
+  // a part enters the next part one cycle later. Carries still pending keep
+  // the counters clocked, and motion_done waits until they have settled.
+  logic        statistics_clk;
+  logic        statistics_pending;
+  logic        statistics_busy;
+  logic [10:0] signature_low;
+  logic [10:0] signature_middle;
+  logic [11:0] signature_high;
+  logic [12:0] count_low;
+  logic [19:0] count_high;
+  logic        signature_low_carry;
+  logic        signature_middle_carry;
+  logic        count_carry;
+  logic        addend_valid;
+  logic [19:0] addend_sad;
+  logic [11:0] addend_term;
+  logic [4:0]  addend_count;
+
+  assign addend_valid = sum_valid[LAST_LEVEL+1];
+  assign addend_sad   = addend_valid ? join_sad : '0;
+  assign addend_term  = addend_valid ? join_terms[11:0] : '0;
+  assign addend_count = addend_valid ? join_terms[16:12] : '0;
+
+  assign signature_low    = 11'(candidate_signature[9:0]) + 11'(addend_sad[9:0]);
+  assign signature_middle = 11'(candidate_signature[19:10]) + 11'(addend_sad[19:10]) + 11'(signature_low_carry);
+  assign signature_high   = candidate_signature[31:20] + addend_term + 12'(signature_middle_carry);
+  assign count_low        = 13'(candidate_count[11:0]) + 13'(addend_count);
+  assign count_high       = candidate_count[31:12] + 20'(count_carry);
+
+  assign statistics_pending = signature_low_carry | signature_middle_carry | count_carry;
+  assign statistics_busy    = statistics_pending | (|sum_valid);
+
+  asw_clock_gate u_statistics_gate (
+    .clk         (clk),
+    .enable      (addend_valid | statistics_pending | motion_start | job_flush),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (statistics_clk)
+  );
+
+  always_ff @(posedge statistics_clk) begin
+    if (!rst_n || job_flush || motion_start) begin
+      candidate_count        <= '0;
+      candidate_signature    <= '0;
+      signature_low_carry    <= 1'b0;
+      signature_middle_carry <= 1'b0;
+      count_carry            <= 1'b0;
+    end else begin
+      candidate_count        <= {count_high, count_low[11:0]};
+      candidate_signature    <= {signature_high, signature_middle[9:0], signature_low[9:0]};
+      signature_low_carry    <= signature_low[10];
+      signature_middle_carry <= signature_middle[10];
+      count_carry            <= count_low[12];
     end
   end
 
@@ -455,6 +754,18 @@ module asw_min_tree #(
     vec_data[63:48]  <= '0;
   end
 
+  // The job is done once the last vector has left and the statistics have
+  // settled.
+  logic final_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush || motion_done) begin
+      final_seen <= 1'b0;
+    end else if (vec_valid && final_vector) begin
+      final_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush) begin
       quarter_winner_valid <= 1'b0;
@@ -465,7 +776,7 @@ module asw_min_tree #(
       quarter_winner_valid <= winner_valid && (winner_level == LEVEL_QUARTER);
       half_winner_valid    <= winner_valid && (winner_level == LEVEL_HALF);
       vec_valid            <= winner_valid && (winner_level == LEVEL_FULL);
-      motion_done          <= vec_valid && final_vector;
+      motion_done          <= final_seen & ~statistics_busy & ~motion_done;
     end
   end
 

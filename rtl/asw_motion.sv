@@ -74,7 +74,7 @@ module asw_motion #(
   logic                      data_final;
 
   logic                      segment_valid;
-  logic                      segment_quarter;
+  logic [SEGMENTS-1:0]       segment_quarter;
   logic                      segment_first;
   logic                      segment_last;
   logic [1:0]                segment_level;
@@ -85,7 +85,7 @@ module asw_motion #(
   logic                      segment_final;
   logic [SEGMENTS*96-1:0]    segment_lane_a;
   logic [SEGMENTS*64-1:0]    segment_lane_b;
-  logic [63:0]               segment_current;
+  logic [SEGMENTS*64-1:0]    segment_current;
 
   logic                      key_valid;
   logic [1:0]                key_level;

@@ -14,7 +14,7 @@ module asw_sad_array #(
 
   // Segments
   input  logic                       segment_valid,
-  input  logic                       segment_quarter,
+  input  logic [SEGMENTS-1:0]        segment_quarter,
   input  logic                       segment_first,
   input  logic                       segment_last,
   input  logic [1:0]                 segment_level,
@@ -25,7 +25,7 @@ module asw_sad_array #(
   input  logic                       segment_final,
   input  logic [SEGMENTS*96-1:0]     segment_lane_a,
   input  logic [SEGMENTS*64-1:0]     segment_lane_b,
-  input  logic [63:0]                segment_current,
+  input  logic [SEGMENTS*64-1:0]     segment_current,
 
   // Round closing in the accumulators next cycle
   output logic                       key_valid,
@@ -48,7 +48,7 @@ module asw_sad_array #(
   // Round tag through the element stages
   // ==========================================================================
 
-  // Stages: operand, pair sums, row sum, accumulator. Tag bits are first,
+  // Stages: differences, first sums, row sum, accumulator. Tag bits are first,
   // last, level, round, phase first, phase last, parity and final.
   logic        stage_valid [4];
   logic [13:0] stage_tag   [4];
@@ -117,30 +117,6 @@ module asw_sad_array #(
   // Elements
   // ==========================================================================
 
-  // Current operand, one register for each element group
-  logic [SEGMENTS*64-1:0] current_operand;
-
-  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_current
-    localparam int QUARTER = (5 * segment) * 4 / SAD_ELEMENTS;
-
-    logic        current_clk;
-    logic [63:0] current_register;
-
-    asw_clock_gate u_current_gate (
-      .clk         (clk),
-      .enable      ((segment_valid & ~stall[QUARTER]) | job_flush),
-      .rst_n       (rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (current_clk)
-    );
-
-    always_ff @(posedge current_clk) begin
-      current_register <= segment_current;
-    end
-
-    assign current_operand[64*segment +: 64] = current_register;
-  end
-
   // Groups of five share a segment at offsets 0 to 4, and the remaining
   // elements share the last segment.
   for (genvar element = 0; element < SAD_ELEMENTS; element++) begin : g_element
@@ -155,14 +131,14 @@ module asw_sad_array #(
       .job_flush        (job_flush),
       .stall            (stall[QUARTER]),
       .operand_load     (segment_valid),
-      .quarter          (segment_quarter),
+      .quarter          (segment_quarter[SEGMENT]),
       .lane_a           (segment_lane_a[96*SEGMENT + 8*OFFSET +: 64]),
       .lane_b           (segment_lane_b[64*SEGMENT + 8*OFFSET +: 32]),
-      .current_operand  (current_operand[64*SEGMENT +: 64]),
+      .current_row      (segment_current[64*SEGMENT +: 64]),
       .pair_load        (stage_valid[0]),
       .sum_load         (stage_valid[1]),
       .accumulate_load  (stage_valid[2]),
-      .accumulate_first (stage_first[2]),
+      .accumulate_first (stage_first[1]),
       .sad              (result_sad[16*element +: 16])
     );
   end

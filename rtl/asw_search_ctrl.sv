@@ -93,8 +93,8 @@ module asw_search_ctrl #(
   logic       pending;
   logic [5:0] round;
   logic [4:0] cycle;
-  logic [8:0] blocks_across;
-  logic [8:0] blocks_down;
+  logic [8:0] last_column;
+  logic [8:0] last_row;
 
   // Block of the quarter phase and its window position
   logic [8:0] quarter_column;
@@ -104,6 +104,13 @@ module asw_search_ctrl #(
   logic [1:0] quarter_mod3;
   logic       quarter_exists;
   logic       quarter_final;
+
+  // First window row of the round and its bank rotation, and those of the
+  // next round of the level
+  logic [4:0] row_base;
+  logic [2:0] rotation_base;
+  logic [4:0] next_row_base;
+  logic [2:0] next_rotation_base;
 
   // Blocks of the half and full phases
   logic       half_exists;
@@ -164,7 +171,7 @@ module asw_search_ctrl #(
 
   // Quarter block of the next slot
   always_comb begin
-    column_wrap = (quarter_column == blocks_across - 9'd1);
+    column_wrap = (quarter_column == last_column);
     next_column = column_wrap ? 9'd0 : quarter_column + 9'd1;
     next_row    = column_wrap ? quarter_row + 9'd1 : quarter_row;
     if (column_wrap) begin
@@ -175,7 +182,7 @@ module asw_search_ctrl #(
       next_ring = quarter_ring;
     end
     next_exists = quarter_exists & ~quarter_final;
-    next_final  = (next_column == blocks_across - 9'd1) && (next_row == blocks_down - 9'd1);
+    next_final  = (next_column == last_column) && (next_row == last_row);
   end
 
   // First phase of the next slot
@@ -226,8 +233,10 @@ module asw_search_ctrl #(
       pending        <= 1'b1;
       round          <= '0;
       cycle          <= '0;
-      blocks_across  <= job_frame_width[12:4];
-      blocks_down    <= 9'((job_frame_height + 13'd15) >> 4);
+      row_base       <= '0;
+      rotation_base  <= 3'd6;
+      last_column    <= job_frame_width[12:4] - 9'd1;
+      last_row       <= 9'((job_frame_height - 13'd1) >> 4);
       quarter_column <= '0;
       quarter_row    <= '0;
       quarter_ring   <= 3'd6;
@@ -247,13 +256,18 @@ module asw_search_ctrl #(
       end else begin
         cycle <= '0;
         if (!last_round) begin
-          round <= round + 6'd1;
+          round         <= round + 6'd1;
+          row_base      <= next_row_base;
+          rotation_base <= next_rotation_base;
         end else begin
-          round <= '0;
+          round    <= '0;
+          row_base <= '0;
           if (slot_level != LEVEL_NONE) begin
-            level   <= slot_level;
-            pending <= 1'b1;
+            level         <= slot_level;
+            pending       <= 1'b1;
+            rotation_base <= '0;
           end else begin
+            rotation_base  <= next_exists ? next_ring : 3'd0;
             // Slot turn
             full_exists    <= half_exists;
             full_final     <= half_final;
@@ -287,7 +301,19 @@ module asw_search_ctrl #(
   // Round geometry
   // ==========================================================================
 
-  logic [5:0] tail_round;
+  // The first window row of a round and its bank rotation are kept in
+  // registers and stepped from round to round, so the descriptor adds only
+  // the offset of the cycle. The rotation is (ring + 3 row) mod 7 at the
+  // quarter level, 2 row mod 7 at the half level and (2 row + cycle bit 0)
+  // mod 7 at the full level.
+  localparam int TAIL_STEP = (TAIL_MODE == MODE_COLUMN) ? SEGMENTS : 1;
+
+  function automatic logic [2:0] add_modulo7(input logic [2:0] left, input logic [2:0] right);
+    logic [3:0] sum;
+    sum = {1'b0, left} + {1'b0, right};
+    return (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
+  endfunction
+
   logic [4:0] window_row;
   logic [2:0] rotation;
   logic [1:0] mode;
@@ -296,7 +322,29 @@ module asw_search_ctrl #(
   logic       parity;
   logic       final_block;
 
-  assign tail_round = round - 6'd17;
+  // Bases of the next round of the same level
+  always_comb begin
+    next_row_base      = row_base;
+    next_rotation_base = rotation_base;
+    case (level)
+      LEVEL_QUARTER: begin
+        if (round == 6'd16) begin
+          next_row_base      = '0;
+          next_rotation_base = quarter_ring;
+        end else if (round < 6'd16) begin
+          next_row_base      = row_base + 5'd1;
+          next_rotation_base = add_modulo7(rotation_base, 3'd3);
+        end else begin
+          next_row_base      = row_base + 5'(TAIL_STEP);
+          next_rotation_base = add_modulo7(rotation_base, 3'((3 * TAIL_STEP) % 7));
+        end
+      end
+      default: begin
+        next_row_base      = row_base + 5'(ROWS_PER_ROUND);
+        next_rotation_base = add_modulo7(rotation_base, 3'((2 * ROWS_PER_ROUND) % 7));
+      end
+    endcase
+  end
 
   always_comb begin
     mode            = MODE_LEVEL;
@@ -309,30 +357,26 @@ module asw_search_ctrl #(
     case (level)
       LEVEL_QUARTER: begin
         if (round < 6'd17) begin
-          mode       = MODE_MAIN;
-          window_row = 5'(round) + {3'd0, cycle[0], 1'b0};
-        end else if (TAIL_MODE == MODE_COLUMN) begin
-          mode       = MODE_COLUMN;
-          window_row = 5'(tail_round * SEGMENTS) + {3'd0, cycle[0], 1'b0};
+          mode = MODE_MAIN;
         end else begin
-          mode       = MODE_WIDE;
-          window_row = 5'(tail_round) + {3'd0, cycle[0], 1'b0};
+          mode = TAIL_MODE;
         end
-        rotation        = modulo7({4'd0, quarter_ring} + 7'(3 * window_row));
+        window_row      = row_base + {3'd0, cycle[0], 1'b0};
+        rotation        = cycle[0] ? add_modulo7(rotation_base, 3'd6) : rotation_base;
         region          = STRIP_REGION + (quarter_row[0] ? STRIP_SIZE : 7'd0);
         current_address = CURRENT_QUARTER + {4'd0, quarter_mod4, cycle[0]};
         parity          = quarter_mod4[0];
       end
       LEVEL_HALF: begin
-        window_row      = cycle + 5'(round * ROWS_PER_ROUND);
-        rotation        = modulo7({1'b0, window_row, 1'b0});
+        window_row      = row_base + cycle;
+        rotation        = add_modulo7(rotation_base, modulo7({1'b0, cycle, 1'b0}));
         region          = HALF_REGION + (half_parity ? HALF_SIZE : 7'd0);
         current_address = CURRENT_HALF + {2'd0, half_mod3, 3'd0} + {2'd0, cycle};
         parity          = half_parity;
       end
       LEVEL_FULL: begin
-        window_row      = {1'b0, cycle[4:1]} + 5'(round * ROWS_PER_ROUND);
-        rotation        = modulo7({1'b0, window_row, cycle[0]});
+        window_row      = row_base + {1'b0, cycle[4:1]};
+        rotation        = add_modulo7(rotation_base, modulo7({2'd0, cycle}));
         region          = FULL_REGION + (full_parity ? FULL_SIZE : 7'd0);
         current_address = CURRENT_FULL + {full_mod3, 5'd0} + {2'd0, cycle};
         parity          = full_parity;
