@@ -3,7 +3,7 @@
 // ============================================================================
 
 module asw #(
-  parameter int SAD_ELEMENTS = 16
+  parameter int SAD_ELEMENTS = 12
 ) (
   // Clocks and resets
   input  logic         clk,

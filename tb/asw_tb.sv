@@ -1094,6 +1094,7 @@ module asw_tb;
     logic [31:0] value;
     logic [31:0] before_gap;
     logic [31:0] after_gap;
+    int     elements;
     begin_test(pick_case("small"));
     if (!$value$plusargs("sweeps=%d", runs))
       runs = 136;
@@ -1104,6 +1105,11 @@ module asw_tb;
     read_register(MOTION_CYCLES, value);
     reference = value;
 
+    // A slot lasts longer with fewer elements, and the fetch runs further
+    // ahead, so the gaps grow in proportion
+    read_register(BUILD, value);
+    elements = int'(value[7:0]);
+
     // Gaps start at every cycle of a window longer than a slot, a third of
     // the way into the job. Each must stall the search while it lasts.
     first  = reference / 3;
@@ -1111,7 +1117,7 @@ module asw_tb;
     most   = 0;
     slow   = 2;
     for (int run = 0; run < runs; run++) begin
-      length = 150 + (run * 37) % 121;
+      length = (150 + (run * 37) % 121) * 16 / elements;
       start_motion();
       start = job_start_cycle + first + run * step;
       u_memory.read_gap(start, length);
