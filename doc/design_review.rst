@@ -58,9 +58,9 @@ DR-11   The IR limit is shared between levels, and the       serious   M5 to M7 
         the plan counted as free
 DR-12   A 30-bit compare-select takes about 390 ps at SS,    moderate  Four tree stages, the first level beside each pair      Placed timing at SS
         so three levels in one stage cannot fit                        of elements
-DR-13   About 1,300 SRAM inputs and the shift paths need     moderate  Units planned at 42,000 cells with 8,000 held back;     Cell counts at synthesis and placement
-        thousands of hold buffers that the plan had no                 unused write-mask pins tied off
-        room for
+DR-13   About 1,300 SRAM inputs and the shift paths need     moderate  Units planned at 42,000 cells with 8,000 held back;     Cell counts at synthesis and placement,
+        thousands of hold buffers that the plan had no                 unused write-mask pins tied off                         flow runs P5 and P6; open: the units
+        room for                                                                                                               exceed their plan (63,490 placed cells)
 DR-14   A small ``lite_clk`` tree against a deep ``clk``     moderate  The ``lite_clk`` tree is built to the ``clk``           Clock skew script; sign-off timing in
         tree adds about 200 ps of skew to every crossing               insertion delay at the crossing registers               both modes
 DR-15   An outline sized before the scan swap starts at 58   serious   The core is sized from the scan-swapped netlist with    Floorplan check in CI (utilization of

@@ -68,10 +68,15 @@ and both clocks run at 100 MHz in phase.
 =======
 
 The RTL units and their planned sizes are given in the following table. The
-SAD element count ``SAD_ELEMENTS`` (16, or 12 or 20) sizes the search. About
+SAD element count ``SAD_ELEMENTS`` (12, 16 or 20) sizes the search. About
 8,000 cells are held back for hold buffers on the SRAM inputs and on the
 scan paths, for the clock trees and for timing repair, so the units are
 planned at about 42,000 cells.
+
+``SAD_ELEMENTS`` is set to 12, the count whose placed design comes nearest
+50,000 cells: 63,490 placed cells at 12 elements against 68,047 at 16 (flow
+runs P5 and P6). Both meet the throughput requirement, which scales to 213
+cycles a block at 12 elements.
 
 =======================================  ================================================  =======
 Unit                                     Function                                          Cells
@@ -207,19 +212,48 @@ registers after the crossbar, replicated once for each group of elements,
 and the element's operand register. The bank output register feeds only the
 crossbar, which sits in the channel between the bank row and the array.
 
-Each SAD element adds its eight absolute differences in a two-stage tree and
-accumulates them over the round. The minimum tree compares 30-bit keys of
-{cost, ``|ox| + |oy|``, raster index} in four stages, two compare levels in
-each of the first two, the last two levels in the third and the running best
-of each level in the fourth. Its first level sits beside each pair of
-elements.
+Each SAD element's operand register holds the eight absolute differences
+and their sign corrections rather than the reference pixels, and the element
+adds them in a two-stage tree and accumulates them over the round. No stage
+adds more than three values. The minimum tree compares keys of {cost, ``|ox| + |oy|``,
+oy + 8, ox + 8}, which order ties exactly as the raster index, in four
+stages after a candidate stage that registers validity and tie terms one
+cycle ahead: all pairs within each group of four, then pairs of groups, then
+the last two or three keys at once, then the running best of each level.
+The count and signature are added at the running-best stage, and the done
+pulse waits until they have settled.
 
-4.6 Stall
+4.6 Bank map
+------------
+
+The window banks are laid out as in the following table. The quarter strip
+is double-buffered by block row, so the turn to a new block row needs no
+wait.
+
+=========================  ===============================  ======================================
+Region                     Addresses                        Bank of group g in row y
+=========================  ===============================  ======================================
+Quarter strip              0 and 20, by block-row parity    (ring position + 3 y) mod 7
+Half window                40 and 52, by block parity       (g + 2 y) mod 7
+Full window                64 and 84, by block parity       (g + 2 y) mod 7
+Current blocks, full       0, 32 and 64 of bank 7           by block mod 3
+Current blocks, half       96, 104 and 112 of bank 7        by block mod 3
+Current blocks, quarter    120 to 127 of bank 7             4 buffers of 2 words, by block mod 4
+=========================  ===============================  ======================================
+
+Quarter and half current-block rows are fetched for two neighbouring blocks
+a beat, full rows one block a beat. Read bursts are one or two beats long, a
+window row that would cross a 4 KB boundary is fetched as two single beats,
+and up to 64 bursts are outstanding.
+
+4.7 Stall
 ---------
 
-A round starts only when every window row that it needs has been written
-into the banks and, before the first full-level round of a block, when the
-vector bank that will take the block's vector has room. The fetch unit
+A level phase of a block starts only when every window row that it needs has
+been written into the banks and, before the full-level phase, when the
+vector bank that will take the block's vector has room. The vector store
+drops its room signal while any of the next three vectors would open a block
+row whose bank still holds a row not yet handed to the write master. The fetch unit
 compares these conditions with the next round's needs and registers the
 result as ``stall_q``, replicated in four copies, one for each quarter of the
 array. In the next cycle the copies freeze the whole search pipeline as one,
@@ -244,7 +278,13 @@ half to even to quarter pixels. The projector reads the 17x17 source window
 of each block, shifts it bilinearly by the quarter-pixel fraction, and writes
 the 16x16 block at its displaced address, 8 pixels a cycle. A displaced row
 spans at most two 32-byte beats, so a block takes at most 32 beats, and a
-1920x1080 field of 8,160 blocks takes about 261,000 cycles (0.22 ms).
+1920x1080 field of 8,160 blocks takes about 261,000 cycles (0.22 ms) at 32
+cycles a block. The projector reads one single beat for each of the 17
+window lines of a block and holds 36 lines in flight to hide the read
+latency. Its datapath takes 34 cycles a block, and with the bench's read
+latency of 60 cycles it takes 36.6, so a 1080p field takes about 299,000
+cycles (0.25 ms) against the 0.22 ms planned. The extrapolator saturates its
+results to 16 bits, which no legal frame size reaches.
 
 6 Memories
 ==========
