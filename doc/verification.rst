@@ -71,7 +71,8 @@ Run                             Case            Checks                          
                                                 its start for three block rows of 160 cycles a block and
                                                 500 cycles more, then released. Vectors are bit-exact.
 ``+test=stall_phases``          ``small``       A reference motion job, then 136 motion jobs with one       DR-05
-                                                R-channel gap each, of 150 to 270 cycles. Each gap starts
+                                                R-channel gap each, of 150 to 270 cycles at 16 elements,
+                                                scaled by 16 over the element count. Each gap starts
                                                 one cycle later than the last, from a third of the
                                                 reference job on, so the gaps start across more than one
                                                 slot. Each gap must raise ``STALL_CYCLES``. Count,
@@ -261,4 +262,39 @@ A motion job must end within 500 cycles a block plus 20,000 cycles and a
 field job within 200 cycles a block plus 10,000, four times longer under
 random backpressure. A watchdog ends any run after 4,000,000 ``clk`` cycles.
 A failing run ends 200 cycles after its first error.
+
+7 Mutant survivors
+==================
+
+At ``SAD_ELEMENTS`` = 12 the mutant check of sign-off catches 24 of the 30
+mutants of its general draw, against a bar of 26, and passes its control
+draw. The six survivors were rerun one at a time on the ``diverging`` and
+``backpressure`` runs with further seeds, and none changed a port. Their
+proofs ran out of time, so the reasons in the following table rest on a
+reading of the RTL, not on a proof.
+
+========  =====================================  =================================================
+Mutant    Change                                 Why no port changes
+========  =====================================  =================================================
+1         Bit 9 of the half level's last row     The half window starts at or below the last row
+          stuck at 1 in the fetch                only for a quarter winner on the clamped row,
+                                                 which a candidate of smaller ``|dy|`` always
+                                                 ties and beats
+7         A bank-use constant of the scheduler   One more bank is read, which feeds only segment
+                                                 2, idle at the half and full levels: read power
+11        An SAD operand clock gate held open    It can reload only during a stall, when the
+                                                 operand belongs to a final round in which that
+                                                 element has no valid candidate
+19        ``full_done`` not cleared by reset or  It is read only by the current-block fetch, and
+          flush                                  every job starts with ``motion_start``, which
+                                                 clears it
+21        A held-byte select inverted in the     Window origins are even, so the mutated byte
+          fetch's alignment                      position is never selected
+24        A tag bit of the row distance of       It feeds only segment 2's row distance, whose
+          segment 2 inverted                     elements have no valid candidate at the half and
+                                                 full levels
+========  =====================================  =================================================
+
+Mutants 7, 21 and 24 depend on the element count: at 16 elements segment 2
+carries valid candidates, and the draw there caught 26 of 30.
 
