@@ -456,3 +456,28 @@ Reset                               Effect
 ==================================  =========================================================
 
 An access in the first cycle after a reset ends is served normally.
+
+4.9 Requests that meet
+----------------------
+
+Where two requests meet on one register or resource, the outcome is given in
+the following table.
+
+=============================================  ==============================================
+Requests                                       Outcome
+=============================================  ==============================================
+Two projected blocks on one pixel              The later block in raster order is in memory
+``STOP`` and ``MOTION_START`` waiting, idle    ``STOP`` clears with no event, the job starts
+A job ends in the cycle ``STOP`` is taken      The done event is set, and ``STOP`` counts as
+                                               a stop while idle
+An error response in the last cycle of a job   The job ends with ``STOPPED`` and the error
+An error response while a stop drains          ``STOPPED`` and the error event together
+A write of 1 to a ``COMMAND`` bit in the      The bit stays set, so the command runs again
+cycle in which the core takes that command
+A write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set
+cycle in which its event is set
+Configuration written while a job runs         Used by the next job (section 4.6)
+A strobe during a job, or twice                Section 4.7
+A reset of one domain                          Section 4.8
+=============================================  ==============================================
+
