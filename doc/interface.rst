@@ -472,7 +472,7 @@ A job ends in the cycle ``STOP`` is taken      The done event is set, and ``STOP
                                                a stop while idle
 An error response in the last cycle of a job   The job ends with ``STOPPED`` and the error
 An error response while a stop drains          ``STOPPED`` and the error event together
-A write of 1 to a ``COMMAND`` bit in the      The bit stays set, so the command runs again
+A write of 1 to a ``COMMAND`` bit in the       The bit stays set, so the command runs again
 cycle in which the core takes that command
 A write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set
 cycle in which its event is set
