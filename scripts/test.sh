@@ -43,7 +43,7 @@ wait_for_function() {
 # Function checks in the background while the flow runs
 step cases python3 model/gen_cases.py --check
 step model python3 model/test_model.py
-signoff run signoff/asw.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff-function" \
+signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff-function" \
   >"$out/signoff-function.txt" 2>&1 &
 function_job=$!
 step flow-place make place NUM_CORES=8

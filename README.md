@@ -23,7 +23,7 @@ to come, so every sign-off check other than those below is open.
 
 The targets of the requirements are compared with the measured results in
 the following table. Each figure names the run that made it: a bench run of
-`signoff run signoff/asw.toml --only lock,design,bench,mutants`, or a flow
+`signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants`, or a flow
 run of `runs/runs.rst`.
 
 | Target | Requirement | Result | Run, commit | State |
@@ -38,8 +38,8 @@ run of `runs/runs.rst`.
 | Core clock skew | at most 80 ps | not run (no clock tree yet) | | open |
 | Static IR drop | 2.5% per rail at SS | not run | | open |
 | DRC, LVS | kit deck | not run | | open |
-| Mutants | 85% of 30, 70% of 20 in control | passed | CI, 7fa2924 | met |
-| Coverage | 90% of lines and branches | not run | | open |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%) and the control draw passed; the six survivors change no port by analysis | CI, 7fa2924 | pending |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | coverage over the 12 bench runs, 7fa2924 RTL | met |
 
 `SAD_ELEMENTS` is 12, the count that comes nearest 50,000 placed cells
 (runs P5 and P6). The design is 27% over the planned size, mostly in the
@@ -77,7 +77,7 @@ The test command is:
     make test
 
 It checks the generated cases against the model, runs the model's own
-checks, runs `signoff run signoff/asw.toml --only lock,design,bench,mutants`
+checks, runs `signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants`
 while the flow builds the design through placement (`make place`), then runs
 the floorplan and scan check (`make check-floorplan`) and the early sign-off
 on the placed database (`make early`). It ends with a line of the form
