@@ -27,6 +27,8 @@ NETLIST   := $(BUILD)/synth/asw_synth.v
 FLOORPLAN := $(BUILD)/floorplan/asw_floorplan.odb
 POWER     := $(BUILD)/power/asw_power.odb
 PLACE     := $(BUILD)/place/asw_place.odb
+CTS       := $(BUILD)/cts/asw_cts.odb
+GRT       := $(BUILD)/grt/asw_grt.odb
 
 FLOW_SETUP := flow/config.tcl flow/setup.tcl
 
@@ -34,11 +36,13 @@ FLOW_SETUP := flow/config.tcl flow/setup.tcl
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan power place
+.PHONY: synth floorplan power place cts grt
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 power:     $(POWER)
 place:     $(PLACE)
+cts:       $(CTS)
+grt:       $(GRT)
 
 # One stage, with its log and its wall time in $(BUILD)/logs
 define run_stage
@@ -57,6 +61,8 @@ SOURCES_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
 SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
 SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
 SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_cts       := flow/cts.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_grt       := flow/route.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -78,8 +84,18 @@ $(POWER): $(FLOORPLAN) $(STAMPS)/power.sha
 $(PLACE): $(POWER) $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
+$(CTS): $(PLACE) $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(GRT): $(CTS) $(STAMPS)/grt.sha
+	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
+
+# Repair and routing results move with the thread count, so the stages
+# after placement always run on six
+$(CTS) $(GRT) redo-cts redo-grt: NUM_CORES = 6
+
 # Reruns one stage on the database it starts from, whatever the dependencies
-.PHONY: redo-synth redo-floorplan redo-power redo-place
+.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt
 redo-synth:
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 redo-floorplan:
@@ -88,20 +104,32 @@ redo-power:
 	$(call run_stage,power,$(OPENROAD) flow/power.tcl)
 redo-place:
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+redo-cts:
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+redo-grt:
+	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan early ci-flow
+.PHONY: check-floorplan check-scan early ci-flow
 check-floorplan: $(PLACE)
 	openroad -python scripts/check_floorplan.py $(PLACE)
+
+check-scan: $(PLACE)
+	python3 scripts/check_scan_shift.py $(PLACE) --work build/scanshift
 
 early: $(PLACE)
 	$(SIGNOFF) --early $(PLACE) --out $(BUILD)/early
 
 # The flow through placement with its own checks and the early sign-off
 ci-flow: check-floorplan early
+
+# Four-state reset simulation in Icarus
+.PHONY: check-reset-x
+check-reset-x:
+	python3 scripts/check_reset_x.py --out $(BUILD)/reset_x
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -87,3 +87,16 @@ build   = "openroad -no_init -exit tests/faults/move_window_bank.tcl"
 command = "openroad -python scripts/check_floorplan.py build/asw/place/asw_place.odb"
 says    = "is not on the south edge of the core"
 needs   = ["build/asw/place/asw_place.odb"]
+
+[[fault]]
+name    = "interrupt_without_reset"
+build   = "tclsh tests/faults/drop_interrupt_reset.tcl"
+command = "python3 scripts/check_reset_x.py"
+says    = "unknown after reset: irq"
+
+[[fault]]
+name    = "scan_input_open"
+build   = "openroad -no_init -exit tests/faults/break_scan_chain.tcl"
+command = "python3 scripts/check_scan_shift.py build/asw/place/asw_place.odb"
+says    = "is broken because SI of"
+needs   = ["build/asw/place/asw_place.odb"]

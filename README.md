@@ -39,6 +39,8 @@ run of `runs/runs.rst`.
 | Static IR drop | 2.5% per rail at SS | not run | | open |
 | DRC, LVS | kit deck | not run | | open |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%) and the control draw passed; the six survivors change no port by analysis | CI, 7fa2924 | pending |
+| Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains of 1,908 or 1,909 scan flip-flops, one lockup latch, every chain shifts its pattern | `make check-scan` on P6 | met |
+| Reset | no control output unknown after reset | none unknown in 256 cycles after reset (Icarus) | `make check-reset-x`, 7fa2924 RTL | met |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | coverage over the 12 bench runs, 7fa2924 RTL | met |
 
 `SAD_ELEMENTS` is 12, the count that comes nearest 50,000 placed cells
@@ -84,5 +86,11 @@ on the placed database (`make early`). It ends with a line of the form
 `test: N passed, N failed`.
 
 The flow stages are `make synth`, `make floorplan`, `make power` and
-`make place`, each saving its database under `build/asw/`. A stage is rebuilt
+`make place`, each saving its database under `build/asw/`. The project's own
+checks beside sign-off are `make check-floorplan` (outline, utilization,
+keep-outs, pin sides, macro orientation, chains, routing layers),
+`make check-scan` (a shift simulation of the placed netlist through every
+chain) and `make check-reset-x` (a four-state simulation in Icarus in which
+no control output may be unknown after reset). Each is seen to fail on a
+damaged copy by a `[[fault]]` of the sign-off configuration. A stage is rebuilt
 when the content of its sources changes. `NUM_CORES` sets the thread count.
