@@ -24,7 +24,7 @@ to come, so every sign-off check other than those below is open.
 The targets of the requirements are compared with the measured results in
 the following table. Each figure names the run that made it: a bench run of
 `signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants`, or a flow
-run of `runs/runs.rst`.
+run listed in the Orangewood-ASW Flow Runs table in `runs/`.
 
 | Target | Requirement | Result | Run, commit | State |
 |---|---|---|---|---|
