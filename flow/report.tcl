@@ -84,6 +84,25 @@ proc report_stage_timing {stage} {
   return $wns
 }
 
+# Setup and hold WNS and TNS at each loaded corner, in ps
+proc report_corner_timing {stage} {
+  set channel [open [stage_report $stage corners.rpt] w]
+  set header [format "%-7s %-6s %10s %12s" Corner Check "WNS (ps)" "TNS (ps)"]
+  puts $channel $header
+  puts $header
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      set wns [expr {1e12 * [sta::worst_slack_scene $scene $min_max]}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]
+      set line [format "%-7s %-6s %10.1f %12.1f" $corner $check $wns $tns]
+      puts $channel $line
+      puts $line
+    }
+  }
+  close $channel
+}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------

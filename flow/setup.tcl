@@ -10,8 +10,18 @@ set stage_start [clock seconds]
 # Timing views
 # ----------------------------------------------------------------------------
 
-foreach lib [concat [cell_libs SS] $macro_libs] {
-  read_liberty $lib
+# SS alone, unless the stage names its corners before sourcing this file
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [concat [cell_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [cell_libs SS] $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -18,20 +18,30 @@ those columns stay empty until then. The RTL column names the commit, or the
 working tree between two commits where the run was made while the RTL was
 being written.
 
-======  ==========================  =====  ===========  ==========  ============  =====  ========  =====  ======  ==========  =====
-Run     RTL                         SAD    Stage        WNS (ps)    TNS (ps)      Hold   Overflow  DRC    Cells   Area (um2)  Util
-======  ==========================  =====  ===========  ==========  ============  =====  ========  =====  ======  ==========  =====
-P1      between 0b7d2da and         16     placement    -345.6      -728,664.8    --     --        --     82,880  11,453      --
-        53a0a0f
-P2      between 0b7d2da and         16     placement    -227.3      not kept      --     --        --     76,951  11,902.5    59.0%
-        53a0a0f
-P3      53a0a0f with later          16     placement    -4.0        -10.2         --     --        --     69,589  11,274.9    57.8%
-        working-tree changes
-P4      b5bf446                     16     placement    -0.5        -0.5          --     --        --     68,132  11,134.4    57.7%
-P5      f9da875                     16     placement    0 (+0.4)    0             --     --        --     68,047  11,152.4    57.8%
-P6      f9da875 with                12     placement    0 (+9.7)    0             --     --        --     63,490  10,408.1    57.7%
-        ``SAD_ELEMENTS`` = 12
-======  ==========================  =====  ===========  ==========  ============  =====  ========  =====  ======  ==========  =====
+===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
+Run  RTL                    SAD  Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC  Cells   Area (um2)  Util
+===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
+P1   between 0b7d2da and    16   placement     -345.6    -728,664.8  --    --        --   82,880  11,453      --
+     53a0a0f
+P2   between 0b7d2da and    16   placement     -227.3    not kept    --    --        --   76,951  11,902.5    59.0%
+     53a0a0f
+P3   53a0a0f with later     16   placement     -4.0      -10.2       --    --        --   69,589  11,274.9    57.8%
+     working-tree changes
+P4   b5bf446                16   placement     -0.5      -0.5        --    --        --   68,132  11,134.4    57.7%
+P5   f9da875                16   placement     0 (+0.4)  0           --    --        --   68,047  11,152.4    57.8%
+P6   f9da875 with           12   placement     0 (+9.7)  0           --    --        --   63,490  10,408.1    57.7%
+     ``SAD_ELEMENTS`` = 12
+C1   P6 database            12   clock tree    -50.9     -383        -158  --        --   80,731  --          --
+C3   P6 database            12   clock tree    -53.7     -120        -164  --        --   80,731  --          --
+C4   P6 database            12   clock tree    -76.2     -144        -164  --        --   79,073  --          63.8%
+G1   C3 database            12   global route  -132.7    -16,176     -164  0         --   80,731  --          --
+G3   C4 database            12   global route  -10.7     -10.7       -164  0         --   79,110  --          --
+===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
+
+From C1 on, setup is at SS with propagated clocks, and hold is the worse of
+SS and FF (``FF`` hold is the worse in every run). Cells after C1 and C3 are
+the placed count plus the 17,241 cells that each added. C4 and G3 are the
+runs of the clock-tree and global-route scripts as committed.
 
 Cells are the placed cells without taps and end caps, and area is their cell
 area. Utilization counts cells, taps and macros over the core. P1 was
@@ -42,4 +52,4 @@ stopped after placement without repair, so its count is the synthesized one.
 
 The runs that changed the design have a record each, titled by run: P1 and
 P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
-(sizing of the SAD array).
+(sizing of the SAD array), C1 to G3 (clock tree and global route).

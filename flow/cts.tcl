@@ -1,0 +1,316 @@
+# ============================================================================
+# cts.tcl -- clock trees and post-tree repair of asw
+# ============================================================================
+
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/report.tcl
+open_stage place
+read_constraints func
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# Clock nets are estimated on M5, where the tree is routed
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the registers, which costs hold buffers on every SRAM input. The SRAM
+# clock pins leave the net before the tree is built and join the register
+# tree after it.
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $net} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+
+# Dummy loads are left out because the gated branches are balanced below
+# by delay chains, which need no load cells.
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+  -dont_use_dummy_load
+log_step clock_tree_synthesis
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the ungated clk tree that drive flip-flops, found by
+# following buffers from the port
+set leaf_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && [$net getFirstOutput] ne "NULL"} {
+    lappend leaf_nets $net
+  }
+}
+
+# Each SRAM clock pin joins the leaf driven from the nearest buffer
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance inf
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  $iterm connect $best_net
+  puts [format "%s joins %s, %.1f um from its buffer" [$iterm getName] [$best_net getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+log_step sram_clock_pins
+
+# ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+
+# Moves clock pins of one net behind a chain of delay buffers, the last
+# one stronger where it drives a whole leaf
+set chain_count 0
+proc delay_clock_pins {iterms stages} {
+  global chain_count
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set master BUFx4_ASAP7_75t_R
+    if {$stage == $stages - 1 && [llength $iterms] > 4} {
+      set master BUFx8_ASAP7_75t_R
+    }
+    set name clock_delay_${chain_count}_$stage
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr chain_count
+}
+
+# Late arrival at SS, ps
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay of one BUFx4 stage in a chain at SS, wire included
+set stage_delay 35.0
+
+# ----------------------------------------------------------------------------
+# clk skew
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the branches behind the clock gates up to 180 ps
+# apart, and the short ones then need a hold buffer on most paths. Every
+# branch is brought up to the latest one instead, and a second pass tops up
+# the branches that the first left short. A gated branch is delayed
+# at its gate's clock pin, and the ungated registers of a leaf net behind a
+# chain of their own, which leaves the gates on that leaf where they are.
+proc clock_branches {clock} {
+  set roots {}
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set key [list leaf [$net getName]]
+    set root {}
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getNet] eq $net} {
+        lappend root $other
+      }
+    }
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set key [list gate [$inst getName]]
+        set root [$inst findITerm CLK]
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {[lindex $key 0] eq "gate"} {
+      dict set roots $key [list $root]
+    } else {
+      dict lappend roots $key {*}$root
+    }
+    dict lappend pins $key $pin
+  }
+  return [list $roots $pins]
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  lassign [clock_branches clk] roots pins
+  set arrivals {}
+  dict for {key branch_pins} $pins {
+    dict set arrivals $key [mean_arrival $branch_pins]
+  }
+  if {$pass == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  set added 0
+  dict for {key arrival} $arrivals {
+    set stages [expr {round(($latest - $arrival) / $stage_delay)}]
+    if {$stages > 0} {
+      delay_clock_pins [dict get $roots $key] $stages
+      incr added $stages
+    }
+  }
+  puts [format "Skew pass %d: %d branches up to %.1f ps, %d delay buffers" \
+    $pass [dict size $arrivals] $latest $added]
+}
+log_step clock_skew
+
+# ----------------------------------------------------------------------------
+# lite_clk insertion delay
+# ----------------------------------------------------------------------------
+
+proc clock_pin_of {pin} {
+  return [get_pins -of_objects [get_cells -of_objects $pin] -filter is_register_clock]
+}
+
+# Registers at both ends of every path between clk and lite_clk
+estimate_parasitics -placement
+set crossing {clk {} lite_clk {}}
+foreach {launch capture} {clk lite_clk lite_clk clk} {
+  foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach {clock side} [list $launch startpoint $capture endpoint] {
+      set pin [clock_pin_of [get_property $path $side]]
+      if {[llength $pin]} {
+        dict lappend crossing $clock $pin
+      }
+    }
+  }
+}
+foreach clock {clk lite_clk} {
+  dict set crossing $clock [lsort -unique [dict get $crossing $clock]]
+}
+
+# The lite_clk tree is much smaller than the clk tree, so a chain at its
+# root brings its crossing registers to the clk latency. Without it every
+# crossing path would carry the difference as skew. Both are measured from
+# their port, so the source latency of lite_clk does not count.
+proc tree_latency {clock pins} {
+  set root [get_property [lindex [get_pins -of_objects [get_nets $clock]] 0] arrival_max_rise]
+  return [expr {[mean_arrival $pins] - $root}]
+}
+set core_latency [tree_latency clk [dict get $crossing clk]]
+set lite_latency [tree_latency lite_clk [dict get $crossing lite_clk]]
+set stages [expr {round(($core_latency - $lite_latency) / $stage_delay)}]
+if {$stages > 0} {
+  delay_clock_pins [[[ord::get_db_block] findNet lite_clk] getITerms] $stages
+}
+estimate_parasitics -placement
+puts [format "lite_clk: %d delay buffers, crossing registers at %.1f ps, clk at %.1f ps" \
+  $stages [tree_latency lite_clk [dict get $crossing lite_clk]] $core_latency]
+log_step lite_clk_delay
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which the tree has moved
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_corner_timing cts
+log_step constraints
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100
+log_step repair_setup
+
+# Hold is repaired with the scan enable free, so that the shift paths along
+# the chains get their buffers too. A margin of 5 ps covers the step to
+# extracted parasitics, and a wider one buffers most scan hops, which pass
+# by only a few ps.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+log_step repair_hold
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_supplies cts
+log_step legalization
+
+save_stage cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints
+report_corner_timing cts
+report_stage_timing cts
+
+set clock_report [stage_report cts clocks.rpt]
+report_clock_skew -setup -digits 1 > $clock_report
+report_clock_skew -hold -digits 1 >> $clock_report
+report_clock_latency -digits 1 >> $clock_report
+report_cts -out_file [stage_report cts cts.rpt]
+puts "Cells added: [expr {[llength [$block getInsts]] - $cells_before}]"
+report_cells cts
+save_layout_image cts

@@ -1,0 +1,82 @@
+# ============================================================================
+# route.tcl -- global routing and routed-estimate timing of asw
+# ============================================================================
+
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/report.tcl
+open_stage cts
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set ::clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Layers M2 to M7, a quarter of each held back
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [stage_report grt congestion.rpt]
+log_step global_route
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The long wires from the fetch unit to the south bank row are longer
+# routed than placed, so setup is repaired again here
+estimate_parasitics -global_routing
+report_corner_timing grt
+repair_timing -setup -repair_tns 100
+log_step repair_setup
+
+# Hold is left as the clock tree stage repaired it, because a hold repair
+# on routed estimates ran for over fourteen minutes without ending
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report grt congestion_repaired.rpt]
+connect_supplies
+check_supplies grt
+log_step incremental_route
+
+# ----------------------------------------------------------------------------
+# Timing on routed estimates
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+check_constraints
+report_corner_timing grt
+report_stage_timing grt
+report_cells grt
+puts "Cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+log_step timing
+
+save_stage grt
+write_guides [stage_report grt asw_grt.guide]
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+save_layout_image grt
+
+gui::set_heatmap Routing rebuild
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1200.0}] \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Scale bar} true} \
+  [stage_report grt asw_grt_congestion.png]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF states no antenna rules and the library has no
+# diode, so this check can only confirm that nothing needs repair
+check_antennas -report_file [stage_report grt antennas.rpt]
