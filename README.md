@@ -16,8 +16,9 @@ facing pairs along the south edge, the two vector banks at the east edge,
 the AXI4 pins on the north edge and the AXI4-Lite pins on the west edge.
 
 **Status: not signed off.** The design is placed and meets setup timing at
-placement. The clock tree, routing, GDS and the full sign-off run are still
-to come, so every sign-off check other than those below is open.
+placement. The clock tree and global routing run (no overflow), but hold is
+not met. Detailed routing, the GDS and the full sign-off run are still to
+come, so every sign-off check other than those below is open.
 
 ## Targets and results
 
@@ -31,11 +32,11 @@ run listed in the Orangewood-ASW Flow Runs table in `runs/`.
 | Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 | bench `workload`, 7fa2924 | met |
 | Sustained workload under read backpressure | bit-exact vectors and fields, no lost or repeated candidate | 12 of 12 bench runs pass | bench, 7fa2924 | met |
 | Setup at SS, `func`, 841.75 ps | no negative slack at sign-off | no failing endpoint after placement (worst +9.7 ps), ideal clocks | P6, 7fa2924 | placement only |
-| Hold at FF | no negative slack | not run | | open |
+| Hold at FF | no negative slack | -164 ps after global route, 12,472 hold buffers added | G3 | open |
 | Size | about 50,000 cells (ceiling 100,000) | 63,490 placed, taps aside | P6, 7fa2924 | over plan |
 | Starting utilization | 56% in a 3:2 outline | 56.0% at floorplan, 57.7% placed; die 195.48 x 131.76 um | P6, 7fa2924 | met |
 | SLVT share | at most 25% of cells | 0.0% | P6, 7fa2924 | met |
-| Core clock skew | at most 80 ps | not run (no clock tree yet) | | open |
+| Core clock skew | at most 80 ps | 87 ps at SS with placement estimates, SRAM pins included (63 ps over flip-flops alone) | C4 | open |
 | Static IR drop | 2.5% per rail at SS | not run | | open |
 | DRC, LVS | kit deck | not run | | open |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%) and the control draw passed; the six survivors change no port by analysis | CI, 7fa2924 | pending |
