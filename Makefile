@@ -29,6 +29,9 @@ POWER     := $(BUILD)/power/asw_power.odb
 PLACE     := $(BUILD)/place/asw_place.odb
 CTS       := $(BUILD)/cts/asw_cts.odb
 GRT       := $(BUILD)/grt/asw_grt.odb
+ROUTE     := $(BUILD)/route/asw_route.odb
+FINAL     := $(BUILD)/final/asw_final.odb
+GDS       := $(BUILD)/final/asw_final.gds
 
 FLOW_SETUP := flow/config.tcl flow/setup.tcl
 
@@ -36,13 +39,16 @@ FLOW_SETUP := flow/config.tcl flow/setup.tcl
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan power place cts grt
+.PHONY: synth floorplan power place cts grt route final gds
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 power:     $(POWER)
 place:     $(PLACE)
 cts:       $(CTS)
 grt:       $(GRT)
+route:     $(ROUTE)
+final:     $(FINAL)
+gds:       $(GDS)
 
 # One stage, with its log and its wall time in $(BUILD)/logs
 define run_stage
@@ -61,8 +67,11 @@ SOURCES_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
 SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
 SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
 SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_cts       := flow/cts.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_cts       := flow/cts.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_grt       := flow/route.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_gds       := scripts/write_gds.sh
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -90,12 +99,22 @@ $(CTS): $(PLACE) $(STAMPS)/cts.sha
 $(GRT): $(CTS) $(STAMPS)/grt.sha
 	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
 
-# Repair and routing results move with the thread count, so the stages
-# after placement always run on six
-$(CTS) $(GRT) redo-cts redo-grt: NUM_CORES = 6
+$(ROUTE): $(GRT) $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
+
+$(FINAL): $(ROUTE) $(STAMPS)/final.sha
+	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
+
+$(GDS): $(FINAL) $(STAMPS)/gds.sha
+	$(call run_stage,gds,bash scripts/write_gds.sh $(BUILD))
+
+# Placement, repair and routing results move with the thread count, so
+# these stages always run on eight, whatever the command line says
+$(PLACE) $(CTS) $(GRT) $(ROUTE) $(FINAL): override NUM_CORES = 8
+redo-place redo-cts redo-grt redo-route redo-final: override NUM_CORES = 8
 
 # Reruns one stage on the database it starts from, whatever the dependencies
-.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt
+.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-final
 redo-synth:
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 redo-floorplan:
@@ -108,17 +127,29 @@ redo-cts:
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 redo-grt:
 	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
+redo-route:
+	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
+redo-final:
+	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-scan early ci-flow
+.PHONY: check-floorplan check-scan check-final early ci-flow signoff
 check-floorplan: $(PLACE)
 	openroad -python scripts/check_floorplan.py $(PLACE)
 
 check-scan: $(PLACE)
 	python3 scripts/check_scan_shift.py $(PLACE) --work build/scanshift
+
+check-final: $(FINAL)
+	python3 scripts/check_final.py --build $(BUILD)
+
+# Every stage to the GDS, the whole sign-off run and the own final checks.
+# It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 early: $(PLACE)
 	$(SIGNOFF) --early $(PLACE) --out $(BUILD)/early

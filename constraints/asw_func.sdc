@@ -15,16 +15,24 @@ create_clock -name clk -period $core_period [get_ports clk]
 
 # lite_clk is the controller's divide-by-two of clk and enters on a port of
 # its own, with no path from clk inside the block. It is declared on that
-# port with twice the period, in phase with clk, because a source latency on
-# a generated clock would replace the latency measured from its master. The
-# 0 to 150 ps lag behind clk at the pins is its source latency, so every
-# crossing is timed over the whole window at both corners.
+# port with twice the period, in phase with clk.
 create_clock -name lite_clk -period $lite_period [get_ports lite_clk]
-set_clock_latency -source -early 0   [get_clocks lite_clk]
-set_clock_latency -source -late  150 [get_clocks lite_clk]
 
 set_clock_uncertainty -setup 25 [get_clocks {clk lite_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk lite_clk}]
+
+# lite_clk rises 0 to 150 ps after clk at the pins. The lag moves the whole
+# lite_clk domain, the controller's AXI4-Lite side included, so it matters
+# only where the two clocks meet. It is carried there as uncertainty between
+# the clocks: a lag of 150 ps shortens lite_clk to clk setup and lengthens
+# clk to lite_clk hold, and no lag is the other two cases. A source latency
+# range on lite_clk would also set the early and late ends of that window
+# against each other on every lite_clk path and port, which no chip sees.
+set lite_lag 150
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks lite_clk] -setup 25
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks lite_clk] -hold  [expr {8 + $lite_lag}]
+set_clock_uncertainty -from [get_clocks lite_clk] -to [get_clocks clk] -setup [expr {25 + $lite_lag}]
+set_clock_uncertainty -from [get_clocks lite_clk] -to [get_clocks clk] -hold  8
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -46,8 +46,8 @@ DR-06   A reset that arrives while a clock gate is closed    serious   Every clo
 DR-07   A registered READY of 1 completes a handshake at     serious   Every READY and master VALID is ANDed with its          Bench ``core_reset``, ``lite_reset``
         the edge that resets the logic behind it                       domain's reset pin; reset budgets of 25%                (access in the reset's first cycle);
                                                                                                                                sign-off timing of the reset ports
-DR-08   ``lite_clk`` lags ``clk`` by the controller's        serious   A 0 to 150 ps window as early and late source           Sign-off timing at SS and FF
-        divider, which a generated clock without a source              latency; configuration crosses only through a shadow
+DR-08   ``lite_clk`` lags ``clk`` by the controller's        serious   A 0 to 150 ps window as uncertainty between the         Sign-off timing at SS and FF
+        divider, which a generated clock without a source              clocks; configuration crosses only through a shadow
         path does not model                                            taken at job start
 DR-09   The last block row of a 1080-line frame would read   moderate  The nearest-pixel rule holds for every fetch            Bench ``odd_height``: the memory model
         up to nine lines past the plane                                                                                        fails any read outside the planes

@@ -26,8 +26,10 @@ straps.
 At the block's pins it must rise 0 to 150 ps after the ``clk`` edge that it
 follows, at the slow and at the fast corner, because the block times every
 crossing between the two domains as a synchronous path with that window as
-source latency. The window holds the divider's clock-to-output and the
-difference of the two feeds.
+uncertainty between the clocks. The window holds the divider's
+clock-to-output and the difference of the two feeds. The AXI4-Lite inputs and
+outputs are timed against ``lite_clk`` at the block's pin, so the controller
+must launch and capture them on that same divided clock.
 
 3 Resets
 ========

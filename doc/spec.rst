@@ -43,10 +43,16 @@ Clock         Frequency   Period      Source
 
 ``lite_clk`` enters on its own port. It is constrained as a clock of that
 port with twice the period of ``clk``, in phase with it and declared related
-to it, with a source latency window of 0 to 150 ps that covers the
-controller's divider at both corners. A generated clock is not used, because
-the block has no path from ``clk`` to ``lite_clk`` that it could trace, and
-its source latency would not be honoured. Every crossing
+to it. A generated clock is not used, because the block has no path from
+``clk`` to ``lite_clk`` that it could trace. The controller's divider makes
+``lite_clk`` lag ``clk`` by 0 to 150 ps at both corners. The lag moves the
+whole ``lite_clk`` domain, the controller's AXI4-Lite side included, so it is
+carried only on the crossings, as uncertainty between the two clocks: 150 ps
+more on ``lite_clk`` to ``clk`` setup and on ``clk`` to ``lite_clk`` hold.
+A source latency range on ``lite_clk`` would also set the two ends of the
+window against each other inside the ``lite_clk`` domain and on its ports,
+which cost about 150 ps of false hold on every AXI4-Lite input (run C5).
+Every crossing
 between the two domains is therefore a timed synchronous path and needs no
 synchroniser. The core domain takes configuration only through the shadow
 registers loaded at each job start, and the register file reads the core's

@@ -5,6 +5,7 @@
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan.tcl
 open_stage place
 read_constraints func
 
@@ -83,7 +84,12 @@ while {[llength $pending]} {
   }
 }
 
-# Each SRAM clock pin joins the leaf driven from the nearest buffer
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
+# the net one level above the nearest leaf. Hung on the leaf directly, a
+# pin 20 to 40 um away arrived 80 ps late with a slow edge, which cost
+# setup on the bank writes and hold buffers on every bank input.
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_buffers 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best_net NULL
@@ -96,11 +102,57 @@ foreach iterm $sram_clock_pins {
       set best_net $net
     }
   }
-  $iterm connect $best_net
-  puts [format "%s joins %s, %.1f um from its buffer" [$iterm getName] [$best_net getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set parent [[[[$best_net getFirstOutput] getInst] findITerm A] getNet]
+  set name sram_clock_buffer_$sram_buffers
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+  puts [format "%s hangs on %s through %s" [$iterm getName] [$parent getName] $name]
 }
 log_step sram_clock_pins
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by placement before the tree existed, so most
+# hops joined flops on different leaves and each needed a hold buffer
+restitch_scan_chains_by_leaf
+
+# A lockup latch opens on the falling edge of clk and the lite_clk flop after
+# it samples half a clk period later, so the latch moves beside that flop
+# and onto the nearest clk leaf that drives flops, ahead of the balancing
+# below. Left where stitching put it, behind a clock gate across the die, it
+# missed that half period by 80 ps.
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set load [lindex [loads_through_buffers [[$latch findITerm Q] getNet]] 0]
+  lassign [[$load getInst] getLocation] load_x load_y
+  set best_net NULL
+  set best_distance inf
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  set clock_pin [$latch findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  $latch setLocation $load_x $load_y
+  puts "[$latch getName] moves beside [[$load getInst] getName] on [$best_net getName]"
+}
+log_step scan_restitch
 
 # ----------------------------------------------------------------------------
 # Delay chains

@@ -221,3 +221,263 @@ proc stitch_scan_chains {} {
   }
   puts "Scan chains: $scan_chains chains, $total flops, $lockups lockup latches"
 }
+
+# ----------------------------------------------------------------------------
+# Restitching by clock leaf
+# ----------------------------------------------------------------------------
+
+# Loads of a net, followed through buffers
+proc loads_through_buffers {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] &&
+          ![string match scan_out_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Elements of one chain in shift order: scan flops and lockup latches,
+# then the scan-out buffer
+proc chain_elements {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set elements {}
+  while {1} {
+    set next {}
+    foreach iterm [loads_through_buffers $net] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]) ||
+          ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) ||
+          ($pin eq "A" && [$inst getName] eq "scan_out_buffer_$chain")} {
+        lappend next $inst
+      }
+    }
+    if {[llength $next] != 1} {
+      error "scan chain $chain: [llength $next] successors after [llength $elements] elements"
+    }
+    set inst [lindex $next 0]
+    lappend elements $inst
+    if {[$inst getName] eq "scan_out_buffer_$chain"} {
+      return $elements
+    }
+    set output [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
+    set net [[$inst findITerm $output] getNet]
+  }
+}
+
+# Position of every clock net in a depth-first walk of the trees from the
+# clock ports, through buffers, delay chains and clock gates
+proc clock_tree_order {} {
+  set block [ord::get_db_block]
+  set order {}
+  set index 0
+  foreach port {clk lite_clk} {
+    set stack [list [[$block findBTerm $port] getNet]]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $order [$net getName]]} {
+        continue
+      }
+      dict set order [$net getName] [incr index]
+      set children {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+          if {$output ne "NULL"} {
+            lappend children $output
+          }
+        }
+      }
+      lappend stack {*}[lreverse $children]
+    }
+  }
+  return $order
+}
+
+# Net that drives the buffer or gate of a clock leaf
+proc leaf_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach pin {A CLK} {
+    set input [$inst findITerm $pin]
+    if {$input ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
+# Flops in the order of their clock leaves in the tree, so that neighbours
+# in a chain share as much of their clock path as the tree allows, and the
+# flops of each leaf by nearest neighbour from the last one placed
+proc leaf_order {flops tree_order x y} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set leaves {}
+  foreach leaf [dict keys $groups] {
+    if {![dict exists $tree_order $leaf]} {
+      error "clock net $leaf is not on a clock tree"
+    }
+    lappend leaves [list [dict get $tree_order $leaf] $leaf]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $leaves] {
+    set members [dict get $groups [lindex $entry 1]]
+    while {[llength $members]} {
+      set index 0
+      set best_distance inf
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        lassign [[lindex $members $i] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set index $i
+          set best_distance $distance
+        }
+      }
+      set flop [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend ordered $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+  return $ordered
+}
+
+# Removes buffers left without loads, and the nets between them
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# After the clock tree, each chain keeps its flops, its lockup latch and its
+# ends, and is ordered again by clock leaf within each clock domain. A hop
+# between two leaves carries the derated difference of two clock paths as
+# hold pessimism, and a hop inside one leaf almost none.
+proc restitch_scan_chains_by_leaf {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set tree_order [clock_tree_order]
+  set hops_before 0
+  set hops_after 0
+  set hops_apart 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set elements [chain_elements $chain]
+    set scan_out [lindex $elements end]
+
+    # Runs of flops between the chain's input, lockup latches and output
+    set runs {}
+    set run {}
+    set previous_leaf ""
+    foreach inst [lrange $elements 0 end-1] {
+      if {[string match scan_lockup_* [$inst getName]]} {
+        lappend runs $run [list $inst]
+        set run {}
+        set previous_leaf ""
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr hops_before
+      }
+      set previous_leaf $leaf
+      lappend run $inst
+    }
+    lappend runs $run
+
+    set start [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]
+    set start_y [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
+    set order {}
+    set x $start
+    set y $start_y
+    foreach run $runs {
+      if {[llength $run] == 1 && [string match scan_lockup_* [[lindex $run 0] getName]]} {
+        lappend order [lindex $run 0]
+        continue
+      }
+      set run [leaf_order $run $tree_order $x $y]
+      lappend order {*}$run
+      lassign [[lindex $run end] getLocation] x y
+    }
+
+    # Reconnect: each element's scan input hangs on the output net of the
+    # one before it
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_leaf ""
+    foreach inst $order {
+      if {[string match scan_lockup_* [$inst getName]]} {
+        set input [$inst findITerm D]
+        set output [$inst findITerm Q]
+        set previous_leaf ""
+      } else {
+        set input [$inst findITerm SI]
+        set output [$inst findITerm QN]
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          incr hops_after
+          if {[leaf_parent $leaf] ne [leaf_parent $previous_leaf]} {
+            incr hops_apart
+          }
+        }
+        set previous_leaf $leaf
+      }
+      $input disconnect
+      $input connect $previous
+      set previous [$output getNet]
+    }
+    set input [$scan_out findITerm A]
+    $input disconnect
+    $input connect $previous
+  }
+  set removed [remove_unloaded_buffers]
+  puts "Scan restitch: hops between clock leaves $hops_before before, $hops_after after\
+        ($hops_apart of them between leaves of different parents); $removed unloaded buffers removed"
+  return $hops_after
+}

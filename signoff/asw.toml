@@ -100,3 +100,10 @@ build   = "openroad -no_init -exit tests/faults/break_scan_chain.tcl"
 command = "python3 scripts/check_scan_shift.py build/asw/place/asw_place.odb"
 says    = "is broken because SI of"
 needs   = ["build/asw/place/asw_place.odb"]
+
+[[fault]]
+name    = "every_cell_slvt"
+build   = "openroad -no_init -exit tests/faults/slvt_everywhere.tcl"
+command = "python3 scripts/check_final.py --build build/asw"
+says    = "FINAL CHECK FAIL: slvt_share"
+needs   = ["build/asw/final/asw_final.odb", "build/asw/final/asw_final.spef"]

@@ -1,0 +1,162 @@
+# ============================================================================
+# check_final.py -- skew, outline and Vt targets of the final asw
+# ============================================================================
+
+# Usage: python3 scripts/check_final.py [--build build/asw]
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+CORE_SKEW_PS = 80.0           # clk sinks, latest less earliest, each corner
+SLVT_SHARE = 0.25             # of cells, fill, taps and decap aside
+OUTLINE_UM = (195.48, 131.76) # die width and height frozen at RTL freeze
+OUTLINE_TOLERANCE_UM = 0.001
+CORNERS = ("SS", "FF")
+
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
+# ----------------------------------------------------------------------------
+# Measurement in OpenROAD
+# ----------------------------------------------------------------------------
+
+# Prints one line for each clk sink (late arrival at the clock pin, ps),
+# then the die, the core and every instance's master and area
+MEASURE = r"""
+set timing_corners {%(corner)s}
+source flow/setup.tcl
+read_db %(database)s
+read_spef -corner %(corner)s %(spef)s
+set ::clock_tree_built 1
+read_constraints func
+foreach pin [all_registers -clock clk -clock_pins] {
+  puts "SINK [get_full_name $pin] [get_property $pin arrival_max_rise]"
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "DIE [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
+puts "CORE [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  puts "INST [$master getName] [$master isBlock] $area"
+}
+puts "MEASURED"
+"""
+
+
+def measure(corner, database, spef):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(MEASURE % {"corner": corner, "database": database, "spef": spef})
+    environment = dict(os.environ, NUM_CORES=os.environ.get("NUM_CORES", "4"))
+    result = subprocess.run(["openroad", "-no_init", "-exit", script.name],
+                            capture_output=True, text=True, env=environment)
+    os.unlink(script.name)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or "MEASURED" not in lines:
+        sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
+        raise RuntimeError(f"OpenROAD measurement at {corner} did not finish")
+    return lines
+
+
+def parse(lines):
+    sinks = {}
+    instances = []
+    die = core = None
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "SINK":
+            sinks[fields[1]] = float(fields[2])
+        elif fields[0] == "DIE":
+            die = (float(fields[1]), float(fields[2]))
+        elif fields[0] == "CORE":
+            core = (float(fields[1]), float(fields[2]))
+        elif fields[0] == "INST":
+            instances.append((fields[1], fields[2] == "1", float(fields[3])))
+    if not sinks or die is None or core is None or not instances:
+        raise RuntimeError("the measurement lacks sinks, die, core or instances")
+    return sinks, die, core, instances
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+results = []
+
+
+def record(item, passed, detail):
+    results.append((item, passed, detail))
+
+
+def check_skew(corner, sinks):
+    earliest = min(sinks, key=sinks.get)
+    latest = max(sinks, key=sinks.get)
+    skew = sinks[latest] - sinks[earliest]
+    flops = {pin: time for pin, time in sinks.items() if "u_macro" not in pin}
+    flop_skew = max(flops.values()) - min(flops.values())
+    record(f"skew_{corner}", skew <= CORE_SKEW_PS,
+           f"{skew:.1f} ps over {len(sinks)} clk sinks ({flop_skew:.1f} ps without SRAMs), "
+           f"earliest {earliest} {sinks[earliest]:.1f} ps, latest {latest} {sinks[latest]:.1f} ps, "
+           f"limit {CORE_SKEW_PS:.0f} ps")
+
+
+def check_outline(die):
+    passed = all(abs(measured - frozen) <= OUTLINE_TOLERANCE_UM
+                 for measured, frozen in zip(die, OUTLINE_UM))
+    record("outline", passed,
+           f"die {die[0]:.2f} x {die[1]:.2f} um against {OUTLINE_UM[0]:.2f} x {OUTLINE_UM[1]:.2f} um")
+
+
+def check_cells(core, instances):
+    core_area = core[0] * core[1]
+    used = sum(area for name, block, area in instances if not name.startswith(("FILLER", "DECAP")))
+    cells = [name for name, block, area in instances
+             if not block and not name.startswith(PHYSICAL_PREFIXES)]
+    slvt = [name for name in cells if name.endswith("_ASAP7_75t_SL")]
+    share = len(slvt) / len(cells)
+    record("utilization", used <= core_area,
+           f"{100 * used / core_area:.1f}% of the core (cells, taps and macros)")
+    record("slvt_share", share <= SLVT_SHARE,
+           f"{len(slvt)} of {len(cells)} cells ({100 * share:.1f}%), limit {100 * SLVT_SHARE:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Skew, outline and Vt check of the final asw")
+    parser.add_argument("--build", default="build/asw")
+    options = parser.parse_args()
+    database = f"{options.build}/final/asw_final.odb"
+    spef = f"{options.build}/final/asw_final.spef"
+    for path in (database, spef):
+        if not os.path.isfile(path):
+            print(f"FINAL CHECK FAIL: {path} is missing")
+            return 1
+
+    try:
+        for corner in CORNERS:
+            sinks, die, core, instances = parse(measure(corner, database, spef))
+            check_skew(corner, sinks)
+    except RuntimeError as error:
+        print(f"FINAL CHECK FAIL: {error}")
+        return 1
+    check_outline(die)
+    check_cells(core, instances)
+
+    print(f"Final check of {database}")
+    for item, passed, detail in results:
+        print(f"  {'pass' if passed else 'FAIL':4}  {item:12}  {detail}")
+    failed = [item for item, passed, _ in results if not passed]
+    print("FINAL CHECK " + ("FAIL: " + ", ".join(failed) if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
