@@ -14,9 +14,11 @@ read_constraints func
 # ----------------------------------------------------------------------------
 
 # Fill, largest first, with decap cells ahead of plain fillers
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
 
 # Every gap in the rows is filled before routing, decap cells first, so
@@ -30,11 +32,9 @@ log_step fill
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M7, as in global routing; M1 carries only cell pins and
-# the rails. The guides come with the global-route database.
-lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc [stage_report route route_drc.rpt] \
+# Signals on M2 to M7 (set_routing_layers), as in global routing. The guides
+# come with the global-route database.
+detailed_route -output_drc [stage_report route route_drc.rpt] \
   -output_maze [stage_report route maze.log] \
   -drc_report_iter_step 5 -verbose 1
 log_step detailed_route

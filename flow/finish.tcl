@@ -5,8 +5,7 @@
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
-set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
-open_stage $source_stage
+open_stage eco
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -15,6 +14,17 @@ set ::clock_tree_built 1
 
 connect_supplies
 check_supplies final
+
+# A net that shares its name with an instance (the clock-tree stage's delay
+# chains) stops Verilator on the netlist, so such nets are renamed
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches

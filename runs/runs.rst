@@ -36,6 +36,12 @@ C3   P6 database            12   clock tree    -53.7     -120        -164  --   
 C4   P6 database            12   clock tree    -76.2     -144        -164  --        --   79,073  --          63.8%
 G1   C3 database            12   global route  -132.7    -16,176     -164  0         --   80,731  --          --
 G3   C4 database            12   global route  -10.7     -10.7       -164  0         --   79,110  --          --
+C5   7fa2924, flow between  12   clock tree    -79.2     not kept    -12   --        --   74,081  --          --
+     d3397bf and daea7eb
+C7   7fa2924, flow between  12   clock tree    -8.9      -143.9      -12   --        --   70,888  11,299.4    61.4%
+     d3397bf and daea7eb
+C8   7fa2924, flow daea7eb  12   clock tree    -8.1      -107.7      -12   --        --   70,886  11,299.3    61.4%
+G4   C8 database            12   global route  -11.0     -19.1       -38   0         --   70,951  11,309.4    61.4%
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -52,4 +58,5 @@ stopped after placement without repair, so its count is the synthesized one.
 
 The runs that changed the design have a record each, titled by run: P1 and
 P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
-(sizing of the SAD array), C1 to G3 (clock tree and global route).
+(sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
+(hold at the clock tree).
