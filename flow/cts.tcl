@@ -325,6 +325,12 @@ log_step constraints
 # Repair
 # ----------------------------------------------------------------------------
 
+# The restitched scan nets are new wires, some of them long
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+log_step repair_design
+
 repair_timing -setup -repair_tns 100
 log_step repair_setup
 

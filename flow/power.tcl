@@ -42,9 +42,16 @@ add_pdn_stripe -grid core -layer $row_layer {*}[strap $row_strap]
 add_pdn_stripe -grid core -layer $mesh_bottom {*}[strap $mesh_strap]
 add_pdn_stripe -grid core -layer $mesh_top {*}[strap $mesh_strap]
 
-foreach {lower upper} [list M1 M2 M2 $row_layer $row_layer $mesh_bottom $mesh_bottom $mesh_top] {
-  add_pdn_connect -grid core -layers [list $lower $upper] {*}[cut_pitch $lower $upper]
-}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $row_layer]
+add_pdn_connect -grid core -layers [list $mesh_bottom $mesh_top] {*}[cut_pitch $mesh_bottom $mesh_top]
+
+# The stack from the row straps to the mesh leaves M6 and M7 patches as tall
+# as the via array, and M6 may be at most 0.64 um wide across its direction.
+# A full array under a 1.6 um strap gave 1.55 um (M6.W.2), so it keeps six
+# rows of cuts.
+add_pdn_connect -grid core -layers [list $row_layer $mesh_bottom] \
+  {*}[cut_pitch $row_layer $mesh_bottom] -max_rows 6
 
 # ----------------------------------------------------------------------------
 # SRAM grids

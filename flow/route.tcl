@@ -27,16 +27,19 @@ log_step global_route
 # ----------------------------------------------------------------------------
 
 # The long wires from the fetch unit to the south bank row are longer
-# routed than placed, so setup is repaired again here
+# routed than placed, so setup is repaired again here, with a margin for
+# the step to extracted parasitics (-11 ps here, -38 ps extracted in G4).
+# Hold is repaired with the scan enable free, for the shift paths.
 estimate_parasitics -global_routing
 report_corner_timing grt
-repair_timing -setup -repair_tns 100
-log_step repair_setup
-
-# Hold is left as the clock tree stage repaired it, because a hold repair
-# on routed estimates ran for over fourteen minutes without ending
-
 global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 20
+log_step repair_setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+log_step repair_hold
+
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt congestion_repaired.rpt]
 connect_supplies

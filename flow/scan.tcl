@@ -448,8 +448,10 @@ proc restitch_scan_chains_by_leaf {} {
     }
 
     # Reconnect: each element's scan input hangs on the output net of the
-    # one before it
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # one before it, and the first one on the chain's port buffer
+    set first [lindex $elements 0]
+    set first_pin [expr {[string match scan_lockup_* [$first getName]] ? "D" : "SI"}]
+    set previous [[$first findITerm $first_pin] getNet]
     set previous_leaf ""
     foreach inst $order {
       if {[string match scan_lockup_* [$inst getName]]} {

@@ -116,23 +116,32 @@ def check_outline(die):
            f"die {die[0]:.2f} x {die[1]:.2f} um against {OUTLINE_UM[0]:.2f} x {OUTLINE_UM[1]:.2f} um")
 
 
-def check_cells(core, instances):
+def check_cells(core, instances, items):
     core_area = core[0] * core[1]
     used = sum(area for name, block, area in instances if not name.startswith(("FILLER", "DECAP")))
     cells = [name for name, block, area in instances
              if not block and not name.startswith(PHYSICAL_PREFIXES)]
     slvt = [name for name in cells if name.endswith("_ASAP7_75t_SL")]
     share = len(slvt) / len(cells)
-    record("utilization", used <= core_area,
-           f"{100 * used / core_area:.1f}% of the core (cells, taps and macros)")
-    record("slvt_share", share <= SLVT_SHARE,
-           f"{len(slvt)} of {len(cells)} cells ({100 * share:.1f}%), limit {100 * SLVT_SHARE:.0f}%")
+    if "utilization" in items:
+        record("utilization", used <= core_area,
+               f"{100 * used / core_area:.1f}% of the core (cells, taps and macros)")
+    if "slvt_share" in items:
+        record("slvt_share", share <= SLVT_SHARE,
+               f"{len(slvt)} of {len(cells)} cells ({100 * share:.1f}%), limit {100 * SLVT_SHARE:.0f}%")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Skew, outline and Vt check of the final asw")
     parser.add_argument("--build", default="build/asw")
+    parser.add_argument("--items", default="skew,outline,utilization,slvt_share",
+                        help="comma-separated items to check")
     options = parser.parse_args()
+    items = options.items.split(",")
+    unknown = set(items) - {"skew", "outline", "utilization", "slvt_share"}
+    if unknown:
+        print(f"FINAL CHECK FAIL: unknown items {sorted(unknown)}")
+        return 1
     database = f"{options.build}/final/asw_final.odb"
     spef = f"{options.build}/final/asw_final.spef"
     for path in (database, spef):
@@ -141,14 +150,16 @@ def main():
             return 1
 
     try:
-        for corner in CORNERS:
+        for corner in CORNERS if "skew" in items else CORNERS[:1]:
             sinks, die, core, instances = parse(measure(corner, database, spef))
-            check_skew(corner, sinks)
+            if "skew" in items:
+                check_skew(corner, sinks)
     except RuntimeError as error:
         print(f"FINAL CHECK FAIL: {error}")
         return 1
-    check_outline(die)
-    check_cells(core, instances)
+    if "outline" in items:
+        check_outline(die)
+    check_cells(core, instances, items)
 
     print(f"Final check of {database}")
     for item, passed, detail in results:

@@ -78,6 +78,23 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk to lite_clk registers"
 
 # ----------------------------------------------------------------------------
+# Constant and unread ports
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_rd_araddr[0]", "m_axi_rd_araddr[1]", "m_axi_rd_araddr[2]", "m_axi_rd_araddr[3]", "m_axi_rd_araddr[4]",
+          "m_axi_wr_awaddr[0]", "m_axi_wr_awaddr[1]", "m_axi_wr_awaddr[2]", "m_axi_wr_awaddr[3]", "m_axi_wr_awaddr[4]",
+          "m_axi_rd_arlen[4]", "m_axi_rd_arlen[5]", "m_axi_rd_arlen[6]", "m_axi_rd_arlen[7]",
+          "m_axi_wr_awlen[4]", "m_axi_wr_awlen[5]", "m_axi_wr_awlen[6]", "m_axi_wr_awlen[7]"]
+reason = "bursts start on 32-byte beats of the 256-bit bus and last at most 16 beats, so the low address bits and the high length bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits below it select nothing"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -104,6 +121,6 @@ needs   = ["build/asw/place/asw_place.odb"]
 [[fault]]
 name    = "every_cell_slvt"
 build   = "openroad -no_init -exit tests/faults/slvt_everywhere.tcl"
-command = "python3 scripts/check_final.py --build build/asw"
+command = "python3 scripts/check_final.py --build build/asw --items outline,utilization,slvt_share"
 says    = "FINAL CHECK FAIL: slvt_share"
 needs   = ["build/asw/final/asw_final.odb", "build/asw/final/asw_final.spef"]
