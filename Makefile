@@ -136,12 +136,21 @@ redo-final:
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-scan check-final early ci-flow signoff
+.PHONY: check-floorplan check-scan check-final early ci-flow signoff views
 check-floorplan: $(PLACE)
 	openroad -python scripts/check_floorplan.py $(PLACE)
 
 check-scan: $(PLACE)
 	python3 scripts/check_scan_shift.py $(PLACE) --work build/scanshift
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session
+# each), netlist, SPEF and the SDC of both modes
+views: $(GDS)
+	@mkdir -p $(BUILD)/views
+	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_SS.log 2>&1
+	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_FF.log 2>&1
+	cp $(GDS) $(BUILD)/final/asw_final.v $(BUILD)/final/asw_final.spef constraints/asw_func.sdc constraints/asw_shift.sdc $(BUILD)/views/
+	ls -l $(BUILD)/views
 
 check-final: $(FINAL)
 	python3 scripts/check_final.py --build $(BUILD)

@@ -340,6 +340,21 @@ cells this gives (6,700 + 3,652) / 0.56 = 18,490 um2, a core of about
 166 x 111 um. The flow computes the outline from the netlist, and the
 outline is fixed at RTL freeze.
 
+The RTL is frozen at commit 7fa2924 (``SAD_ELEMENTS`` = 12). Its scan-swapped
+netlist gives the outline in the following table, at 56% starting
+utilization and an aspect ratio of 3:2 on the row and track grid. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and the outline does not grow.
+
+===================  ==============
+Outline              Value
+===================  ==============
+Die width            195.48 um
+Die height           131.76 um
+Die area             25,756.4 um2
+Core area            24,361.4 um2
+===================  ==============
+
 The data flow runs from the north edge down to the banks, up into the array
 and back north to the write master, and the floorplan follows it:
 

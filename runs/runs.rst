@@ -42,6 +42,8 @@ C7   7fa2924, flow between  12   clock tree    -8.9      -143.9      -12   --   
      d3397bf and daea7eb
 C8   7fa2924, flow daea7eb  12   clock tree    -8.1      -107.7      -12   --        --   70,886  11,299.3    61.4%
 G4   C8 database            12   global route  -11.0     -19.1       -38   0         --   70,951  11,309.4    61.4%
+R1   G4 database, flow      12   sign-off      -38.4     -1,003.6    -41   0         183  70,951  11,215.1    61.4%
+     c3b031c
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -59,4 +61,8 @@ stopped after placement without repair, so its count is the synthesized one.
 The runs that changed the design have a record each, titled by run: P1 and
 P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
-(hold at the clock tree).
+(hold at the clock tree) and R1 (first routed design and sign-off run).
+
+From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
+counts the markers of the kit's deck in rules that stock blocks do not
+break.
