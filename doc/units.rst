@@ -192,7 +192,8 @@ Signal              Dir    Width  Meaning
 ==================  =====  =====  ==================================================
 
 A requester sends each burst's address before or with its first beat, and
-its beats in order.
+its beats in order. The write master drives a burst's first beat on the
+port no earlier than the cycle after it loads the burst's address.
 
 5.3 Vectors into the store
 --------------------------

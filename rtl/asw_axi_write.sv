@@ -224,8 +224,10 @@ module asw_axi_write (
 
   assign w_port_free = !w_valid_q || m_axi_wr_wready;
 
-  // A first beat may rise together with the address of its burst.
-  assign burst_open = (open_count_q != 0) || aw_load;
+  // A first beat waits for the cycle after its address is loaded. Letting it
+  // rise with the address put AWREADY in front of the W clock gate enables,
+  // 30 ps short of their gating check after global route.
+  assign burst_open = (open_count_q != 0);
 
   // During a stop every open burst is finished with beats whose strobes are
   // all low, so the slave still sees the lengths that it was promised.
