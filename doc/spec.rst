@@ -340,7 +340,7 @@ cells this gives (6,700 + 3,652) / 0.56 = 18,490 um2, a core of about
 166 x 111 um. The flow computes the outline from the netlist, and the
 outline is fixed at RTL freeze.
 
-The RTL is frozen at commit 7fa2924 (``SAD_ELEMENTS`` = 12). Its scan-swapped
+The RTL is frozen at commit 2fc8a2c (``SAD_ELEMENTS`` = 12). Its scan-swapped
 netlist gives the outline in the following table, at 56% starting
 utilization and an aspect ratio of 3:2 on the row and track grid. After the
 freeze an RTL change needs a reason from a report, a review or a failing

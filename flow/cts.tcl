@@ -53,6 +53,35 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -dont_use_dummy_load
 log_step clock_tree_synthesis
 
+# The tree builder left some buffers of the gated trees up to 90 um from
+# their loads (the crossbar's output clock, the minimum tree's levels), and
+# after routing those branches arrived 80 ps after the rest. Each clock
+# buffer moves to the centre of its loads, leaves first, so that every
+# parent follows its children.
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$loads} {
+      $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    }
+  }
+}
+detailed_placement
+log_step clock_buffer_placement
+
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------

@@ -86,12 +86,29 @@ the floorplan and scan check (`make check-floorplan`) and the early sign-off
 on the placed database (`make early`). It ends with a line of the form
 `test: N passed, N failed`.
 
-The flow stages are `make synth`, `make floorplan`, `make power` and
-`make place`, each saving its database under `build/asw/`. The project's own
-checks beside sign-off are `make check-floorplan` (outline, utilization,
-keep-outs, pin sides, macro orientation, chains, routing layers),
-`make check-scan` (a shift simulation of the placed netlist through every
-chain) and `make check-reset-x` (a four-state simulation in Icarus in which
-no control output may be unknown after reset). Each is seen to fail on a
-damaged copy by a `[[fault]]` of the sign-off configuration. A stage is rebuilt
-when the content of its sources changes. `NUM_CORES` sets the thread count.
+The flow stages are `make synth`, `make floorplan`, `make power`,
+`make place`, `make cts`, `make grt`, `make route`, `make final` and
+`make gds`, each saving its database under `build/asw/`. A stage is rebuilt
+when the content of its sources changes. The stages from placement on run on
+eight threads whatever `NUM_CORES` says, because their results depend on the
+thread count. `make views` writes the hand-off views (GDS, LEF abstract,
+Liberty at SS and FF, netlist, SPEF and both SDC files) to
+`build/asw/views/`.
+
+`make signoff` builds every stage to the GDS, runs
+`signoff run signoff/asw.toml --record` (every check, both modes, all
+corners) and then the project's own final checks. It takes about an hour
+and a half from a clean build folder and runs outside CI. The own checks
+beside sign-off are:
+
+| Command | What it checks |
+|---|---|
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
+| `make check-scan` | a shift simulation of the placed netlist through every chain (`scripts/check_scan_shift.py`, also run on the final database by `make signoff`) |
+| `make check-reset-x` | a four-state simulation in Icarus in which no control output may be unknown after reset |
+| `make check-final` | core clock skew at SS and FF (80 ps), the frozen outline, utilization and SLVT share (25%) of the final database |
+
+The floorplan, scan and reset checks, and the SLVT, outline and utilization
+items of the final check, are each seen to fail on a damaged copy by a
+`[[fault]]` of the sign-off configuration. The skew item of the final check
+fails on the routed design of run R1 (126.1 ps at SS).
