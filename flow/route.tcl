@@ -29,16 +29,10 @@ log_step global_route
 # The long wires from the fetch unit to the south bank row are longer
 # routed than placed, so setup is repaired again here, with a margin for
 # the step to extracted parasitics (-11 ps here, -38 ps extracted in G4).
-# Slew is repaired again on the routed estimates, with a margin for the
-# extracted wires (379 pins over 320 ps at SS in C12, most on scan inputs).
 # Hold is repaired with the scan enable free, for the shift paths.
 estimate_parasitics -global_routing
 report_corner_timing grt
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-log_step repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 20
 log_step repair_setup
 unset_case_analysis [get_ports scan_en]
