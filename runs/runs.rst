@@ -50,6 +50,11 @@ C11  7fa2924, flow acf42d2  12   clock tree    -0.5      -1.4        +2    --   
 G11  C11 database           12   global route  -29.7     -69.0       +5    0         --   70,373  11,257.2    61.2%
 C12  2fc8a2c                12   clock tree    -6.5      -29.3       +2    --        --   71,465  11,349.5    61.6%
 G12  C12 database           12   global route  -2.5      -2.5        +2    0         --   71,799  11,385.2    61.7%
+R2   G12 database, flow     12   sign-off      -28.8     -361.7      -7    0         0    71,799  11,291.0    61.7%
+     e651034
+C13  C12 database, slew     12   routed        -51.6     -1,767.5    -7    0         --   --      --          --
+     repair at global
+     route
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -67,8 +72,9 @@ stopped after placement without repair, so its count is the synthesized one.
 The runs that changed the design have a record each, titled by run: P1 and
 P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
-(hold at the clock tree), R1 (first routed design and sign-off run) and C9
-to G12 (closing after the first sign-off).
+(hold at the clock tree), R1 (first routed design and sign-off run), C9
+to G12 (closing after the first sign-off) and R2 and C13 (sign-off run of
+the frozen RTL).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not

@@ -9,44 +9,59 @@ frame along them. It is written in SystemVerilog and implemented flat on the
 ASAP7 kit at 1.188 GHz, with ten SRAM macros, two AXI4 masters and an
 AXI4-Lite slave.
 
-![Placed layout of asw](runs/asw_place.png)
+![Routed layout of asw](runs/asw_final.png)
 
-The picture is the placed design of run P6: the eight window banks in four
-facing pairs along the south edge, the two vector banks at the east edge,
-the AXI4 pins on the north edge and the AXI4-Lite pins on the west edge.
+The picture is the routed design of sign-off run R2: the eight window banks
+in four facing pairs along the south edge, the two vector banks at the east
+edge, the AXI4 pins on the north edge and the AXI4-Lite pins on the west
+edge.
 
-**Status: not signed off.** The design is placed and meets setup timing at
-placement. The clock tree and global routing run (no overflow), but hold is
-not met. Detailed routing, the GDS and the full sign-off run are still to
-come, so every sign-off check other than those below is open.
+**Status: not signed off.** The RTL is frozen at commit 2fc8a2c, with an
+outline of 195.48 x 131.76 um (25,756.4 um2) at 56% starting utilization.
+`make signoff` ran from a clean checkout of e651034 to the GDS and gave
+`SIGNOFF OPEN` (run R2): 24 checks pass, among them DRC, LVS, IR drop, power,
+equivalence of the final netlist with the synthesized one, gate-level
+simulation of every bench run, crossings, constraints and coverage. Setup,
+hold, slew, port register skew, the RTL-to-netlist comparison and the mutant
+draw stay open, as does the project's own clock skew check. Each open item
+is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 The targets of the requirements are compared with the measured results in
-the following table. Each figure names the run that made it: a bench run of
-`signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants`, or a flow
-run listed in the Orangewood-ASW Flow Runs table in `runs/`.
+the following table. Each figure names the run that made it: the sign-off
+run R2 (`make signoff`, commit e651034, RTL 2fc8a2c), a bench run in CI, or
+a flow run listed in the Orangewood-ASW Flow Runs table in `runs/`.
 
 | Target | Requirement | Result | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 | bench `workload`, 7fa2924 | met |
-| Sustained workload under read backpressure | bit-exact vectors and fields, no lost or repeated candidate | 12 of 12 bench runs pass | bench, 7fa2924 | met |
-| Setup at SS, `func`, 841.75 ps | no negative slack at sign-off | no failing endpoint after placement (worst +9.7 ps), ideal clocks | P6, 7fa2924 | placement only |
-| Hold at FF | no negative slack | -164 ps after global route, 12,472 hold buffers added | G3 | open |
-| Size | about 50,000 cells (ceiling 100,000) | 63,490 placed, taps aside | P6, 7fa2924 | over plan |
-| Starting utilization | 56% in a 3:2 outline | 56.0% at floorplan, 57.7% placed; die 195.48 x 131.76 um | P6, 7fa2924 | met |
-| SLVT share | at most 25% of cells | 0.0% | P6, 7fa2924 | met |
-| Core clock skew | at most 80 ps | 87 ps at SS with placement estimates, SRAM pins included (63 ps over flip-flops alone) | C4 | open |
-| Static IR drop | 2.5% per rail at SS | not run | | open |
-| DRC, LVS | kit deck | not run | | open |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%) and the control draw passed; the six survivors change no port by analysis | CI, 7fa2924 | pending |
-| Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains of 1,908 or 1,909 scan flip-flops, one lockup latch, every chain shifts its pattern | `make check-scan` on P6 | met |
-| Reset | no control output unknown after reset | none unknown in 256 cycles after reset (Icarus) | `make check-reset-x`, 7fa2924 RTL | met |
-| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | coverage over the 12 bench runs, 7fa2924 RTL | met |
+| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 | R2, bench `workload` | met |
+| Sustained workload under read backpressure | bit-exact vectors and fields, no lost or repeated candidate | 12 of 12 bench runs pass on the RTL, the synthesized and the final netlist | R2 | met |
+| Setup at SS, `func`, 841.75 ps | no negative slack | -28.8 ps, 43 endpoints (bank writes, crossbar lanes) | R2 | open |
+| Hold at SS and FF, both modes | no negative slack | -7.3 ps at FF, 30 endpoints; met at SS | R2 | open |
+| Shift mode, 100 MHz | no negative slack | setup met; hold as `func` at FF | R2 | open |
+| Core clock skew | at most 80 ps | 160.2 ps at SS, 97.8 ps at FF over the `clk` sinks (the crossbar's `bank_word` registers arrive late) | R2, `scripts/check_final.py` | open |
+| Port budgets | AXI4 40%, AXI4-Lite 50%, strobe 35% | set as required; two scan-chain end registers 78.0 ps from the mean clock arrival against 42.1 ps | R2 | open |
+| Size | about 50,000 cells (ceiling 100,000) | 71,799 placed cells after routing, 63,417 at placement | R2 | over plan |
+| Outline and utilization | 3:2 at 56% starting utilization, fixed at freeze | 195.48 x 131.76 um, 55.9% at floorplan, 57.7% placed, 61.7% routed | R2 | met |
+| Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R2 | met |
+| SLVT share | at most 25% of cells | 1.1% | R2 | met |
+| Static IR drop | 2.5% per rail at SS, 3 mW per SRAM | 1.27% | R2 | met |
+| Power, `workload` run at SS | reported | 109.6 mW | R2 | -- |
+| DRC, LVS | kit deck, no class beyond a stock block | pass | R2 | met |
+| Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains of 1,908 or 1,909, one lockup latch, every chain shifts its pattern in the final netlist | R2, `scripts/check_scan_shift.py` | met |
+| Reset | no control output unknown after reset | none unknown in 256 cycles after reset (Icarus) | R2, `scripts/check_reset_x.py` | met |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | R2 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%), control 85%; the six survivors change no port by analysis | R2 | open |
 
 `SAD_ELEMENTS` is 12, the count that comes nearest 50,000 placed cells
-(runs P5 and P6). The design is 27% over the planned size, mostly in the
-fetch unit and the projector (run record P5 and P6).
+(runs P5 and P6). The design is 27% over the planned size at placement,
+mostly in the fetch unit and the projector (run record P5 and P6), and the
+clock tree and hold buffers add about 8,400 cells.
+
+The SRAM timing views are typical only, so paths through the SRAMs carry a
+10% derate and their figures are estimates, as are the SRAM power and the
+IR drop, which take each SRAM at 3 mW.
 
 Flat timing across a hierarchy does not apply, because `asw` is one level.
 
@@ -60,16 +75,16 @@ Flat timing across a hierarchy does not apply, because `asw` is one level.
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Generated test cases |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Tcl flow: synthesis, scan, floorplan, power grid, placement |
+| `flow/` | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, final views |
 | `scripts/` | The project's own checks and the landing test |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, unit interfaces, integration notes, design review, verification plan |
-| `runs/` | Table and records of the flow runs, layout picture |
+| `runs/` | Table and records of the flow runs, recorded sign-off figures, layout pictures |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off of the
-project), Yosys with `read_slang`, OpenROAD, Verilator, KLayout, Python 3 and
+project), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and
 GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 Only `SIGNOFF PASS` of `signoff run signoff/asw.toml` is signed off.
 
@@ -96,10 +111,12 @@ Liberty at SS and FF, netlist, SPEF and both SDC files) to
 `build/asw/views/`.
 
 `make signoff` builds every stage to the GDS, runs
-`signoff run signoff/asw.toml --record` (every check, both modes, all
-corners) and then the project's own final checks. It takes about an hour
-and a half from a clean build folder and runs outside CI. The own checks
-beside sign-off are:
+`signoff run signoff/asw.toml` (every check, both modes, all
+corners) and then the project's own final checks. It takes about two hours
+from a clean build folder (run R2: 36 minutes for the sign-off run after
+about an hour of flow) and runs outside CI. After a change that moves the
+main figures, record them again with `signoff run signoff/asw.toml --record`
+and commit `runs/signoff.csv`. The own checks beside sign-off are:
 
 | Command | What it checks |
 |---|---|
@@ -111,4 +128,8 @@ beside sign-off are:
 The floorplan, scan and reset checks, and the SLVT, outline and utilization
 items of the final check, are each seen to fail on a damaged copy by a
 `[[fault]]` of the sign-off configuration. The skew item of the final check
-fails on the routed design of run R1 (126.1 ps at SS).
+fails on the routed designs of runs R1 and R2 (126.1 and 160.2 ps at SS).
+
+The post-route repair (ECO) stage is not part of the flow yet: OpenROAD's
+repair on the routed database stopped with RSZ-0074 on this design (run
+records R1 and R2).
