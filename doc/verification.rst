@@ -298,3 +298,14 @@ Mutant    Change                                 Why no port changes
 Mutants 7, 21 and 24 depend on the element count: at 16 elements segment 2
 carries valid candidates, and the draw there caught 26 of 30.
 
+
+8 Netlist runs
+==============
+
+Sign-off run R2 ran all twelve bench runs on the synthesized netlist and on
+the final netlist of the frozen RTL, each from three random start states and
+from all ones, with cells from Liberty and no delays. All passed. The scan
+shift simulation of the final netlist shifted its pattern through all eight
+chains, and the four-state reset simulation found no unknown control output
+after reset. The comparison of the RTL with the final netlist register by
+register did not pair 861 registers and stays open in the pending list.
