@@ -65,7 +65,23 @@ the hold misses from 41 to 30 and their worst from -40.9 to -7.3 ps.
   crossbar. Slew was repaired on placement estimates only.
 - Skew: the crossbar's ``bank_word`` registers arrive up to 731 ps at SS
   against 571 ps for the earliest register, and two of them end scan
-  chains, which makes them port registers (78.0 ps from the mean).
+  chains, which makes them port registers (78.0 ps from the mean). The
+  balancing at the clock-tree stage put four delay buffers ahead of the
+  crossbar's output clock gate, from placement estimates, and the routed
+  tree behind the gate is slower than estimated (setup path to
+  ``bank_word[367]`` at SS):
+
+  ::
+
+    1169.9 ^ clock_delay_66_3/Y (BUFx4_ASAP7_75t_R)
+    1212.1 ^ u_motion.u_bank_xbar.u_output_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    1269.7 ^ clkbuf_0_u_motion.u_bank_xbar.output_clk/Y (BUFx12_ASAP7_75t_R)
+    1359.1 ^ clkbuf_1_1_0_u_motion.u_bank_xbar.output_clk/Y (BUFx12_ASAP7_75t_R)
+    1440.4 ^ clkbuf_3_5_0_u_motion.u_bank_xbar.output_clk/Y (BUFx12_ASAP7_75t_R)
+    1483.4 ^ clkbuf_leaf_16_u_motion.u_bank_xbar.output_clk/Y (BUFx8_ASAP7_75t_R)
+
+  Balancing on global-route parasitics of the clock nets, or taking delay
+  stages out of late branches after global route, is the next step.
 - ``rtl`` and the mutant draw, as in R1.
 
 Run C13 repaired slew and capacitance on the global-route estimates before
