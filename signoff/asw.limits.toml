@@ -76,3 +76,9 @@ load_ff = 4
 figure = "block_cycles_at_16"         # cycles per block scaled to 16 SAD elements
 value  = "bench_block_cycles * bench_sad_elements / 16"
 max    = 160
+
+# Outline, fixed at RTL freeze: 3:2 at 56% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 25756.4
