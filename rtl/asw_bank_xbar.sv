@@ -98,8 +98,25 @@ module asw_bank_xbar #(
     .gated_clk   (output_clk)
   );
 
+  // Each bank's word has a gate of its own, placed at its bank, so that no
+  // gated branch runs along the whole bank row
+  for (genvar bank = 0; bank < 8; bank++) begin : g_output_word
+    logic word_clk;
+
+    asw_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      ((data_valid & ~stall) | job_flush),
+      .rst_n       (rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      bank_word[64*bank +: 64] <= bank_read_data[64*bank +: 64];
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    bank_word           <= bank_read_data;
     output_rotation     <= data_rotation;
     output_mode         <= data_mode;
     output_column_phase <= data_column_phase;

@@ -1867,19 +1867,57 @@ module asw_fetch (
   // Bank write ports and landed jobs
   // ==========================================================================
 
+  // The ports are registered so that the wires to the bank row start at a
+  // register placed beside it. The landed counts move with the writes, so a
+  // level is counted in the cycle that its last word reaches its bank.
+  logic [7:0]   write_enable;
+  logic [55:0]  write_address;
+  logic [511:0] write_data;
+  logic [1:0]   write_landed;
+  logic [1:0]   write_current_landed;
+
   always_comb begin
     for (int bank = 0; bank < 7; bank++) begin
-      bank_write_data[64*bank +: 64]  = bank_word[bank];
-      bank_write_address[7*bank +: 7] = read_address;
+      write_data[64*bank +: 64]  = bank_word[bank];
+      write_address[7*bank +: 7] = read_address;
     end
-    bank_write_data[448 +: 64]  = queue_read_second ? queue_second_data[queue_read_pointer]
-                                                    : queue_first_data[queue_read_pointer];
-    bank_write_address[49 +: 7] = queue_read_second ? queue_second_address[queue_read_pointer]
-                                                    : queue_first_address[queue_read_pointer];
-    bank_write_enable           = {current_write, {7{read_write}} & bank_used};
+    write_data[448 +: 64]  = queue_read_second ? queue_second_data[queue_read_pointer]
+                                               : queue_first_data[queue_read_pointer];
+    write_address[49 +: 7] = queue_read_second ? queue_second_address[queue_read_pointer]
+                                               : queue_first_address[queue_read_pointer];
+    write_enable           = {current_write, {7{read_write}} & bank_used};
   end
 
-  // Counted in the cycle of the bank write
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush || motion_start) begin
+      bank_write_enable    <= '0;
+      write_landed         <= LEVEL_NONE;
+      write_current_landed <= LEVEL_NONE;
+    end else begin
+      bank_write_enable    <= write_enable;
+      write_landed         <= read_write ? read_landed : LEVEL_NONE;
+      write_current_landed <= current_landed;
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_write_port
+    logic port_clk;
+
+    asw_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (write_enable[bank]),
+      .rst_n       (rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      bank_write_data[64*bank +: 64]  <= write_data[64*bank +: 64];
+      bank_write_address[7*bank +: 7] <= write_address[7*bank +: 7];
+    end
+  end
+
+  // Landed levels
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush || motion_start) begin
       strip_landed           <= '0;
@@ -1889,22 +1927,22 @@ module asw_fetch (
       current_half_landed    <= '0;
       current_full_landed    <= '0;
     end else begin
-      if (read_write && read_landed == LEVEL_QUARTER) begin
+      if (write_landed == LEVEL_QUARTER) begin
         strip_landed <= strip_landed + 6'd1;
       end
-      if (read_write && read_landed == LEVEL_HALF) begin
+      if (write_landed == LEVEL_HALF) begin
         half_landed <= half_landed + 6'd1;
       end
-      if (read_write && read_landed == LEVEL_FULL) begin
+      if (write_landed == LEVEL_FULL) begin
         full_landed <= full_landed + 6'd1;
       end
-      if (current_landed == CURRENT_QUARTER_JOB) begin
+      if (write_current_landed == CURRENT_QUARTER_JOB) begin
         current_quarter_landed <= current_quarter_landed + 6'd1;
       end
-      if (current_landed == CURRENT_HALF_JOB) begin
+      if (write_current_landed == CURRENT_HALF_JOB) begin
         current_half_landed <= current_half_landed + 6'd1;
       end
-      if (current_landed == CURRENT_FULL_JOB) begin
+      if (write_current_landed == CURRENT_FULL_JOB) begin
         current_full_landed <= current_full_landed + 6'd1;
       end
     end
