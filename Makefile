@@ -67,8 +67,8 @@ SOURCES_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
 SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
 SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
 SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_cts       := flow/cts.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_grt       := flow/route.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_grt       := flow/route.tcl flow/clock.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
@@ -154,6 +154,11 @@ views: $(GDS)
 
 check-final: $(FINAL)
 	python3 scripts/check_final.py --build $(BUILD)
+
+# Placed cells by RTL unit, for the specification's size table
+.PHONY: unit-cells
+unit-cells: $(PLACE)
+	openroad -python scripts/unit_cells.py $(PLACE) --out $(BUILD)/place/unit_cells.rpt
 
 # Every stage to the GDS, the whole sign-off run and the own final checks.
 # It takes hours and runs outside CI.

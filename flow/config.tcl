@@ -87,9 +87,16 @@ set scan_band      10.0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization 0.56
-set core_aspect      1.5
-set core_margin      2.16
+# Outline frozen at RTL freeze. The core is 3:2 and was sized at 56%
+# starting utilization. The die is exactly 3:2, so its north margin is
+# narrower than the others. The core starts 2.16 um up, where the row grid
+# and the M4 tracks meet (macro_y_pitch), so that the window banks sit on
+# the core's south edge with their pins on tracks.
+set core_width        191.160
+set core_height       127.440
+set core_margin_x     2.160
+set core_margin_south 2.160
+set core_margin_north 0.720
 set site             asap7sc7p5t
 set row_height       0.270
 set site_width       0.054

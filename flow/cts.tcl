@@ -183,51 +183,7 @@ foreach latch [$block getInsts] {
 }
 log_step scan_restitch
 
-# ----------------------------------------------------------------------------
-# Delay chains
-# ----------------------------------------------------------------------------
-
-# Moves clock pins of one net behind a chain of delay buffers, the last
-# one stronger where it drives a whole leaf
-set chain_count 0
-proc delay_clock_pins {iterms stages} {
-  global chain_count
-  set block [ord::get_db_block]
-  set net [[lindex $iterms 0] getNet]
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set master BUFx4_ASAP7_75t_R
-    if {$stage == $stages - 1 && [llength $iterms] > 4} {
-      set master BUFx8_ASAP7_75t_R
-    }
-    set name clock_delay_${chain_count}_$stage
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    set net $output
-  }
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr chain_count
-}
-
-# Late arrival at SS, ps
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Delay of one BUFx4 stage in a chain at SS, wire included
-set stage_delay 35.0
+source flow/clock.tcl
 
 # ----------------------------------------------------------------------------
 # clk skew
@@ -239,38 +195,6 @@ set stage_delay 35.0
 # the branches that the first left short. A gated branch is delayed
 # at its gate's clock pin, and the ungated registers of a leaf net behind a
 # chain of their own, which leaves the gates on that leaf where they are.
-proc clock_branches {clock} {
-  set roots {}
-  set pins {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set key [list leaf [$net getName]]
-    set root {}
-    foreach other [[$iterm getInst] getITerms] {
-      if {[$other getNet] eq $net} {
-        lappend root $other
-      }
-    }
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        set key [list gate [$inst getName]]
-        set root [$inst findITerm CLK]
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-    if {[lindex $key 0] eq "gate"} {
-      dict set roots $key [list $root]
-    } else {
-      dict lappend roots $key {*}$root
-    }
-    dict lappend pins $key $pin
-  }
-  return [list $roots $pins]
-}
-
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   lassign [clock_branches clk] roots pins
@@ -354,9 +278,12 @@ log_step constraints
 # Repair
 # ----------------------------------------------------------------------------
 
-# The restitched scan nets are new wires, some of them long
+# The restitched scan nets are new wires, some of them long. Routed and
+# extracted, the crossbar's register outputs came out up to 250 ps over
+# the 320 ps slew limit where placement estimated them inside it (run R2),
+# so slew and capacitance are repaired with a margin of a fifth.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 log_step repair_design
 

@@ -14,38 +14,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # Scan flops
 # ----------------------------------------------------------------------------
 
-# The outline is sized after the swap, since scan flops are a quarter larger
+# Plain flops become their scan twins ahead of placement
 swap_scan_flops
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_rows   [expr {round($core_height / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($core_height * $core_aspect / $site_width)}]
-set core_width  [expr {$core_sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_width  [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + $core_margin_south + $core_margin_north}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -core_area [list $core_margin_x $core_margin_south \
+                   [expr {$core_margin_x + $core_width}] [expr {$core_margin_south + $core_height}]] \
   -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -28,9 +28,17 @@ hierarchy -check -top $design
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Register arrays become one register a word before the generic pass, and
+# state machines keep their encoding, so that registers keep the names and
+# the bits that they have in the RTL
+yosys proc
+yosys memory_collect
+yosys memory_map
+opt_clean
+
 # ABC maps later against the Liberty files, so the generic pass skips it.
 # Carry chains get a Kogge-Stone prefix tree in place of the ripple default.
-synth -top $design -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design -noabc -nofsm -extra-map +/choices/kogge-stone.v
 
 # Registers are named after the signal that they hold in their own unit,
 # before flattening, so that timing reports and the equivalence check find

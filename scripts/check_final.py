@@ -16,8 +16,10 @@ import tempfile
 
 CORE_SKEW_PS = 80.0           # clk sinks, latest less earliest, each corner
 SLVT_SHARE = 0.25             # of cells, fill, taps and decap aside
-OUTLINE_UM = (195.48, 131.76) # die width and height frozen at RTL freeze
+OUTLINE_UM = (195.48, 130.32) # die width and height frozen at RTL freeze
 OUTLINE_TOLERANCE_UM = 0.001
+DIE_ASPECT = 1.5              # die width over height, exactly
+DIE_ASPECT_TOLERANCE = 1e-4
 CORNERS = ("SS", "FF")
 
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
@@ -110,10 +112,13 @@ def check_skew(corner, sinks):
 
 
 def check_outline(die):
+    aspect = die[0] / die[1]
     passed = all(abs(measured - frozen) <= OUTLINE_TOLERANCE_UM
                  for measured, frozen in zip(die, OUTLINE_UM))
+    passed = passed and abs(aspect - DIE_ASPECT) <= DIE_ASPECT_TOLERANCE
     record("outline", passed,
-           f"die {die[0]:.2f} x {die[1]:.2f} um against {OUTLINE_UM[0]:.2f} x {OUTLINE_UM[1]:.2f} um")
+           f"die {die[0]:.2f} x {die[1]:.2f} um (aspect {aspect:.4f}) against "
+           f"{OUTLINE_UM[0]:.2f} x {OUTLINE_UM[1]:.2f} um at {DIE_ASPECT}")
 
 
 def check_cells(core, instances, items):

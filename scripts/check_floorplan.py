@@ -17,8 +17,10 @@ import odb
 
 UTILIZATION = 56.0            # percent, cells, taps and macros over the core
 UTILIZATION_TOLERANCE = 4.0   # percentage points, for port and repair buffers
-ASPECT = 1.5                  # core width over height
-ASPECT_TOLERANCE = 0.02
+ASPECT = 1.5                  # core width over height, and die width over height
+ASPECT_TOLERANCE = 0.02       # core
+DIE_ASPECT_TOLERANCE = 1e-4   # die, exactly 3:2 at the database grid
+DIE_AREA_UM2 = 25756.4        # frozen at RTL freeze
 HALO = 2.0                    # um, keep-out around every macro
 BANK_CHANNEL = 10.0           # um between the pin edges of a facing pair
 CHANNEL_TOLERANCE = 1.0
@@ -78,6 +80,14 @@ def check_utilization(block):
     record("utilization",
            abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{utilization:.1f}% against {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%")
+
+    die = block.getDieArea()
+    die_aspect = die.dx() / die.dy()
+    die_area = microns(die.dx(), block) * microns(die.dy(), block)
+    record("die",
+           abs(die_aspect - ASPECT) <= DIE_ASPECT_TOLERANCE and die_area <= DIE_AREA_UM2,
+           f"die {microns(die.dx(), block):.2f} x {microns(die.dy(), block):.2f} um, "
+           f"aspect {die_aspect:.4f} against {ASPECT}, {die_area:.1f} um2 against at most {DIE_AREA_UM2}")
 
     aspect = core.dx() / core.dy()
     record("outline",

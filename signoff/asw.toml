@@ -124,3 +124,17 @@ build   = "openroad -no_init -exit tests/faults/slvt_everywhere.tcl"
 command = "python3 scripts/check_final.py --build build/asw --items outline,utilization,slvt_share"
 says    = "FINAL CHECK FAIL: slvt_share"
 needs   = ["build/asw/final/asw_final.odb", "build/asw/final/asw_final.spef"]
+
+[[fault]]
+name    = "placed_die_not_three_to_two"
+build   = "openroad -no_init -exit tests/faults/stretch_place_die.tcl"
+command = "openroad -python scripts/check_floorplan.py build/asw/place/asw_place.odb"
+says    = "aspect 1.4836 against 1.5"
+needs   = ["build/asw/place/asw_place.odb"]
+
+[[fault]]
+name    = "final_die_not_three_to_two"
+build   = "openroad -no_init -exit tests/faults/stretch_final_die.tcl"
+command = "python3 scripts/check_final.py --build build/asw --items outline"
+says    = "FINAL CHECK FAIL: outline"
+needs   = ["build/asw/final/asw_final.odb", "build/asw/final/asw_final.spef"]
