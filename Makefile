@@ -143,14 +143,22 @@ check-floorplan: $(PLACE)
 check-scan: $(PLACE)
 	python3 scripts/check_scan_shift.py $(PLACE) --work build/scanshift
 
-# Hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session
-# each), netlist, SPEF and the SDC of both modes
+# Hand-off views: GDS, LEF abstract, netlist, and at SS and FF the Liberty
+# model, the SPEF and the standalone SDC of each mode (one session each)
 views: $(GDS)
 	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_SS.log 2>&1
-	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_FF.log 2>&1
-	cp $(GDS) $(BUILD)/final/asw_final.v $(BUILD)/final/asw_final.spef constraints/asw_func.sdc constraints/asw_shift.sdc $(BUILD)/views/
+	VIEW_CORNER=SS VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_SS_func.log 2>&1
+	VIEW_CORNER=SS VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_SS_shift.log 2>&1
+	VIEW_CORNER=FF VIEW_MODE=func  $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_FF_func.log 2>&1
+	VIEW_CORNER=FF VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_FF_shift.log 2>&1
+	cp $(GDS) $(BUILD)/final/asw_final.v $(BUILD)/views/
 	ls -l $(BUILD)/views
+
+# Ports, outline and Liberty of the hand-off views against each other
+.PHONY: check-views
+check-views: views
+	python3 scripts/check_views.py --build $(BUILD)
+	python3 scripts/check_views.py --build $(BUILD) --self-test
 
 check-final: $(FINAL)
 	python3 scripts/check_final.py --build $(BUILD)
