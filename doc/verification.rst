@@ -61,11 +61,10 @@ Run                             Case            Checks                          
 ==============================  ==============  ==========================================================  ============
 ``+test=workload``              ``workload``    Motion job and three field jobs started by strobes, with    DR-01,
                                                 no backpressure. Vectors, fields, count and signature are   DR-02, DR-03
-                                                bit-exact. Prints ``FIGURE block_cycles`` (the rounded-up
-                                                ``MOTION_CYCLES`` over the blocks) and ``FIGURE
-                                                sad_elements`` (``BUILD``).
+                                                bit-exact. Prints the throughput figures of section 3.1.
 ``+test=backpressure +seed=1``  ``workload``    As ``workload`` under random read backpressure (section     DR-05
                                                 5.1). ``STALL_CYCLES`` and ``STALL_EVENTS`` are not zero.
+                                                Prints the stalls and the candidate check (section 3.2).
 ``+test=backpressure +seed=2``  ``workload``    The same with another draw.                                 DR-05
 ``+test=write_backpressure``    ``workload``    Motion job with ``AWREADY`` and ``WREADY`` held low from    SR-2
                                                 its start for three block rows of 160 cycles a block and
@@ -127,6 +126,79 @@ Run                             Case            Checks                          
 The whole set takes 11 to 17 s of simulation in Verilator on the RTL,
 depending on the load of the machine, and ``stall_phases`` takes a third
 of it.
+
+3.1 Throughput figures
+----------------------
+
+The ``workload`` run prints the lines in the following table. Sign-off takes
+each ``FIGURE NAME`` line of this run as the figure ``bench_NAME``. Its goal
+``block_cycles_at_16`` (``bench_block_cycles`` times ``bench_sad_elements``
+over 16, at most 160) is judged by the goals check. The field figures have
+no bound and fail nothing.
+
+================================  ==========================================================
+Line                              Value
+================================  ==========================================================
+``FIGURE block_cycles``           ``MOTION_CYCLES`` over the blocks, rounded up
+``FIGURE sad_elements``           ``SAD_ELEMENTS``, from ``BUILD``
+``block cycles:``                 The same cycles a block, and scaled to 16 elements
+                                  against 160
+``FIGURE field_block_cycles``     The largest ``FIELD_CYCLES`` of the three field jobs over
+                                  the blocks, rounded up
+``FIGURE field_1080p_ms``         ``field_block_cycles`` times 8,160 blocks at 1.188 GHz,
+                                  in ms
+================================  ==========================================================
+
+A 1920x1080 field holds 120 by 68 blocks of 16x16, the last block row being
+cut at line 1079, so 8,160 blocks. A field job of the case covers 128
+blocks. The start and end of a job, with the first read latency and the fill
+of the projector, are therefore spread over 64 times fewer blocks than in a
+1080p field, and they are included in the figure.
+
+The figures of the RTL at commit c1b9388 are given in the following table,
+from ``signoff run signoff/asw.toml --only design,bench,goals``.
+
+=========================  ===========  ===========================
+Figure                     Value        Requirement
+=========================  ===========  ===========================
+``FIELD_CYCLES``           5,404        (largest of 5,404, 5,388
+                                        and 5,404)
+``field_block_cycles``     43
+``field_1080p_ms``         0.2954       0.22 planned
+``block_cycles``           190          at 12 elements
+``block_cycles_at_16``     142.5        at most 160
+=========================  ===========  ===========================
+
+3.2 Stalls and candidates under backpressure
+--------------------------------------------
+
+Each ``backpressure`` run prints the stall counters of the motion job, its
+cycles and its candidate count and signature against ``counts.hex``, then
+the words compared for the vector field and for each field buffer. A stall
+that never ended would hold the job past its time-out, and a lost or
+repeated candidate would change the count or the signature, so either fails
+the run. The lines of seed 1 read as follows.
+
+::
+
+    motion job: vector field: 40 words match expected.hex at cycle 43263
+    candidates: count 43392 and signature c1e9cc97 equal counts.hex (128 blocks of 339)
+    backpressure seed 1: 189 stalls of 18396 cycles in all resumed, motion job 42511 cycles (333 a block)
+    field job 0: field buffer 0: 1280 words match expected.hex at cycle 59063
+
+Both seeds at commit c1b9388 gave the results in the following table. The
+count is 339 times 128 blocks in both, with the signature of the model.
+
+======  ======  ==============  =============  ============  ===========  ======================
+Seed    Stalls  Stalled cycles  Motion cycles  Count         Signature    Words bit-exact
+======  ======  ==============  =============  ============  ===========  ======================
+1       189     18,396          42,511         43,392        c1e9cc97     40 vector, 3 x 1,280
+2       184     18,420          42,535         43,392        c1e9cc97     40 vector, 3 x 1,280
+======  ======  ==============  =============  ============  ===========  ======================
+
+The candidate line was seen to fail once, on a copy of the case whose
+``counts.hex`` gives the signature c1e9cc96: the run printed the count and
+signature against those of the file and ended with ``BENCH FAIL``.
 
 4 Memory model
 ==============
@@ -268,35 +340,62 @@ A failing run ends 200 cycles after its first error.
 
 At ``SAD_ELEMENTS`` = 12 the mutant check of sign-off catches 24 of the 30
 mutants of its general draw, against a bar of 26, and passes its control
-draw. The six survivors were rerun one at a time on the ``diverging`` and
-``backpressure`` runs with further seeds, and none changed a port. Their
-proofs ran out of time, so the reasons in the following table rest on a
-reading of the RTL, not on a proof.
+draw with 17 of 20. The six survivors pass all twelve runs. Each of their
+proofs ends at a fixed CPU limit of the check, 20 s for the proof of
+equivalence and 28 s for the analysis of unused RAM reads, as the command
+line of every proof shows (``prlimit --cpu=20`` and ``--cpu=28``). The
+``patience`` setting scales the time-outs of the tools and not these
+limits, so no value of it lets the proofs finish. The check gave the results
+in the following table at commit c1b9388, run with ``-j 4``.
 
-========  =====================================  =================================================
+==========================  ===========  ========  ===============  ============
+Setting                     Caught       Control   Proof limits     Check time
+==========================  ===========  ========  ===============  ============
+No ``patience``             24 of 30     17 of 20  20 s and 28 s    484, 535 s
+``patience = 10``           24 of 30     17 of 20  20 s and 28 s    472 s
+==========================  ===========  ========  ===============  ============
+
+The check time follows the load of the machine, which the runs shared with
+flow runs.
+
+The reasons in the following table rest on a reading of the RTL, not on a
+proof. Each covers every input sequence at 12 elements, so if they hold, no
+test can catch these mutants.
+
+========  =====================================  ========================================================
 Mutant    Change                                 Why no port changes
-========  =====================================  =================================================
-1         Bit 9 of the half level's last row     The half window starts at or below the last row
-          stuck at 1 in the fetch                only for a quarter winner on the clamped row,
-                                                 which a candidate of smaller ``|dy|`` always
-                                                 ties and beats
-7         A bank-use constant of the scheduler   One more bank is read, which feeds only segment
-                                                 2, idle at the half and full levels: read power
-11        An SAD operand clock gate held open    It can reload only during a stall, when the
-                                                 operand belongs to a final round in which that
-                                                 element has no valid candidate
-19        ``full_done`` not cleared by reset or  It is read only by the current-block fetch, and
-          flush                                  every job starts with ``motion_start``, which
-                                                 clears it
-21        A held-byte select inverted in the     Window origins are even, so the mutated byte
-          fetch's alignment                      position is never selected
-24        A tag bit of the row distance of       It feeds only segment 2's row distance, whose
-          segment 2 inverted                     elements have no valid candidate at the half and
-                                                 full levels
-========  =====================================  =================================================
+========  =====================================  ========================================================
+1         Bit 9 of the half level's last row     ``row_steps`` differs only for a half window whose first
+          stuck at 1 in the window start of the  row is at or below the last row of the half plane. The
+          fetch                                  quarter candidates whose rows all lie at or below the
+                                                 last quarter row read the repeated last row and tie,
+                                                 and the one of smallest ``|dy|`` wins. Its half window
+                                                 starts at least two rows above the last.
+7         A bank-use constant of the scheduler   In level rounds a fifth reference bank is read. Its
+                                                 word feeds only segment 2, which has no valid candidate
+                                                 at the half and full levels.
+11        The operand clock gate of element 5    The operand reloads during a stall. A stall begins only
+          held open                              in the last cycle of a level phase, so the rows in
+                                                 flight belong to quarter tail rounds or to the third
+                                                 half or full round, which have candidates in segment 0
+                                                 alone. Element 5 is in segment 1.
+19        ``full_done`` not cleared by reset or  It is read only by the current-block fetch of a motion
+          flush                                  job, and ``motion_start`` clears it before that fetch
+                                                 begins.
+21        The held-byte select of byte 18        Byte 18 takes the held byte only when ``read_held`` is
+          inverted in the fetch's alignment      19. ``read_held`` is 32 less the start byte of a window
+                                                 row, and window origins are even at every level, so it
+                                                 is even and at most 18.
+24        A tag bit of segment 2's row distance  At the half and full levels a candidate is valid only
+          inverted                               in a segment below ``GROUPS`` (2), so segment 2's row
+                                                 distance never reaches the winner.
+========  =====================================  ========================================================
 
-Mutants 7, 21 and 24 depend on the element count: at 16 elements segment 2
-carries valid candidates, and the draw there caught 26 of 30.
+Mutants 7 and 24 exist only because segment 2 is idle at the half and full
+levels at 12 elements, and mutant 21 because the fetch holds one byte more
+than any window row needs. The bar can be reached without a better test
+only if logic of this kind is removed from the RTL or the proofs are given
+more time than the check allows.
 
 
 8 Netlist runs

@@ -67,6 +67,12 @@ module asw_tb;
 
   localparam int CANDIDATES_PER_BLOCK = 339;
 
+  // Throughput targets, printed only
+  localparam int  BLOCK_CYCLES_AT_16 = 160;
+  localparam real FIELD_MS_PLANNED   = 0.22;
+  localparam real CORE_CLOCK_GHZ     = 1.188;
+  localparam int  FIELD_BLOCKS_1080P = (1920 / 16) * ((1080 + 15) / 16);
+
   // Register groups and loop sizes are variables, not constants, because a
   // constant loop is unrolled into every place that a task is inlined and
   // the bench would then take many minutes to compile.
@@ -808,7 +814,7 @@ module asw_tb;
     else if (mismatches > 0)
       fail($sformatf("%s: %0d of %0d words differ from expected.hex", what, mismatches, compared));
     else
-      $display("%s: %0d words match at cycle %0d", what, compared, cycle);
+      $display("%s: %0d words match expected.hex at cycle %0d", what, compared, cycle);
   endtask
 
   task automatic check_candidates(string what);
@@ -909,6 +915,8 @@ module asw_tb;
       $display("stall cycles: %0d", value);
       read_register(STALL_EVENTS, value);
       $display("stall events: %0d", value);
+      $display("block cycles: %0d at %0d SAD elements, %.1f scaled to 16, against %0d", cycles, build[7:0],
+               real'(cycles) * real'(build[7:0]) / 16.0, BLOCK_CYCLES_AT_16);
       $display("FIGURE block_cycles %0d", cycles);
       $display("FIGURE sad_elements %0d", build[7:0]);
     end
@@ -1021,9 +1029,29 @@ module asw_tb;
   // Workload and read backpressure
   // ==========================================================================
 
+  // Count and signature against counts.hex
+  task automatic report_candidates(string what);
+    logic [31:0] count;
+    logic [31:0] signature;
+    read_register(CANDIDATE_COUNT, count);
+    read_register(CANDIDATE_SIGNATURE, signature);
+    checks += 2;
+    if (count != count_words[0] || signature != count_words[1])
+      fail($sformatf("%s: count %0d and signature %h, counts.hex gives %0d and %h", what, count, signature,
+                     count_words[0], count_words[1]));
+    else
+      $display("%s: count %0d and signature %h equal counts.hex (%0d blocks of %0d)", what, count, signature,
+               blocks(), CANDIDATES_PER_BLOCK);
+  endtask
+
   task automatic test_workload(bit backpressure);
     int unsigned seed;
     logic [31:0] value;
+    logic [31:0] stalls;
+    logic [31:0] stalled;
+    longint      field_cycles;
+    longint      field_block_cycles;
+    real         field_ms;
     begin_test(pick_case("workload"));
     if (backpressure) begin
       if (!$value$plusargs("seed=%d", seed))
@@ -1034,25 +1062,44 @@ module asw_tb;
     end
 
     run_motion(!backpressure, "motion job");
+    report_candidates("candidates");
 
+    // Every stall must end for the job to reach MOTION_DONE, and the exact
+    // count and signature show that none lost or repeated a candidate
     if (backpressure) begin
-      read_register(STALL_CYCLES, value);
-      checks++;
-      if (value == 0)
+      read_register(STALL_CYCLES, stalled);
+      read_register(STALL_EVENTS, stalls);
+      checks += 2;
+      if (stalled == 0)
         fail("backpressure: STALL_CYCLES is zero");
-      read_register(STALL_EVENTS, value);
-      checks++;
-      if (value == 0)
+      if (stalls == 0)
         fail("backpressure: STALL_EVENTS is zero");
-      $display("stall events: %0d", value);
+      read_register(MOTION_CYCLES, value);
+      $display("backpressure seed %0d: %0d stalls of %0d cycles in all resumed, motion job %0d cycles (%0d a block)",
+               seed, stalls, stalled, value, (longint'(value) + blocks() - 1) / blocks());
     end
 
+    field_cycles = 0;
     for (int field = 0; field < field_count; field++) begin
       run_field(field, $sformatf("field job %0d", field));
       expect_register(CANDIDATE_COUNT, CANDIDATES_PER_BLOCK * blocks(), "CANDIDATE_COUNT after a field job");
+      read_register(FIELD_CYCLES, value);
+      $display("field job %0d: %0d cycles for %0d blocks", field, value, blocks());
+      if (longint'(value) > field_cycles)
+        field_cycles = longint'(value);
     end
     if (field_count == 0)
       fail("workload case has no field job");
+
+    // The slowest field job, scaled by blocks to a 1920x1080 field
+    if (!backpressure && field_cycles > 0) begin
+      field_block_cycles = (field_cycles + blocks() - 1) / blocks();
+      field_ms = real'(field_block_cycles * FIELD_BLOCKS_1080P) / (CORE_CLOCK_GHZ * 1.0e6);
+      $display("field cycles: %0d a block, %0d blocks of 1920x1080 take %.4f ms at %.3f GHz, planned %.2f ms",
+               field_block_cycles, FIELD_BLOCKS_1080P, field_ms, CORE_CLOCK_GHZ, FIELD_MS_PLANNED);
+      $display("FIGURE field_block_cycles %0d", field_block_cycles);
+      $display("FIGURE field_1080p_ms %.4f", field_ms);
+    end
   endtask
 
   // ==========================================================================
