@@ -73,33 +73,49 @@ and both clocks run at 100 MHz in phase.
 3 Units
 =======
 
-The RTL units and their planned sizes are given in the following table. The
-SAD element count ``SAD_ELEMENTS`` (12, 16 or 20) sizes the search. About
-8,000 cells are held back for hold buffers on the SRAM inputs and on the
-scan paths, for the clock trees and for timing repair, so the units are
-planned at about 42,000 cells.
+The RTL units and their sizes are given in the following table. The SAD
+element count ``SAD_ELEMENTS`` (12, 16 or 20) sizes the search. It is set
+to 12, whose placed design comes nearest the first plan (63,490 placed cells
+against 68,047 at 16, flow runs P5 and P6), and which meets the throughput
+requirement. The first plan gave about 41,000 cells to the units and held about
+8,000 back for hold buffers, clock trees and timing repair, for about 50,000
+in all. The placed design of the frozen RTL has 64,439 cells, taps and
+macros aside (flow run K2), so the planned size is corrected to that count.
+Each unit's count is measured on the placed database by
+``scripts/unit_cells.py``. Cells that synthesis named after no register are
+given to the unit whose registers they feed, and logic that feeds only the
+window banks to the unit that drives it. Scan flops are counted in their
+units, and the repair and port buffers of placement in rows of their own.
 
-``SAD_ELEMENTS`` is set to 12, the count whose placed design comes nearest
-50,000 cells: 63,490 placed cells at 12 elements against 68,047 at 16 (flow
-runs P5 and P6). Both meet the throughput requirement, which scales to 213
-cycles a block at 12 elements.
+=======================================  ================================================  =======  =======
+Unit                                     Function                                          First    Placed
+                                                                                           plan
+=======================================  ================================================  =======  =======
+``asw_axil_regs``                        AXI4-Lite slave, registers, interrupt             3,000    1,305
+``asw_job_ctrl``                         Commands, strobe, job sequencing, counters        1,500    1,324
+``asw_fetch``                            Window fetch, stall, bank write ports             5,000    15,561
+``asw_axi_read``                         AXI4 read master                                  --       1,062
+``asw_search_ctrl``                      Round scheduler, bank read addresses              2,000    1,056
+``asw_bank_xbar``                        Bank output register, crossbar, segments          4,000    4,985
+``asw_sad_array``, ``asw_sad_element``   SAD elements, operand registers, accumulators     13,000   9,573
+``asw_min_tree``                         Winner selection, running best per level          2,000    4,327
+``asw_vector_store``                     Vector banks, vector writer, vector reader        1,500    2,169
+``asw_extrapolator``                     Time scaling of vectors                           1,000    569
+``asw_projector``                        Source fetch, bilinear shift, write packing       6,500    16,760
+``asw_axi_write``                        AXI4 write master                                 1,500    2,908
+Top level                                Reset registers, lockup latch                     --       4
+Repair buffers                           Placement's timing and slew repair                --       2,089
+Port buffers                             Input and output buffers                          --       745
+Total                                                                                      41,000   64,439
+=======================================  ================================================  =======  =======
 
-=======================================  ================================================  =======
-Unit                                     Function                                          Cells
-=======================================  ================================================  =======
-``asw_axil_regs``                        AXI4-Lite slave, registers, interrupt             3,000
-``asw_job_ctrl``                         Commands, strobe, job sequencing, counters        1,500
-``asw_fetch``, ``asw_axi_read``          Window fetch, read master, stall                  5,000
-``asw_search_ctrl``                      Round scheduler, bank read addresses              2,000
-``asw_bank_xbar``                        Bank output register, crossbar, segments          4,000
-``asw_sad_array``, ``asw_sad_element``   SAD elements, operand registers, accumulators     13,000
-``asw_min_tree``                         Winner selection, running best per level          2,000
-``asw_vector_store``                     Vector banks, vector writer, vector reader        1,500
-``asw_extrapolator``                     Time scaling of vectors                           1,000
-``asw_projector``                        Source fetch, bilinear shift, write packing       6,500
-``asw_axi_write``                        AXI4 write master                                 1,500
-Total                                                                                      41,000
-=======================================  ================================================  =======
+The fetch unit and the projector carry most of the excess. The fetch unit
+holds the alignment and rotation of every read beat, the current block's
+word queue and, since the freeze, the registered bank write ports (576
+flip-flops). The projector holds a 4,900-flip-flop buffer of source lines.
+The clock trees and hold buffers add about 8,000 cells after placement
+(71,799 routed cells in sign-off run R2). Neither unit is cut to meet the
+first plan, and the ceiling of 100,000 cells holds.
 
 4 Motion search
 ===============
@@ -332,28 +348,45 @@ west edge, and the strobe at the west edge.
 8 Floorplan
 ===========
 
-The outline is a 3:2 rectangle, wider than tall. Its core area is the cell
-area of the scan-swapped netlist, with its clock gates, plus the macro area,
-divided by the starting utilization of 0.56. Scan adds about 25% to each
-flip-flop, so the outline is sized after the swap. At about 6,700 um2 of
-cells this gives (6,700 + 3,652) / 0.56 = 18,490 um2, a core of about
-166 x 111 um. The flow computes the outline from the netlist, and the
-outline is fixed at RTL freeze.
+The core is a 3:2 rectangle, wider than tall. It was sized at RTL freeze
+from the cell area of the scan-swapped netlist, with its clock gates, plus
+the macro area, divided by the starting utilization of 0.56, on the row and
+track grid. The outline is fixed in the flow settings from then on, so a
+later RTL change raises the utilization and never the outline.
 
-The RTL is frozen at commit 2fc8a2c (``SAD_ELEMENTS`` = 12). Its scan-swapped
-netlist gives the outline in the following table, at 56% starting
-utilization and an aspect ratio of 3:2 on the row and track grid. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, and the outline does not grow.
+The RTL was frozen at commit 2fc8a2c (``SAD_ELEMENTS`` = 12), which gives the
+outline in the following table. The die is exactly 3:2. The west, east and
+south margins are 2.16 um and the north margin is 0.72 um, because the core
+must start where the row grid and the M4 tracks meet (a multiple of 2.16 um),
+so that the window banks sit on the core's south edge with their pins on
+tracks. The limit on the die area is 25,756.4 um2.
 
 ===================  ==============
 Outline              Value
 ===================  ==============
 Die width            195.48 um
-Die height           131.76 um
-Die area             25,756.4 um2
+Die height           130.32 um
+Die area             25,475.0 um2
+Core width           191.16 um
+Core height          127.44 um
 Core area            24,361.4 um2
 ===================  ==============
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The changes since the freeze are listed in the following
+table.
+
+=========  ==========================================  ==============================================
+Commit     Change                                      Reason
+=========  ==========================================  ==============================================
+c1b9388    The fetch unit registers the window banks'  The write data crossed the die from the fetch
+           write data, address and enable, and the     logic to the SRAM pins and missed setup by
+           landed counts follow the registered         28.8 ps at SS (run R2).
+           writes one cycle later.
+c1b9388    Each window bank's word in the crossbar's   One gate clocked 512 registers along the whole
+           output register has its own clock gate.     bank row, whose branch arrived up to 160 ps
+                                                       late (run R2).
+=========  ==========================================  ==============================================
 
 The data flow runs from the north edge down to the banks, up into the array
 and back north to the write master, and the floorplan follows it:

@@ -42,6 +42,16 @@ proc set_parasitic_model {} {
   global platform_dir m8_resistance m9_resistance signal_layers clock_layers
   source $platform_dir/setRC.tcl
 
+  # Signal layers fitted net by net to the extracted parasitics of run R2
+  # (scripts/rc_correlation.tcl). The platform's values overstated short
+  # M2 nets and understated long nets on M5 and M7.
+  set_layer_rc -layer M2 -resistance 3.80116E-02 -capacitance 1.54965E-01
+  set_layer_rc -layer M3 -resistance 3.59204E-02 -capacitance 1.62541E-01
+  set_layer_rc -layer M4 -resistance 1.99936E-02 -capacitance 1.88534E-01
+  set_layer_rc -layer M5 -resistance 1.93239E-02 -capacitance 1.98306E-01
+  set_layer_rc -layer M6 -resistance 1.11116E-02 -capacitance 1.76720E-01
+  set_layer_rc -layer M7 -resistance 1.26673E-02 -capacitance 1.95450E-01
+
   # M8 and M9 carry no signal, so only their resistance matters
   set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
