@@ -68,7 +68,7 @@ SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
 SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
 SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_grt       := flow/route.tcl flow/clock.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
@@ -97,7 +97,7 @@ $(CTS): $(PLACE) $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
 $(GRT): $(CTS) $(STAMPS)/grt.sha
-	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,grt,bash -c "$(OPENROAD) flow/clock_route.tcl && $(OPENROAD) flow/route.tcl")
 
 $(ROUTE): $(GRT) $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
@@ -126,7 +126,7 @@ redo-place:
 redo-cts:
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 redo-grt:
-	$(call run_stage,grt,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,grt,bash -c "$(OPENROAD) flow/clock_route.tcl && $(OPENROAD) flow/route.tcl")
 redo-route:
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
 redo-final:
@@ -162,6 +162,11 @@ check-views: views
 
 check-final: $(FINAL)
 	python3 scripts/check_final.py --build $(BUILD)
+
+# Routed estimates against extraction, net by net and by layer
+.PHONY: rc-correlation
+rc-correlation: $(FINAL)
+	$(OPENROAD) scripts/rc_correlation.tcl > $(BUILD)/logs/rc_correlation.log 2>&1
 
 # Placed cells by RTL unit, for the specification's size table
 .PHONY: unit-cells
