@@ -5,7 +5,9 @@
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
-open_stage cts
+read_db [stage_report grt ${design}_clock.odb]
+set_parasitic_model
+set_cell_restrictions
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set ::clock_tree_built 1
 read_constraints func
