@@ -95,6 +95,19 @@ names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_aw
 reason = "every register is a 32-bit word, so the byte address bits below it select nothing"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis replaced by constants
+# ----------------------------------------------------------------------------
+
+# read_words[1:0] have no reset and every load writes 1 into them, and
+# pair_half_mark counts in twos from a reset value of all ones. Synthesis
+# ties these bits to 1, so the RTL's copies have no partner and would
+# start free in the comparison, in states that no run reaches.
+[[retimed]]
+registers = ["u_motion.u_fetch.read_words[0]", "u_motion.u_fetch.read_words[1]",
+             "u_motion.u_fetch.pair_half_mark[0]"]
+reason    = "constant 1 after reset or after their first load; synthesis ties them to 1"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
