@@ -30,6 +30,7 @@ PLACE     := $(BUILD)/place/asw_place.odb
 CTS       := $(BUILD)/cts/asw_cts.odb
 GRT       := $(BUILD)/grt/asw_grt.odb
 ROUTE     := $(BUILD)/route/asw_route.odb
+ECO       := $(BUILD)/eco/asw_eco.odb
 FINAL     := $(BUILD)/final/asw_final.odb
 GDS       := $(BUILD)/final/asw_final.gds
 
@@ -39,7 +40,7 @@ FLOW_SETUP := flow/config.tcl flow/setup.tcl
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan power place cts grt route final gds
+.PHONY: synth floorplan power place cts grt route eco final gds
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 power:     $(POWER)
@@ -47,6 +48,7 @@ place:     $(PLACE)
 cts:       $(CTS)
 grt:       $(GRT)
 route:     $(ROUTE)
+eco:       $(ECO)
 final:     $(FINAL)
 gds:       $(GDS)
 
@@ -70,6 +72,7 @@ SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/as
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_eco       := flow/eco.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
 
@@ -102,7 +105,10 @@ $(GRT): $(CTS) $(STAMPS)/grt.sha
 $(ROUTE): $(GRT) $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
 
-$(FINAL): $(ROUTE) $(STAMPS)/final.sha
+$(ECO): $(ROUTE) $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(FINAL): $(ECO) $(STAMPS)/final.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 $(GDS): $(FINAL) $(STAMPS)/gds.sha
@@ -110,11 +116,11 @@ $(GDS): $(FINAL) $(STAMPS)/gds.sha
 
 # Placement, repair and routing results move with the thread count, so
 # these stages always run on eight, whatever the command line says
-$(PLACE) $(CTS) $(GRT) $(ROUTE) $(FINAL): override NUM_CORES = 8
-redo-place redo-cts redo-grt redo-route redo-final: override NUM_CORES = 8
+$(PLACE) $(CTS) $(GRT) $(ROUTE) $(ECO) $(FINAL): override NUM_CORES = 8
+redo-place redo-cts redo-grt redo-route redo-eco redo-final: override NUM_CORES = 8
 
 # Reruns one stage on the database it starts from, whatever the dependencies
-.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-final
+.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-eco redo-final
 redo-synth:
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 redo-floorplan:
@@ -129,6 +135,8 @@ redo-grt:
 	$(call run_stage,grt,bash -c "$(OPENROAD) flow/clock_route.tcl && $(OPENROAD) flow/route.tcl")
 redo-route:
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
+redo-eco:
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 redo-final:
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 

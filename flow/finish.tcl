@@ -5,7 +5,7 @@
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
-open_stage route
+open_stage eco
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,8 @@ if ! make gds; then
 fi
 
 # The sign-off command, every check in both modes and at both corners
-signoff run signoff/asw.toml --out "$out" -j 8 2>&1 | tee "$log/signoff.txt"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+signoff run signoff/asw.toml --out "$out" -j 8 ${SIGNOFF_ARGS:-} 2>&1 | tee "$log/signoff.txt"
 grep -q '^SIGNOFF \(PASS\|OPEN\)' "$log/signoff.txt" || failed="$failed signoff"
 
 # Own checks of what the sign-off command does not measure
