@@ -55,6 +55,19 @@ R2   G12 database, flow     12   sign-off      -28.8     -361.7      -7    0    
 C13  C12 database, slew     12   routed        -51.6     -1,767.5    -7    0         --   --      --          --
      repair at global
      route
+K1   c1b9388, flow 4600ad5  12   clock tree    -9.2      -9.2        +3    --        --   73,565  11,652.2    62.8%
+K1   K1 database, flow      12   global route  stopped   --          --    --        --   --      --          --
+     with branch edits
+     (EST-0104)
+K1   K1 database, flow      12   global route  +0.4      0           +4    0         --   73,737  11,665.8    62.9%
+     ed1a383
+K1   K1 database            12   routed        -2.7      -3.7        -3    0         --   73,737  11,665.8    62.9%
+K2   c1b9388, flow 2740e20  12   clock tree    -0.3      -0.3        +3    --        --   74,038  11,686.7    63.0%
+K2   K2 database            12   global route  +17.2     0           +5    0         --   74,144  11,695.4    63.0%
+K2   K2 database            12   sign-off      0 (+0.6)  0           -7    0         --   74,144  11,695.4    63.0%
+     timing only
+K3   K2 tree, leaf chains   12   global route  --        --          --    --        --   --      --          --
+     (clock step only)
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -73,8 +86,8 @@ The runs that changed the design have a record each, titled by run: P1 and
 P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
 (hold at the clock tree), R1 (first routed design and sign-off run), C9
-to G12 (closing after the first sign-off) and R2 and C13 (sign-off run of
-the frozen RTL).
+to G12 (closing after the first sign-off), R2 and C13 (sign-off run of
+the frozen RTL) and K1 to K4 (closing after R2).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
