@@ -44,8 +44,10 @@ DR-05   With the stall freezing only the SAD stages, a       serious   The stall
 DR-06   A reset that arrives while a clock gate is closed    serious   Every clock gate's enable includes the reset; resets    Bench ``core_reset`` (during a stall and
         never reaches the registers behind it                          last at least four cycles                               idle); four-state reset simulation
 DR-07   A registered READY of 1 completes a handshake at     serious   Every READY and master VALID is ANDed with its          Bench ``core_reset``, ``lite_reset``
-        the edge that resets the logic behind it                       domain's reset pin; reset budgets of 25%                (access in the reset's first cycle);
-                                                                                                                               sign-off timing of the reset ports
+        the edge that resets the logic behind it                       domain's reset pin; reset budgets of 25%                (accesses offered across the reset's
+                                                                                                                               first edge, an ID read in the first
+                                                                                                                               cycle after it); sign-off timing of
+                                                                                                                               the reset ports
 DR-08   ``lite_clk`` lags ``clk`` by the controller's        serious   A 0 to 150 ps window as uncertainty between the         Sign-off timing at SS and FF
         divider, which a generated clock without a source              clocks; configuration crosses only through a shadow
         path does not model                                            taken at job start
@@ -59,8 +61,9 @@ DR-11   The IR limit is shared between levels, and the       serious   M5 to M7 
 DR-12   A 30-bit compare-select takes about 390 ps at SS,    moderate  Four tree stages, the first level beside each pair      Placed timing at SS
         so three levels in one stage cannot fit                        of elements
 DR-13   About 1,300 SRAM inputs and the shift paths need     moderate  Units planned at 42,000 cells with 8,000 held back;     Cell counts at synthesis and placement,
-        thousands of hold buffers that the plan had no                 unused write-mask pins tied off                         flow runs P5 and P6; open: the units
-        room for                                                                                                               exceed their plan (63,490 placed cells)
+        thousands of hold buffers that the plan had no                 unused write-mask pins tied off                         flow runs P5, P6 and K2; the planned
+        room for                                                                                                               size is corrected to the 64,439 placed
+                                                                                                                               cells of run K2
 DR-14   A small ``lite_clk`` tree against a deep ``clk``     moderate  The ``lite_clk`` tree is built to the ``clk``           Clock skew script; sign-off timing in
         tree adds about 200 ps of skew to every crossing               insertion delay at the crossing registers               both modes
 DR-15   An outline sized before the scan swap starts at 58   serious   The core is sized from the scan-swapped netlist with    Floorplan check in CI (utilization of
@@ -85,7 +88,7 @@ SR-3    The register file accepts a start while the core     serious   Commands 
 SR-4    Pixels that no projected block covers keep an        moderate  Uncovered pixels are left unchanged, and the            Bench ``diverging``: preloaded pattern
         older field's content, which the plan left                     controller preloads the field buffer
         undefined
-SR-5    Padding rows below a 1080-line frame are projected   serious   Pixels whose undisplaced position is outside the frame  Bench ``odd_height``: bottom row moving
-        over real pixels of the row above                              are not written; edge replication serves only the       up 16 lines
+SR-5    Padding rows below a 1080-line frame are projected   serious   Pixels whose undisplaced position is outside the frame  Bench ``odd_height``: bottom block row
+        over real pixels of the row above                              are not written; edge replication serves only the       moving up 4 lines of a 72-line frame
                                                                        bilinear neighbours
 ======  ===================================================  ========  ======================================================  ==========================================
