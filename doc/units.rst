@@ -230,3 +230,17 @@ each, quarter pixels) from the extrapolator to the projector.
 ``asw_motion`` drives ``candidate_count``, ``candidate_signature``,
 ``stall_cycles`` and ``stall_events`` (32 bits each), cleared by
 ``motion_start``, straight to the register file.
+
+5.6 Window banks
+----------------
+
+Inside ``asw_motion`` the fetch unit writes the eight window banks and the
+bank crossbar reads them. The fetch unit registers each bank's write enable,
+address and data (576 flip-flops, each bank's data and address behind a clock
+gate of its own), so the wires to the bank row start at registers placed
+beside it. A window level counts as landed in the cycle in which its last
+word is written into its bank, one cycle after the word leaves the fetch
+logic, and the search reads a bank row only after it has landed. The
+crossbar's output register takes the read data of each bank behind a clock
+gate of its own, with the same enable, so that every gated branch of the
+clock tree stays beside its bank.
