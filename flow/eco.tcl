@@ -150,7 +150,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep a site clear on each side, so that they block
+# no pin of a routed neighbour (DRT-1231 in run K4 without it)
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isFixed]} {
+    lappend moving [$inst getName]
+  }
+}
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -244,25 +258,43 @@ proc route_changes {} {
     -drc_report_iter_step 5 -verbose 1
 }
 
-# On ASAP7 an ECO route can stop with DRT-1231 on pins of nets that were not
-# touched. Those nets lose their wires too, and the route runs once more.
-utl::teeStringBegin
-set failed [catch route_changes message]
-set log [utl::teeStringEnd]
-if {$failed} {
+# On ASAP7 an ECO route can stop with DRT-1231 on a pin without an access
+# point, on a cell that was not touched. Every net of that cell loses its
+# wires too, and the route runs again, at most three times.
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch route_changes message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   set stuck {}
-  foreach {line net_name} [regexp -all -inline -line {DRT-1231\].*net (\S+)} $log] {
-    set net [$block findNet [string trimright $net_name .]]
-    if {$net ne "NULL"} {
-      dict set stuck [$net getName] $net
+  foreach {line pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set inst [find_instance [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set stuck [$net getName] $net
+      }
     }
   }
-  if {![dict size $stuck]} {
+  if {![dict size $stuck] || $attempt == 3} {
     error "detailed routing stopped: $message"
   }
-  puts "DRT-1231 on [dict size $stuck] nets, which are routed again: [dict keys $stuck]"
+  puts "DRT-1231, attempt $attempt: [dict size $stuck] nets routed again: [dict keys $stuck]"
   free_wires [dict values $stuck]
-  route_changes
 }
 log_step detailed_route
 
