@@ -252,50 +252,28 @@ log_step fill
 # Detailed route
 # ----------------------------------------------------------------------------
 
-proc route_changes {} {
-  detailed_route -output_drc [stage_report eco route_drc.rpt] \
-    -output_maze [stage_report eco maze.log] \
-    -drc_report_iter_step 5 -verbose 1
-}
+# Rerouting only the touched nets stopped with DRT-1231 (a pin without an
+# access point) on scan-enable pins of cells that the ECO had not touched,
+# one cell after another (run K4). The guides restored from the database
+# also miss pins on some nets (GRT-0304). The design is therefore routed
+# globally again, as in the global-route stage, and every signal net loses
+# its wires before the detailed route.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file [stage_report eco congestion_full.rpt]
+log_step global_route
 
-# On ASAP7 an ECO route can stop with DRT-1231 on a pin without an access
-# point, on a cell that was not touched. Every net of that cell loses its
-# wires too, and the route runs again, at most three times.
-proc find_instance {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  return $inst
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch route_changes message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set stuck {}
-  foreach {line pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    set inst [find_instance [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set stuck [$net getName] $net
-      }
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  if {![dict size $stuck] || $attempt == 3} {
-    error "detailed routing stopped: $message"
-  }
-  puts "DRT-1231, attempt $attempt: [dict size $stuck] nets routed again: [dict keys $stuck]"
-  free_wires [dict values $stuck]
 }
+detailed_route -output_drc [stage_report eco route_drc.rpt] \
+  -output_maze [stage_report eco maze.log] \
+  -drc_report_iter_step 5 -verbose 1
 log_step detailed_route
 
 check_antennas -report_file [stage_report eco antennas.rpt]
