@@ -188,8 +188,35 @@ Cells added                 --              88 slew, 197 hold buffers
 
 Its worst path then ran through a long-wire buffer that ``repair_design``
 had put ahead of 79 loads, whose new nets have no parasitics until the
-final extraction. The committed stage repairs setup and hold only. K4 runs
-that stage on K2's routed database; its result is in the runs table.
+final extraction. The committed stage repairs setup and hold only.
+
+K4 ran that stage on K2's routed database. Rerouting only the touched nets
+stopped three times, each time on the scan-enable pin of a cell that the
+ECO had not touched, the second time after that cell's nets had lost their
+wires::
+
+    [ERROR DRT-1231] Pin u_projector.g_chunk\[8\].line_q\[438\]$_DFF_P_/SE does not have access point
+    DRT-1231, attempt 1: 5 nets routed again: ...
+    [ERROR DRT-1231] Pin u_motion.u_bank_xbar.segment_round\[2\]$_DFF_P_/SE does not have access point
+
+A site of padding beside the new cells did not prevent it. The committed
+stage routes the design globally again after the repair and reroutes every
+signal net from those guides. K4's figures, the flow's timing on the
+extracted SPEF before and after the stage, are given in the following
+table.
+
+==========================  ==============  ==============
+Figure (K2 database)        Before          After (K4)
+==========================  ==============  ==============
+Setup SS (ps)               +0.6            +10.4
+Hold SS (ps)                -6.2            +7.9
+Hold FF (ps)                -7.3            +2.1
+Slew misses SS / FF         285 / 0         279 / 0
+Cells added                 --              169
+Run time, peak memory       --              44 min, 16.0 GB
+==========================  ==============  ==============
+
+The detailed route took 37 of the 44 minutes, beside another run's.
 
 7 Core clock skew
 =================

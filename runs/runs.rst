@@ -68,6 +68,8 @@ K2   K2 database            12   sign-off      0 (+0.6)  0           -7    0    
      timing only
 K3   K2 tree, leaf chains   12   global route  --        --          --    --        --   --      --          --
      (clock step only)
+K4   K2 database, ECO       12   routed        +10.4     0           +2    0         --   74,313  --          --
+     3426b67
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
