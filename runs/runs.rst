@@ -70,6 +70,7 @@ K3   K2 tree, leaf chains   12   global route  --        --          --    --   
      (clock step only)
 K4   K2 database, ECO       12   routed        +10.4     0           +2    0         --   74,313  --          --
      3426b67
+R3   db786ad, fresh clone   12   sign-off      +5.8      0           +3.5  0         0    74,352  11,616.7    63.1%
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -89,7 +90,8 @@ P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
 (hold at the clock tree), R1 (first routed design and sign-off run), C9
 to G12 (closing after the first sign-off), R2 and C13 (sign-off run of
-the frozen RTL) and K1 to K4 (closing after R2).
+the frozen RTL), K1 to K4 (closing after R2) and R3 (sign-off run of
+release 1.0).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
