@@ -11,13 +11,29 @@ Orangewood-ASW Integration Notes
 ===========
 
 ``asw`` is delivered as a hard macro, placed twice in the controller, once
-per eye. Its AXI4 master pins are on the north edge, with the read master in
-the west half and the write master in the east half, because the NoC stop
-sits beside the block. The AXI4-Lite pins, the field strobe, ``lite_clk``,
-``lite_rst_n`` and ``irq`` are on the west edge, ``clk`` and ``rst_n`` at the
-north centre, and the scan ports on the south edge. Signals use M1 to M7
-inside the block. M8 and M9 carry its power, and its supply pins are its M9
-straps.
+per eye. Its outline is 195.48 x 130.32 um (25,475.0 um2), with the origin at
+the south-west corner, and the LEF abstract has exactly that size. The pins
+are placed as the following table gives (release run R3).
+
+================================================  ===============================  =====
+Pins                                              Edge                             Layer
+================================================  ===============================  =====
+``m_axi_rd_*`` (read master)                      north, west half                 M5
+``m_axi_wr_*`` (write master)                     north, east half                 M5
+``clk``, ``rst_n``                                north centre                     M5
+``s_axil_*``, ``field_strobe``, ``lite_clk``,     west                             M4
+``lite_rst_n``, ``irq``
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  south, east of the bank row      M5
+``VDD``, ``VSS``                                  straps over the whole block      M9
+================================================  ===============================  =====
+
+The read and write masters face the NoC stop on the north edge. Signals use
+M1 to M7 inside the block, and M8 and M9 carry its power. The abstract
+obstructs M1 to M9 over the whole block, so the top level routes nothing
+across it and joins its supply only at the M9 straps. The pins lie on the
+die edge, and the top level must keep 2 um around the block free of cells,
+as the block keeps around its own macros, so that every M4 and M5 pin can
+be reached from outside.
 
 2 Clocks
 ========
@@ -30,6 +46,34 @@ uncertainty between the clocks. The window holds the divider's
 clock-to-output and the difference of the two feeds. The AXI4-Lite inputs and
 outputs are timed against ``lite_clk`` at the block's pin, so the controller
 must launch and capture them on that same divided clock.
+
+The insertion delays of both trees, from the clock pin to the register
+clock pins with the sign-off derates (5% early and late), are given in the
+following table. They come from the views of release run R3
+(``asw_clocks_SS.rpt`` and ``asw_clocks_FF.rpt``), each corner with its own
+extraction. The SRAM clock pins hang on the ``clk`` register tree.
+
+========  ========  ==========  ==================  ==================
+Corner    Clock     Registers   Early (ps)          Late (ps)
+                                least, mean, most   least, mean, most
+========  ========  ==========  ==================  ==================
+SS        clk       15,377      427, 477, 547       490, 546, 618
+SS        SRAMs     10          471, 481, 515       533, 544, 581
+SS        lite_clk  455         465, 474, 485       530, 542, 554
+FF        clk       15,377      224, 250, 284       256, 285, 324
+FF        SRAMs     10          247, 253, 268       280, 286, 302
+FF        lite_clk  455         239, 245, 250       272, 278, 284
+========  ========  ==========  ==================  ==================
+
+The skew of the rising edges over every ``clk`` register and SRAM is
+105.8 ps at SS and 68.2 ps at FF (release run R3). The requirement is 80 ps,
+so the SS figure is an open item of the release. The port budgets count
+from the mean arrival, which the handed-over SDC files give as numbers for
+each corner: ``clk`` 545.9 ps late and 476.5 ps early at SS, 285.3 and
+250.0 ps at FF; ``lite_clk`` 542.4 and 474.4 ps at SS, 278.2 and 244.6 ps at
+FF. The controller's clock tree must deliver ``clk`` and ``lite_clk`` to the
+block's pins so that its own registers meet these budgets with the latency
+of the Liberty models.
 
 3 Resets
 ========
@@ -71,6 +115,43 @@ implement it, and the stall of the search depends on it.
 7 Power
 =======
 
-The static drop inside the block, from its M9 supply pins, is at most 2.5%
-on each rail at SS, with each SRAM at 3 mW. The drop of the controller's own
-grid up to those pins adds to it and must be budgeted by the controller.
+The static drop inside the block, from its M9 supply pins at SS with each
+SRAM at 3 mW, is 1.07% (6.8 mV) in release run R3, against the 2.5% that the
+requirements allow on each rail. Drops add along the hierarchy, so the
+controller's grid may spend at most 1.4% of the supply up to the block's M9
+pins, and less if the block's drop grows in a later release. The block
+draws 108.9 mW at SS in the sustained workload run, of which 88.9 mW are the
+SRAMs' stated power and 2.2 mW leakage.
+
+8 Scan
+======
+
+Every flip-flop is in one of eight chains, from ``scan_in[n]`` to
+``scan_out[n]``. Seven chains hold 1,979 flip-flops and one holds 1,978
+(release run R3). Chains 0 to 6 are inverting, because the kit's scan
+flip-flop has only an inverted output, and chain 7 is not. Chain 7 passes
+from ``clk`` to ``lite_clk`` registers through one lockup latch, which is open
+while ``clk`` is low. In shift, ``scan_en`` is 1, every clock gate is open,
+both clocks run at 100 MHz in phase, and the functional inputs are held
+still by the tester. Each chain was shifted through the final netlist in
+simulation (``scripts/check_scan_shift.py``), and the shift mode meets setup
+and hold at SS, TT and FF.
+
+9 Estimates
+===========
+
+Several figures of the hand-off rest on estimates rather than on
+characterised views:
+
+- Both SRAM macros have only a typical timing view. Their delays carry a
+  10% derate at SS and FF, and every timing figure through them is an
+  estimate. The Liberty models of the block include those paths.
+- Each SRAM is taken at 3 mW for power and IR drop, as the requirements
+  state.
+- The Liberty models are written from the extracted final database, one
+  session a corner, from an SDC without the input driving cell. They hold
+  the arcs of the ports with the block's own clock latency, but not the
+  block's internal paths, its slew misses (288 pins at SS in R3) or any
+  noise, and their setup and hold arcs are only as good as the SRAM views.
+- Power comes from the activity of a simulation without cell delays, so
+  glitch power is left out.

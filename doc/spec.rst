@@ -80,7 +80,8 @@ against 68,047 at 16, flow runs P5 and P6), and which meets the throughput
 requirement. The first plan gave about 41,000 cells to the units and held about
 8,000 back for hold buffers, clock trees and timing repair, for about 50,000
 in all. The placed design of the frozen RTL has 64,439 cells, taps and
-macros aside (flow run K2), so the planned size is corrected to that count.
+macros aside (flow run K2 and sign-off run R3, whose placements are the same),
+so the planned size is corrected to that count.
 Each unit's count is measured on the placed database by
 ``scripts/unit_cells.py``. Cells that synthesis named after no register are
 given to the unit whose registers they feed, and logic that feeds only the
