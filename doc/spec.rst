@@ -114,8 +114,8 @@ The fetch unit and the projector carry most of the excess. The fetch unit
 holds the alignment and rotation of every read beat, the current block's
 word queue and, since the freeze, the registered bank write ports (576
 flip-flops). The projector holds a 4,900-flip-flop buffer of source lines.
-The clock trees and hold buffers add about 8,000 cells after placement
-(71,799 routed cells in sign-off run R2). Neither unit is cut to meet the
+The clock trees, hold buffers and the ECO add about 9,900 cells after
+placement (74,352 routed cells in sign-off run R3). Neither unit is cut to meet the
 first plan, and the ceiling of 100,000 cells holds.
 
 4 Motion search
