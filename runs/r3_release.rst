@@ -55,6 +55,16 @@ before its repair, and 159 cells closed it. The worst setup path runs from
 the fetch unit's read alignment into the registered bank write data, and is
 in ``r3_worst_paths.txt`` with the first hold path at FF.
 
+The release run (``signoff run signoff/asw.toml --release``) on the same
+build folder ended::
+
+    SIGNOFF FAIL asw (not signed off): 28 passed; failed: mutants, electrical;
+    not applicable: frozen, antenna, rebuilt, levels
+
+Under the release bars nothing may stay open, so the two pending checks
+fail there, with the same figures. The record check passed all 19 figures
+against ``runs/signoff.csv``, as written by the sign-off run.
+
 3 What stays open
 =================
 

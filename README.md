@@ -19,8 +19,9 @@ edge.
 **Release 1.0 is not signed off.** Release 1.0 is the design of commit
 db786ad, built by `make signoff` in a fresh clone with an empty build folder
 (run R3, record `runs/r3_release.rst`) and followed by
-`signoff run signoff/asw.toml --release`. The sign-off run gave
-`SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at
+`signoff run signoff/asw.toml --release`, which gave `SIGNOFF FAIL` with 28
+checks passed and the two open checks below failed, since the release bars
+leave nothing open. The sign-off run gave `SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at
 SS, TT and FF, port register skew, the RTL-to-netlist comparison,
 equivalence, gate-level simulation of every bench run, DRC, LVS, IR drop and
 the faults. Three items stay open, each in `signoff/pending` with its figure
