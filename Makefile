@@ -69,10 +69,10 @@ SOURCES_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
 SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
 SOURCES_power     := flow/power.tcl $(FLOW_SETUP)
 SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/skew.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_eco       := flow/eco.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_eco       := flow/eco.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
 
@@ -175,6 +175,17 @@ check-final: $(FINAL)
 .PHONY: rc-correlation
 rc-correlation: $(FINAL)
 	$(OPENROAD) scripts/rc_correlation.tcl > $(BUILD)/logs/rc_correlation.log 2>&1
+
+# clk sink arrivals by branch, and slew misses by class, at SS and FF
+.PHONY: clock-branches slew-classes
+clock-branches: $(FINAL)
+	for corner in SS FF; do \
+	  BRANCH_CORNER=$$corner $(OPENROAD) scripts/clock_branches.tcl > $(BUILD)/logs/clock_branches_$$corner.log 2>&1; \
+	done
+slew-classes: $(FINAL)
+	for corner in SS FF; do \
+	  SLEW_CORNER=$$corner $(OPENROAD) scripts/slew_classes.tcl > $(BUILD)/logs/slew_classes_$$corner.log 2>&1; \
+	done
 
 # Placed cells by RTL unit, for the specification's size table
 .PHONY: unit-cells

@@ -2,7 +2,7 @@
 # clock_route.tcl -- late clock branches on global-route estimates
 # ============================================================================
 
-set timing_corners {SS}
+set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/clock.tcl
@@ -50,6 +50,12 @@ proc remove_chain_stage {root} {
   }
   return 1
 }
+
+# Clock cell flavours again, on routed estimates, ahead of the chain edits.
+# A swap keeps every footprint and wire, so the routes stay valid.
+source flow/skew.tcl
+balance_clock_skew clk {SS FF} 40 6 {estimate_parasitics -global_routing}
+log_step clock_flavours
 
 estimate_parasitics -global_routing
 lassign [clock_branches clk] roots pins

@@ -218,6 +218,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 log_step clock_skew
 
+# Branch roots come in whole chain stages, so the flavour of each clock cell
+# trims what the stages leave, down to a few ps
+source flow/skew.tcl
+balance_clock_skew clk {SS FF} 40 6 {estimate_parasitics -placement}
+log_step clock_flavours
+
 # ----------------------------------------------------------------------------
 # lite_clk insertion delay
 # ----------------------------------------------------------------------------

@@ -18,6 +18,7 @@ LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 LENGTH_BUCKETS = (5.0, 20.0, 50.0, 100.0, 200.0)   # um of global route
 FANOUT_BUCKETS = (1, 4, 16, 64)                    # sinks
 WORST_NETS = 20
+SLEW_LIMIT_PS = 320.0                              # max_transition of the library
 CAP_UNITS = {"PF": 1e3, "FF": 1.0}                 # to fF
 RES_UNITS = {"OHM": 1.0, "KOHM": 1e3}              # to ohm
 VIA_RESISTANCE_TOLERANCE = 1e-9                    # ohm
@@ -472,6 +473,80 @@ def check(args):
     finish(args.report, lines)
 
 
+def read_slews(path):
+    slews = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise InputError(f"{path}:{number}: expected a net and a slew")
+            slews[fields[0]] = float(fields[1])
+    if not slews:
+        raise InputError(f"{path}: no nets")
+    return slews
+
+
+def quantile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def slew(args):
+    nets = read_nets(args.nets)
+    global_route, _ = read_lengths(args.lengths)
+    estimated = read_slews(args.estimated)
+    extracted = read_slews(args.extracted)
+    missing = [name for name in estimated if name not in extracted]
+    if missing:
+        raise InputError(f"{args.extracted}: {len(missing)} nets have no extracted slew, first {missing[0]}")
+
+    rows = []
+    for name, est in estimated.items():
+        ext = extracted[name]
+        if est <= 0 or ext <= 0 or name not in nets:
+            continue
+        lengths = global_route.get(name, {})
+        rows.append({"name": name, "est": est, "ext": ext,
+                     "length": sum(lengths.get(layer, 0.0) for layer in LAYERS),
+                     "sinks": sum(1 for direction, _ in nets[name]["pins"].values() if direction == "I")})
+    if not rows:
+        raise InputError("no net has a slew in both files")
+
+    lines = [f"Signal nets compared: {len(rows)}", "",
+             "Worst slew at a load of each net, SS, in ps. Ratios are extracted over estimated",
+             "(global route with the fitted layer RC).", ""]
+    for title, key, order in (("by global route length", lambda row: length_bucket(row["length"]), bucket_order),
+                              ("by sink count", lambda row: fanout_bucket(row["sinks"]), bucket_order)):
+        groups = {}
+        for row in rows:
+            groups.setdefault(key(row), []).append(row)
+        header = f"{'Group':<12} {'Nets':>6} {'Med':>6} {'P90':>6} {'P99':>6} {'Max':>6} {'Ext>320':>8}"
+        lines += [f"Slew ratio {title}", "", header, "-" * len(header)]
+        for label in sorted(groups, key=order):
+            ratios = [row["ext"] / row["est"] for row in groups[label]]
+            over = sum(1 for row in groups[label] if row["ext"] > SLEW_LIMIT_PS)
+            lines.append(f"{label:<12} {len(ratios):>6} {statistics.median(ratios):>6.3f} "
+                         f"{quantile(ratios, 0.9):>6.3f} {quantile(ratios, 0.99):>6.3f} {max(ratios):>6.3f} {over:>8}")
+        lines.append("")
+
+    over = [row for row in rows if row["ext"] > SLEW_LIMIT_PS]
+    lines.append(f"Nets over {SLEW_LIMIT_PS:.0f} ps extracted: {len(over)}")
+    if over:
+        needed = sorted(100.0 * (SLEW_LIMIT_PS / row["est"] - 1.0) for row in over)
+        caught = {margin: sum(1 for value in needed if value <= margin) for margin in (0, 10, 20, 30, 40)}
+        lines.append("Of these, caught by an estimate-based repair with a slew margin of: " +
+                     ", ".join(f"{margin}%: {count}" for margin, count in caught.items()))
+        lines.append(f"Margin that catches every one: {max(needed):.0f}%")
+    lines += ["", "Nets whose slew is most underestimated", ""]
+    header = f"{'Net':<48} {'Sinks':>5} {'GR um':>7} {'Est':>6} {'Ext':>6}"
+    lines += [header, "-" * len(header)]
+    for row in sorted(rows, key=lambda row: row["ext"] - row["est"], reverse=True)[:WORST_NETS]:
+        lines.append(f"{row['name'][:48]:<48} {row['sinks']:>5} {row['length']:>7.1f} "
+                     f"{row['est']:>6.1f} {row['ext']:>6.1f}")
+    lines.append("")
+    finish(args.report, lines)
+
+
 def finish(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -480,7 +555,7 @@ def finish(path, lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("fit", "check"))
+    parser.add_argument("mode", choices=("fit", "check", "slew"))
     parser.add_argument("--nets", required=True)
     parser.add_argument("--lengths", required=True)
     parser.add_argument("--estimated", required=True)
@@ -494,6 +569,8 @@ def main():
             if not args.layer_rc or not args.out:
                 parser.error("fit needs --layer-rc and --out")
             fit(args)
+        elif args.mode == "slew":
+            slew(args)
         else:
             check(args)
     except (InputError, OSError, ValueError, KeyError) as error:

@@ -123,6 +123,29 @@ proc record_timing {label} {
   }
 }
 
+# Worst slew at the loads of every signal net, SS (ps)
+proc record_slews {file} {
+  global routed_nets clock_nets
+  set channel [open $file w]
+  foreach net $routed_nets {
+    set name [$net getName]
+    if {[dict exists $clock_nets $name]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    puts $channel "$name\t$worst"
+  }
+  close $channel
+}
+
 proc report_endpoints {labels count} {
   global endpoints timing_file
   set last [lindex $labels end]
@@ -176,6 +199,7 @@ log_step fit
 source $rc_dir/layer_rc.tcl
 estimate_parasitics -global_routing -spef_file $rc_dir/estimated_fitted.spef
 record_timing "Estimate, fitted layer RC"
+record_slews $rc_dir/slew_estimated.tsv
 
 exec python3 $helper check --nets $nets_file --lengths $lengths_file \
   --estimated $rc_dir/estimated_fitted.spef --extracted $spef \
@@ -188,5 +212,9 @@ log_step estimate_fitted
 
 read_spef $spef
 record_timing "Extracted (final SPEF)"
+record_slews $rc_dir/slew_extracted.tsv
+exec python3 $helper slew --nets $nets_file --lengths $lengths_file \
+  --estimated $rc_dir/slew_estimated.tsv --extracted $rc_dir/slew_extracted.tsv \
+  --report $rc_dir/slew_correlation.rpt >@ stdout 2>@ stderr
 report_endpoints {"Estimate, platform layer RC" "Estimate, fitted layer RC" "Extracted (final SPEF)"} 40
 log_step extracted
