@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl -- post-route timing and slew repair of asw
+# eco.tcl -- post-route skew, slew and timing repair of asw
 # ============================================================================
 
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
+source flow/skew.tcl
 open_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -55,52 +56,82 @@ proc read_parasitics {spef} {
   }
 }
 
-set route_spef $eco_dir/asw_route.spef
-extract_saved route $route_spef
-log_step extraction
-
-rename_clashing_nets
-read_parasitics $route_spef
-
-# Pins over the slew and capacitance limits, at each corner
-proc report_electrical_misses {when} {
+# Pins over the slew and capacitance limits at each corner, counted
+proc electrical_misses {} {
   global timing_corners
+  set counts {}
   foreach corner $timing_corners {
-    set counts {}
     foreach check {max_slew max_capacitance} {
       sta::redirect_string_begin
       report_check_types -$check -violators -scenes $corner -max_count 1000000 -no_line_splits
-      lappend counts [regexp -all {VIOLATED} [sta::redirect_string_end]]
+      dict set counts $corner $check [regexp -all {VIOLATED} [sta::redirect_string_end]]
     }
-    puts [format "Misses %s, %s: %d slew, %d capacitance" $when $corner {*}$counts]
+  }
+  return $counts
+}
+
+proc report_electrical_misses {when} {
+  dict for {corner counts} [electrical_misses] {
+    puts [format "Misses %s, %s: %d slew, %d capacitance" $when $corner \
+      [dict get $counts max_slew] [dict get $counts max_capacitance]]
   }
 }
 
+# Failing setup endpoints, hold endpoints (with the scan enable free, for
+# the shift paths) and pins over the slew and capacitance limits
+proc open_misses {} {
+  set misses 0
+  dict for {corner counts} [electrical_misses] {
+    incr misses [dict get $counts max_slew]
+    incr misses [dict get $counts max_capacitance]
+  }
+  incr misses [llength [find_timing_paths -path_delay max -slack_max -0.01 \
+                          -group_path_count 100000 -endpoint_path_count 1]]
+  unset_case_analysis [get_ports scan_en]
+  incr misses [llength [find_timing_paths -path_delay min -slack_max -0.01 \
+                          -group_path_count 100000 -endpoint_path_count 1]]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+
+set spef $eco_dir/asw_route.spef
+extract_saved route $spef
+log_step extraction
+
 # The SDC places its port delays at the mean clock arrival, which it asks
 # the timer for, so the SPEF is read again once the SDC is in
+rename_clashing_nets
+read_parasitics $spef
 read_constraints func
-read_parasitics $route_spef
+read_parasitics $spef
 report_corner_timing eco
 report_electrical_misses "before repair"
 log_step timing_before
 
 # ----------------------------------------------------------------------------
-# Repair
+# Clock cell flavours
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# A flavour swap keeps every footprint and wire, and the extracted
+# parasitics stay with the nets, so the tree is balanced on them before any
+# other change
+balance_clock_skew clk {SS FF} 72 6
+log_step clock_flavours
+report_corner_timing eco
 
-# Masters, places and pins before repair, to find what it touched
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# ----------------------------------------------------------------------------
+# Repair passes
+# ----------------------------------------------------------------------------
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
 }
 
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend pins [$iterm getName]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -108,190 +139,162 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set connected {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connected [$net getName] [net_pins $net]
-  }
-}
-
-# The incremental session restores the global routes from the guides in
-# the database, and some of those miss pins (GRT-0304). Repair that
-# estimates from them stops with RSZ-0074 on such a net, so it reads the
-# extracted parasitics instead. Nets that it makes or splits have none until
-# the final extraction (EST-0027), hence the margins.
-global_route -start_incremental
-
-# Slew is not repaired here. On R2's database repair_design put a long-wire
-# buffer ahead of 79 loads, whose new nets have no parasitics until the
-# final extraction, and the path through it then missed setup by 25.6 ps.
-repair_timing -setup -setup_margin 10 -repair_tns 100
-log_step repair_setup
-
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
-log_step repair_hold
-
-report_corner_timing eco
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
-# Only new and resized cells may move, so every other placed cell is locked
-# for the legalizer and released after it
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# New and resized cells keep a site clear on each side, so that they block
-# no pin of a routed neighbour (DRT-1231 in run K4 without it)
-set moving {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isFixed]} {
-    lappend moving [$inst getName]
-  }
-}
-if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-}
-detailed_placement
-if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-log_step detailed_placement
-
-# ----------------------------------------------------------------------------
-# Touched nets
-# ----------------------------------------------------------------------------
-
-# A swap between Vt flavours keeps the footprint and the pins, so its wires
-# stay. Any other change of master, a move or a change of pins on a net
-# frees that net's wires for the router.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    continue
-  }
-  lassign [dict get $placed $name] master location orient
-  set master_now [[$inst getMaster] getName]
-  if {$master_now ne $master} {
-    incr resized
-  }
-  if {[footprint $master_now] ne [footprint $master]
-      || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-
-proc free_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-free_wires [dict values $touched]
-puts [format "ECO: %d cells added, %d resized, %d moved or reshaped, %d nets to reroute" \
-  [expr {[llength [$block getInsts]] - [dict size $placed]}] $resized $moved [dict size $touched]]
-
-global_route -end_incremental -congestion_report_file [stage_report eco congestion.rpt]
-log_step incremental_route
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# The fill list of the detailed-routing stage, placed ahead of the router
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-filler_placement $fill_cells
-check_placement -verbose
-connect_supplies
-log_step fill
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
+proc repair_pass {pass} {
+  global block fill_cells
+  remove_fillers
 
-# Rerouting only the touched nets stopped with DRT-1231 (a pin without an
-# access point) on scan-enable pins of cells that the ECO had not touched,
-# one cell after another (run K4). The guides restored from the database
-# also miss pins on some nets (GRT-0304). The design is therefore routed
-# globally again, as in the global-route stage, and every signal net loses
-# its wires before the detailed route.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file [stage_report eco congestion_full.rpt]
-log_step global_route
-
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set connected {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connected [$net getName] [net_pins $net]
     }
   }
-}
-detailed_route -output_drc [stage_report eco route_drc.rpt] \
-  -output_maze [stage_report eco maze.log] \
-  -drc_report_iter_step 5 -verbose 1
-log_step detailed_route
 
+  # Nets that repair makes or changes are estimated from placement, while
+  # the rest keep their extracted parasitics. Estimates from the global
+  # routes that the routed database restores stop on nets whose routes miss
+  # a pin (RSZ-0074). Steiner estimates run short on long nets, hence the
+  # slew margin.
+  est::set_parasitics_src placement
+  global_route -start_incremental
+
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  log_step "repair_design $pass"
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  log_step "repair_setup $pass"
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  log_step "repair_hold $pass"
+
+  # Only new and resized cells may move, so every other placed cell is
+  # locked for the legalizer and released after it
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  log_step "legalization $pass"
+
+  # A swap between flavours keeps the footprint and pins, so its wires
+  # stay. Any other change of master, a move or a change of pins frees the
+  # net's wires for the router.
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $placed $name] master location orient
+    if {[footprint [[$inst getMaster] getName]] ne [footprint $master]
+        || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts [format "ECO pass %d: %d cells added, %d moved or reshaped, %d nets touched" \
+    $pass $added $moved [dict size $touched]]
+  global_route -end_incremental -congestion_report_file [stage_report eco congestion_$pass.rpt]
+  log_step "incremental_route $pass"
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  connect_supplies
+
+  # Rerouting only the touched nets stopped with DRT-1231 (a pin without an
+  # access point) on scan-enable pins of cells that the ECO had not touched
+  # (run K4), and its pin access and first pass cover the whole die anyway.
+  # The design is therefore routed globally again and every signal net
+  # loses its wires before the detailed route.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file [stage_report eco congestion_full_$pass.rpt]
+  log_step "global_route $pass"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  detailed_route -output_drc [stage_report eco route_drc_$pass.rpt] \
+    -output_maze [stage_report eco maze_$pass.log] \
+    -drc_report_iter_step 5 -verbose 1
+  log_step "detailed_route $pass"
+  if {![design_is_routed]} {
+    error "ECO pass $pass left unrouted nets"
+  }
+}
+
+# Repair, reroute and extraction, until nothing fails or a pass leaves as
+# many misses as it found
+set misses [open_misses]
+set passes 0
+for {set pass 1} {$pass <= 3 && $misses > 0} {incr pass} {
+  puts "ECO pass $pass: $misses misses at the start"
+  repair_pass $pass
+  incr passes
+  save_stage eco
+  set spef $eco_dir/asw_eco.spef
+  extract_saved eco $spef
+  read_parasitics $spef
+  report_corner_timing eco
+  report_electrical_misses "after pass $pass"
+  log_step "extraction $pass"
+  set left [open_misses]
+  puts "ECO pass $pass: $left misses at the end"
+  if {$left >= $misses} {
+    break
+  }
+  set misses $left
+}
+if {$passes == 0} {
+  save_stage eco
+  file copy -force $eco_dir/asw_route.spef $eco_dir/asw_eco.spef
+}
 check_antennas -report_file [stage_report eco antennas.rpt]
 
-if {![design_is_routed]} {
-  error "the ECO route left unrouted nets"
-}
-
-save_stage eco
-
 # ----------------------------------------------------------------------------
-# Timing after repair
+# Reports
 # ----------------------------------------------------------------------------
-
-set eco_spef $eco_dir/asw_eco.spef
-extract_saved eco $eco_spef
-read_parasitics $eco_spef
-log_step final_extraction
 
 check_constraints
 report_corner_timing eco
@@ -300,4 +303,4 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 -corner FF >> [stage_report eco timing.rpt]
 report_cells eco
 report_electrical_misses "after repair"
-log_step timing_after
+log_step reports
