@@ -56,42 +56,56 @@ proc read_parasitics {spef} {
   }
 }
 
-# Pins over the slew and capacitance limits at each corner, counted
+# Pins over the slew and capacitance limits at each corner
 proc electrical_misses {} {
   global timing_corners
-  set counts {}
+  set misses {}
   foreach corner $timing_corners {
     foreach check {max_slew max_capacitance} {
       sta::redirect_string_begin
       report_check_types -$check -violators -scenes $corner -max_count 1000000 -no_line_splits
-      dict set counts $corner $check [regexp -all {VIOLATED} [sta::redirect_string_end]]
+      foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+          dict set misses $corner $check $pin 1
+        }
+      }
+      if {![dict exists $misses $corner $check]} {
+        dict set misses $corner $check {}
+      }
     }
   }
-  return $counts
+  return $misses
 }
 
 proc report_electrical_misses {when} {
-  dict for {corner counts} [electrical_misses] {
+  dict for {corner checks} [electrical_misses] {
     puts [format "Misses %s, %s: %d slew, %d capacitance" $when $corner \
-      [dict get $counts max_slew] [dict get $counts max_capacitance]]
+      [dict size [dict get $checks max_slew]] [dict size [dict get $checks max_capacitance]]]
   }
 }
 
 # Failing setup endpoints, hold endpoints (with the scan enable free, for
-# the shift paths) and pins over the slew and capacitance limits
+# the shift paths) and pins over the slew and capacitance limits, by name
 proc open_misses {} {
-  set misses 0
-  dict for {corner counts} [electrical_misses] {
-    incr misses [dict get $counts max_slew]
-    incr misses [dict get $counts max_capacitance]
+  set misses {}
+  dict for {corner checks} [electrical_misses] {
+    dict for {check pins} $checks {
+      foreach pin [dict keys $pins] {
+        lappend misses "$check $corner $pin"
+      }
+    }
   }
-  incr misses [llength [find_timing_paths -path_delay max -slack_max -0.01 \
-                          -group_path_count 100000 -endpoint_path_count 1]]
+  foreach path [find_timing_paths -path_delay max -slack_max -0.01 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses "setup [get_full_name [get_property $path endpoint]]"
+  }
   unset_case_analysis [get_ports scan_en]
-  incr misses [llength [find_timing_paths -path_delay min -slack_max -0.01 \
-                          -group_path_count 100000 -endpoint_path_count 1]]
+  foreach path [find_timing_paths -path_delay min -slack_max -0.01 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses "hold [get_full_name [get_property $path endpoint]]"
+  }
   set_case_analysis 0 [get_ports scan_en]
-  return $misses
+  return [lsort -unique $misses]
 }
 
 set spef $eco_dir/asw_route.spef
@@ -264,12 +278,12 @@ proc repair_pass {pass} {
   }
 }
 
-# Repair, reroute and extraction, until nothing fails or a pass leaves as
-# many misses as it found
+# Repair, reroute and extraction, until nothing fails or nothing new
+# fails, three passes at most
 set misses [open_misses]
 set passes 0
-for {set pass 1} {$pass <= 3 && $misses > 0} {incr pass} {
-  puts "ECO pass $pass: $misses misses at the start"
+for {set pass 1} {$pass <= 3 && [llength $misses] > 0} {incr pass} {
+  puts "ECO pass $pass: [llength $misses] misses at the start"
   repair_pass $pass
   incr passes
   save_stage eco
@@ -280,8 +294,17 @@ for {set pass 1} {$pass <= 3 && $misses > 0} {incr pass} {
   report_electrical_misses "after pass $pass"
   log_step "extraction $pass"
   set left [open_misses]
-  puts "ECO pass $pass: $left misses at the end"
-  if {$left >= $misses} {
+  set new 0
+  foreach miss $left {
+    if {[lsearch -sorted -exact $misses $miss] < 0} {
+      incr new
+    }
+  }
+  puts "ECO pass $pass: [llength $left] misses at the end, $new of them new"
+  foreach miss [lrange $left 0 19] {
+    puts "  $miss"
+  }
+  if {$new == 0} {
     break
   }
   set misses $left
