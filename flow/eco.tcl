@@ -195,21 +195,10 @@ proc repair_pass {pass} {
   set_case_analysis 0 [get_ports scan_en]
   log_step "repair_hold $pass"
 
-  # Only new and resized cells may move, so every other placed cell is
-  # locked for the legalizer and released after it
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  # Every cell may move in legalization, because the design is routed
+  # again below. With the unchanged cells locked, the buffers that repair
+  # put into full rows found no site (DPL-0036 on R3's database).
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   log_step "legalization $pass"
 
   # A swap between flavours keeps the footprint and pins, so its wires
