@@ -201,9 +201,8 @@ proc repair_pass {pass} {
   detailed_placement
   log_step "legalization $pass"
 
-  # A swap between flavours keeps the footprint and pins, so its wires
-  # stay. Any other change of master, a move or a change of pins frees the
-  # net's wires for the router.
+  # What the pass changed, for the log. A swap between flavours keeps the
+  # footprint and pins and counts as no change.
   set touched {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
