@@ -197,8 +197,12 @@ proc repair_pass {pass} {
 
   # Every cell may move in legalization, because the design is routed
   # again below. With the unchanged cells locked, the buffers that repair
-  # put into full rows found no site (DPL-0036 on R3's database).
-  detailed_placement
+  # put into full rows found no site (DPL-0036 on R3's database). Where the
+  # crossbar is full, cells may move further than the legalizer's default.
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization with the default displacement: $message"
+    detailed_placement -max_displacement {60 40}
+  }
   log_step "legalization $pass"
 
   # What the pass changed, for the log. A swap between flavours keeps the
