@@ -13,6 +13,15 @@ set timing_corners [list $corner]
 source flow/setup.tcl
 source flow/clock.tcl
 read_db [stage_db $stage]
+
+# Nets named like an instance (delay chains) get the name that extraction
+# gave them, as the final stage does
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 set spef [expr {[info exists env(BRANCH_SPEF)] ? $env(BRANCH_SPEF) : "[file rootname [stage_db $stage]].spef"}]
 if {![file exists $spef]} {
   error "$spef is missing, so there is no extraction to read"

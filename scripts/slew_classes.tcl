@@ -13,6 +13,15 @@ set corner [expr {[info exists env(SLEW_CORNER)] ? $env(SLEW_CORNER) : "SS"}]
 set timing_corners [list $corner]
 source flow/setup.tcl
 read_db [stage_db $stage]
+
+# Nets named like an instance (delay chains) get the name that extraction
+# gave them, as the final stage does
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 set spef [expr {[info exists env(SLEW_SPEF)] ? $env(SLEW_SPEF) : "[file rootname [stage_db $stage]].spef"}]
 set ::clock_tree_built 1
 if {$spef eq "global_routing"} {
