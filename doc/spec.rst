@@ -413,7 +413,10 @@ the SRAMs, whose supply pins are M4 straps, and M8 and M9 straps, and the
 block's supply pins are its M9 straps. The static drop from the M9 pins is at
 most 2.5% on each rail at SS. The core clock enters at the north centre and
 is built as one balanced tree with at most 80 ps of skew, and the SRAM clock
-pins hang on the register tree.
+pins hang on the register tree. Delay chains at the branch roots balance it
+in steps of one buffer, and the Vt flavour of each clock buffer and gate
+(R, L or SL, with one footprint) trims what the steps leave, at the tree, at
+global route and again on the extracted design.
 
 9 Test
 ======

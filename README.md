@@ -40,6 +40,16 @@ and cause:
 The field projection time (0.2954 ms for a 1920x1080 field against 0.22 ms
 planned) is listed as well. Its fix is later work.
 
+Release 1.1 is not made yet. Its flow balances the clock tree by the Vt
+flavour of each clock buffer and gate and repairs slew at global route and in
+the ECO stage (runs T1, T2 and R4, record `runs/t1_r4_release.rst`). Its
+sign-off run R4 reached an extracted routed design with 63.1 ps of `clk`
+spread at SS, 47.2 ps at FF and 6 slew misses at SS, and its first ECO pass
+left no slew miss at SS or FF, but that pass's reroute cost 37.5 ps of setup
+on the bank write ports and the second pass stopped on `EST-0104`, so R4
+did not reach the GDS. The items above stay open until a sign-off run of
+that flow passes them.
+
 The RTL was frozen at 2fc8a2c. Two changes followed, each with its reason
 from run R2 (the specification, section 8): the window banks' write ports
 are registered beside the bank row, and each bank word of the crossbar has
@@ -67,7 +77,7 @@ sign-off run R3 (`make signoff`, commit db786ad) and its own checks.
 | Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R3 | met |
 | SLVT share | at most 25% of cells | 0.1% | R3 | met |
 | Static IR drop | 2.5% per rail at SS, 3 mW per SRAM | 1.07% | R3 | met |
-| Power, `workload` run at SS | reported | 108.9 mW | R3 | -- |
+| Power, `workload` run at SS | reported | 108.9 mW, or 50.0 mW with each SRAM at 3 mW as the requirements count (integration notes, section 7) | R3 | -- |
 | DRC, LVS | kit deck, no class beyond a stock block | pass | R3 | met |
 | RTL against netlist | every register paired | 7 of 7 items, 547 of 50,190 points on random runs | R3 | met |
 | Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains, every chain shifts its pattern in the final netlist | R3, `scripts/check_scan_shift.py` | met |
@@ -140,11 +150,14 @@ The flow stages are `make synth`, `make floorplan`, `make power`,
 and `make gds`, each saving its database under `build/asw/`. A stage is
 rebuilt when the content of its sources changes. The stages from placement
 on run on eight threads whatever `NUM_CORES` says, because their results
-depend on the thread count. The ECO stage repairs setup and hold on the
-extracted parasitics of the routed design and routes it again (run record
-K1 to K4). `make unit-cells` counts the placed cells by RTL unit, and
-`make rc-correlation` compares the routed estimates with extraction net by
-net.
+depend on the thread count. The ECO stage balances the clock tree by cell
+flavour on the extracted parasitics of the routed design, repairs slew,
+capacitance, setup and hold, and routes the design again, in up to three
+passes (run records K1 to K4, and T1, T2 and R4). `make unit-cells` counts
+the placed cells by RTL unit, `make rc-correlation` compares the routed
+estimates with extraction net by net, and `make clock-branches` and
+`make slew-classes` report the `clk` sink arrivals by branch and the slew
+misses by driver class of the final database at SS and FF.
 
 `make signoff` builds every stage to the GDS, runs
 `signoff run signoff/asw.toml` (every check, both modes, all corners), the
