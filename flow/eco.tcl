@@ -160,7 +160,7 @@ foreach vt {L R SL} {
   }
 }
 
-proc repair_pass {pass} {
+proc repair_pass {pass spef} {
   global block fill_cells
   remove_fillers
 
@@ -180,7 +180,14 @@ proc repair_pass {pass} {
   # the rest keep their extracted parasitics. Estimates from the global
   # routes that the routed database restores stop on nets whose routes miss
   # a pin (RSZ-0074). Steiner estimates run short on long nets, hence the
-  # slew margin.
+  # slew margin. After a pass the resizer still holds the nets that its
+  # legalization and reroute changed, and a repair refuses to start while it
+  # holds any (EST-0104 in run R4). Estimating every net clears them, and
+  # the pass's extraction then replaces the estimates.
+  if {$pass > 1} {
+    estimate_parasitics -placement
+    read_parasitics $spef
+  }
   est::set_parasitics_src placement
   global_route -start_incremental
 
@@ -276,7 +283,7 @@ set misses [open_misses]
 set passes 0
 for {set pass 1} {$pass <= 3 && [llength $misses] > 0} {incr pass} {
   puts "ECO pass $pass: [llength $misses] misses at the start"
-  repair_pass $pass
+  repair_pass $pass $spef
   incr passes
   save_stage eco
   set spef $eco_dir/asw_eco.spef
