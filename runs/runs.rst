@@ -71,6 +71,13 @@ K3   K2 tree, leaf chains   12   global route  --        --          --    --   
 K4   K2 database, ECO       12   routed        +10.4     0           +2    0         --   74,313  --          --
      3426b67
 R3   db786ad, fresh clone   12   sign-off      +5.8      0           +3.5  0         0    74,352  11,616.7    63.1%
+T1   1709541, flow 1cd33ee  12   clock tree    -1.5      -1.5        +3    --        --   73,688  11,661.0    62.9%
+T1   T1 database            12   global route  +2.0      0           +4    0         --   73,924  11,688.9    63.0%
+T2   R3 routed database,    12   ECO to        --        --          --    --        --   --      --          --
+     ECO 2339bf8                 legalization
+R4   1709541, flow 120f54d  12   routed        +0.3      0           -8    0         0    73,924  11,688.9    63.0%
+     fresh clone
+R4   R4 database            12   ECO pass 1    -37.5     -130.7      -2    0         0    --      --          --
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
