@@ -191,14 +191,17 @@ proc repair_pass {pass spef} {
   est::set_parasitics_src placement
   global_route -start_incremental
 
+  # The margins cover legalization and the reroute, which the repair does
+  # not see: in run R4 a pass repaired hold to +5 ps and the rerouted
+  # design had -2.0 ps at FF
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   log_step "repair_design $pass"
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin 20 -repair_tns 100
   log_step "repair_setup $pass"
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 8
   set_case_analysis 0 [get_ports scan_en]
   log_step "repair_hold $pass"
 
@@ -256,12 +259,11 @@ proc repair_pass {pass spef} {
   # Rerouting only the touched nets stopped with DRT-1231 (a pin without an
   # access point) on scan-enable pins of cells that the ECO had not touched
   # (run K4), and its pin access and first pass cover the whole die anyway.
-  # The design is therefore routed globally again and every signal net
-  # loses its wires before the detailed route.
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file [stage_report eco congestion_full_$pass.rpt]
-  log_step "global_route $pass"
+  # Every signal net therefore loses its wires and is routed again, along
+  # the global routes that the routed database keeps for untouched nets and
+  # that the incremental global route above made for touched ones. A new
+  # global route of the whole design here moved the crossbar's write-data
+  # paths from +0.3 to -37.5 ps at SS in run R4.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
