@@ -263,16 +263,41 @@ proc repair_pass {pass spef} {
   # the global routes that the routed database keeps for untouched nets and
   # that the incremental global route above made for touched ones. A new
   # global route of the whole design here moved the crossbar's write-data
-  # paths from +0.3 to -37.5 ps at SS in run R4.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  # paths from +0.3 to -37.5 ps at SS in run R4. Clock nets that the pass
+  # did not touch keep their wires: rerouted, one trunk net of the clk tree
+  # came out 10.6 ps faster at SS in run T3, which took a write-port
+  # register's capture clock and its setup slack with it.
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
   }
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $clock_nets $name] && ![dict exists $touched $name]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO pass $pass: $kept clock nets keep their wires"
 
-  detailed_route -output_drc [stage_report eco route_drc_$pass.rpt] \
-    -output_maze [stage_report eco maze_$pass.log] \
-    -drc_report_iter_step 5 -verbose 1
+  set route_options [list -output_drc [stage_report eco route_drc_$pass.rpt] \
+    -output_maze [stage_report eco maze_$pass.log] -drc_report_iter_step 5 -verbose 1]
+  if {[catch {detailed_route {*}$route_options} message]} {
+    # Should the kept clock wires leave a pin without access, the clock
+    # nets are routed again as well
+    puts "Detailed route with the clock wires kept: $message"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_options
+  }
   log_step "detailed_route $pass"
   if {![design_is_routed]} {
     error "ECO pass $pass left unrouted nets"
