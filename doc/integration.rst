@@ -13,7 +13,8 @@ Orangewood-ASW Integration Notes
 ``asw`` is delivered as a hard macro, placed twice in the controller, once
 per eye. Its outline is 195.48 x 130.32 um (25,475.0 um2), with the origin at
 the south-west corner, and the LEF abstract has exactly that size. The pins
-are placed as the following table gives (release run R3).
+are placed as the following table gives (release runs R3 and R5, whose
+floorplans are the same).
 
 ================================================  ===============================  =====
 Pins                                              Edge                             Layer
@@ -49,7 +50,7 @@ must launch and capture them on that same divided clock.
 
 The insertion delays of both trees, from the clock pin to the register
 clock pins with the sign-off derates (5% early and late), are given in the
-following table. They come from the views of release run R3
+following table. They come from the views of release run R5
 (``asw_clocks_SS.rpt`` and ``asw_clocks_FF.rpt``), each corner with its own
 extraction. The SRAM clock pins hang on the ``clk`` register tree.
 
@@ -57,20 +58,20 @@ extraction. The SRAM clock pins hang on the ``clk`` register tree.
 Corner    Clock     Registers   Early (ps)          Late (ps)
                                 least, mean, most   least, mean, most
 ========  ========  ==========  ==================  ==================
-SS        clk       15,377      427, 477, 547       490, 546, 618
-SS        SRAMs     10          471, 481, 515       533, 544, 581
-SS        lite_clk  455         465, 474, 485       530, 542, 554
-FF        clk       15,377      224, 250, 284       256, 285, 324
-FF        SRAMs     10          247, 253, 268       280, 286, 302
-FF        lite_clk  455         239, 245, 250       272, 278, 284
+SS        clk       15,377      422, 448, 514       482, 513, 580
+SS        SRAMs     10          447, 456, 471       506, 516, 532
+SS        lite_clk  455         431, 441, 453       492, 505, 519
+FF        clk       15,377      222, 241, 257       253, 275, 293
+FF        SRAMs     10          242, 246, 255       273, 278, 287
+FF        lite_clk  455         222, 227, 234       253, 259, 265
 ========  ========  ==========  ==================  ==================
 
-The skew of the rising edges over every ``clk`` register and SRAM is
-105.8 ps at SS and 68.2 ps at FF (release run R3). The requirement is 80 ps,
-so the SS figure is an open item of the release. The port budgets count
+The skew of the rising edges over every ``clk`` register and SRAM, without
+derates (``scripts/check_final.py``), is 61.6 ps at SS and 39.5 ps at FF
+(release run R5), against the requirement of 80 ps. The port budgets count
 from the mean arrival, which the handed-over SDC files give as numbers for
-each corner: ``clk`` 545.9 ps late and 476.5 ps early at SS, 285.3 and
-250.0 ps at FF; ``lite_clk`` 542.4 and 474.4 ps at SS, 278.2 and 244.6 ps at
+each corner: ``clk`` 513.2 ps late and 448.3 ps early at SS, 274.9 and
+241.0 ps at FF; ``lite_clk`` 504.8 and 440.7 ps at SS, 259.0 and 227.3 ps at
 FF. The controller's clock tree must deliver ``clk`` and ``lite_clk`` to the
 block's pins so that its own registers meet these budgets with the latency
 of the Liberty models.
@@ -163,7 +164,7 @@ characterised views:
 - The Liberty models are written from the extracted final database, one
   session a corner, from an SDC without the input driving cell. They hold
   the arcs of the ports with the block's own clock latency, but not the
-  block's internal paths, its slew misses (288 pins at SS in R3) or any
-  noise, and their setup and hold arcs are only as good as the SRAM views.
+  block's internal paths or any noise, and their setup and hold arcs are
+  only as good as the SRAM views.
 - Power comes from the activity of a simulation without cell delays, so
   glitch power is left out.

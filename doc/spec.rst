@@ -114,9 +114,9 @@ The fetch unit and the projector carry most of the excess. The fetch unit
 holds the alignment and rotation of every read beat, the current block's
 word queue and, since the freeze, the registered bank write ports (576
 flip-flops). The projector holds a 4,900-flip-flop buffer of source lines.
-The clock trees, hold buffers and the ECO add about 9,900 cells after
-placement (74,352 routed cells in sign-off run R3). Neither unit is cut to meet the
-first plan, and the ceiling of 100,000 cells holds.
+The clock trees, hold buffers and the ECO add about 10,000 cells after
+placement (74,352 routed cells in sign-off run R3, 74,417 in R5). Neither
+unit is cut to meet the first plan, and the ceiling of 100,000 cells holds.
 
 4 Motion search
 ===============

@@ -78,6 +78,8 @@ T2   R3 routed database,    12   ECO to        --        --          --    --   
 R4   1709541, flow 120f54d  12   routed        +0.3      0           -8    0         0    73,924  11,688.9    63.0%
      fresh clone
 R4   R4 database            12   ECO pass 1    -37.5     -130.7      -2    0         0    --      --          --
+T3   R4 routed database,    12   ECO pass 1    -8.4      -8.4        -1    0         0    --      --          --
+     ECO bf5251e
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -97,8 +99,9 @@ P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (sizing of the SAD array), C1 to G3 (clock tree and global route), C5 to G4
 (hold at the clock tree), R1 (first routed design and sign-off run), C9
 to G12 (closing after the first sign-off), R2 and C13 (sign-off run of
-the frozen RTL), K1 to K4 (closing after R2) and R3 (sign-off run of
-release 1.0).
+the frozen RTL), K1 to K4 (closing after R2), R3 (sign-off run of
+release 1.0), T1, T2 and R4 (slew and clock skew) and T3 and R5 (the ECO
+stage's reroute, sign-off run of release 1.1).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
