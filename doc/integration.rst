@@ -117,13 +117,13 @@ implement it, and the stall of the search depends on it.
 =======
 
 The static drop inside the block, from its M9 supply pins at SS with each
-SRAM at 3 mW, is 1.07% (6.8 mV) in release run R3, against the 2.5% that the
+SRAM at 3 mW, is 1.08% (6.8 mV) in release run R5, against the 2.5% that the
 requirements allow on each rail. Drops add along the hierarchy, so the
 controller's grid may spend at most 1.4% of the supply up to the block's M9
 pins, and less if the block's drop grows in a later release.
 
-The sign-off power check gives 108.9 mW at SS for the sustained workload run
-of release run R3 (final netlist, extracted parasitics), 2.2 mW of it
+The sign-off power check gives 109.1 mW at SS for the sustained workload run
+of release run R5 (final netlist, extracted parasitics), 2.2 mW of it
 leakage. Its SRAM share of 88.9 mW has two sources. Each SRAM's own Liberty
 view (the kit's typical-only ``fakeram_256x64`` and ``fakeregfile_128x64``)
 gives internal power for the clock and pin events of the workload, 58.9 mW
@@ -131,8 +131,8 @@ for the ten macros, and the sign-off configuration then adds the 3 mW that
 the requirements give each SRAM to every instance (30 mW), as the command's
 power settings define ``macro_mw``. The SRAMs are therefore counted twice.
 Counted as the requirements count them, at 3 mW each and nothing from their
-views, the block draws 108.9 - 88.9 + 30 = 50.0 mW. The controller's power
-budget should use 50.0 mW, the requirements' own basis, and keep the 58.9 mW
+views, the block draws 109.1 - 88.9 + 30 = 50.2 mW. The controller's power
+budget should use 50.2 mW, the requirements' own basis, and keep the 58.9 mW
 of the SRAM views only as a sign that the real macros' power must be taken
 from their datasheet once they are chosen.
 
@@ -141,7 +141,7 @@ from their datasheet once they are chosen.
 
 Every flip-flop is in one of eight chains, from ``scan_in[n]`` to
 ``scan_out[n]``. Seven chains hold 1,979 flip-flops and one holds 1,978
-(release run R3). Chains 0 to 6 are inverting, because the kit's scan
+(release runs R3 and R5). Chains 0 to 6 are inverting, because the kit's scan
 flip-flop has only an inverted output, and chain 7 is not. Chain 7 passes
 from ``clk`` to ``lite_clk`` registers through one lockup latch, which is open
 while ``clk`` is low. In shift, ``scan_en`` is 1, every clock gate is open,
