@@ -401,15 +401,17 @@ more time than the check allows.
 8 Netlist runs
 ==============
 
-Sign-off run R3, the run of release 1.0, ran all twelve bench runs on the
+Sign-off run R5, the run of release 1.1, ran all twelve bench runs on the
 synthesized netlist and on the final netlist, each from three random start
 states and from all ones, with cells from Liberty and no delays. All 24
-items passed, and both ``backpressure`` runs printed the same stalls, count,
-signature and bit-exact words on the final netlist as on the RTL (section
-3.2). The scan shift simulation of the final netlist shifted its pattern
-through all eight chains (1,979 or 1,978 flip-flops each), and the
-four-state reset simulation found no unknown control output after reset.
-The comparison of the RTL with the final netlist, register by register,
+items passed, and both ``backpressure`` runs printed the same stalls (189
+and 184), count, signature and bit-exact words on the final netlist as on
+the RTL (section 3.2). The scan shift simulation of the final netlist
+shifted its pattern through all eight chains (1,979 or 1,978 flip-flops
+each), and the four-state reset simulation found no unknown control output
+after reset. The comparison of the RTL with the final netlist, register by register,
 passed all seven items, with 547 of 50,190 points resting on the random
 runs because synthesis ties three registers to 1 (the sign-off
 configuration lists them under ``[[retimed]]``).
+Sign-off run R3, the run of release 1.0, gave the same results on its own
+netlists.

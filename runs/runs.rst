@@ -80,6 +80,7 @@ R4   1709541, flow 120f54d  12   routed        +0.3      0           -8    0    
 R4   R4 database            12   ECO pass 1    -37.5     -130.7      -2    0         0    --      --          --
 T3   R4 routed database,    12   ECO pass 1    -8.4      -8.4        -1    0         0    --      --          --
      ECO bf5251e
+R5   c9b3710, fresh clone   12   sign-off      +13.9     0           +6.6  0         0    74,417  11,642.9    63.2%
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
