@@ -215,7 +215,14 @@ simulation, the reset check and the views are the own checks of
 ``make signoff`` (below).
 
 ``signoff run signoff/asw.toml --release`` ran on the same build folder,
-started with the sign-off run, with its own output folder.
+started with the sign-off run, with its own output folder, and ended::
+
+    SIGNOFF FAIL asw (not signed off): 28 passed; failed: mutants;
+    not applicable: lock, frozen, antenna, rebuilt, levels
+
+Under the release bars nothing may stay open, so the pending mutant draw
+fails there, with the same figure. The record check passed all 19 figures
+against ``runs/signoff.csv``, as written by the sign-off run.
 
 6 What stays open
 =================
