@@ -11,44 +11,53 @@ AXI4-Lite slave.
 
 ![Routed layout of asw](runs/asw_final.png)
 
-The picture is the routed design of sign-off run R3: the eight window banks
+The picture is the routed design of sign-off run R5: the eight window banks
 in four facing pairs along the south edge, the two vector banks at the east
 edge, the AXI4 pins on the north edge and the AXI4-Lite pins on the west
 edge.
 
-**Release 1.0 is not signed off.** Release 1.0 is the design of commit
-db786ad, built by `make signoff` in a fresh clone with an empty build folder
-(run R3, record `runs/r3_release.rst`) and followed by
-`signoff run signoff/asw.toml --release`, which gave `SIGNOFF FAIL` with 28
-checks passed and the two open checks below failed, since the release bars
-leave nothing open. The sign-off run gave `SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at
-SS, TT and FF, port register skew, the RTL-to-netlist comparison,
-equivalence, gate-level simulation of every bench run, DRC, LVS, IR drop and
-the faults. Three items stay open, each in `signoff/pending` with its figure
-and cause:
+**Release 1.1 is not signed off: only the mutant draw stays open.**
+Release 1.1 is the design of commit c9b3710 (RTL as in release 1.0), built
+by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone with an
+empty build folder (sign-off run R5, record `runs/t3_r5_release.rst`). The
+sign-off run gave `SIGNOFF OPEN`: 27 checks pass, among them setup and hold
+in both modes at SS, TT and FF, `electrical` (slew, capacitance and fanout
+at every corner), `clocks`, port register skew, the RTL-to-netlist
+comparison, equivalence, gate-level simulation of every bench run, DRC, LVS,
+IR drop and the faults; `lock` was not applicable in the clone, whose
+parent holds no lock folder, and passes in this checkout
+(`signoff lock`). `signoff run signoff/asw.toml --release` on the same
+build folder gave `SIGNOFF FAIL` with 28 checks passed (the record check
+among them, 19 of 19 figures against `runs/signoff.csv`) and only the
+mutant draw failed, since the release bars leave nothing open. The
+project's own checks of the same run passed: the final check passed all five items (core skew 61.6 ps at SS and 39.5 ps
+at FF over the 15,387 `clk` sinks, outline, utilization 63.2%, SLVT share
+0.2%), every scan chain shifted its pattern through the final netlist, and
+no control output was unknown after reset, and the hand-off views passed
+their check and its self-test. `make signoff` ended with
+`make signoff: sign-off run and own checks passed`.
 
-- Slew: 288 pins over the 320 ps limit at SS (worst 416 ps), 30 at TT and 36
-  at FF. Slew is repaired only on placement estimates, with a margin.
-- Mutant draw: 24 of 30 caught against 26. The six survivors change no port
-  by analysis of the RTL, and the sign-off command's proofs of them stop at
-  fixed CPU limits that its `patience` setting does not raise (a `tool:`
-  row). The analysis in the verification plan, section 7, stands in for the
-  proofs.
-- Core clock skew (own check): 105.8 ps at SS against 80 ps. FF meets it
-  with 68.2 ps.
+One item stays open, in `signoff/pending` with its figure and cause:
+
+- Mutant draw: 24 of 30 caught against 26 (80%, bar 85%), the same six
+  survivors as in release 1.0. They change no port by analysis of the RTL,
+  and the sign-off command's proofs of them stop at fixed CPU limits that
+  its `patience` setting does not raise (a `tool:` row). The analysis in
+  the verification plan, section 7, stands in for the proofs.
 
 The field projection time (0.2954 ms for a 1920x1080 field against 0.22 ms
 planned) is listed as well. Its fix is later work.
 
-Release 1.1 is not made yet. Its flow balances the clock tree by the Vt
-flavour of each clock buffer and gate and repairs slew at global route and in
-the ECO stage (runs T1, T2 and R4, record `runs/t1_r4_release.rst`). Its
-sign-off run R4 reached an extracted routed design with 63.1 ps of `clk`
-spread at SS, 47.2 ps at FF and 6 slew misses at SS, and its first ECO pass
-left no slew miss at SS or FF, but that pass's reroute cost 37.5 ps of setup
-on the bank write ports and the second pass stopped on `EST-0104`, so R4
-did not reach the GDS. The items above stay open until a sign-off run of
-that flow passes them.
+Release 1.0 (commit db786ad, sign-off run R3, record
+`runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
+SS, the core clock skew was 105.8 ps at SS against 80 ps, and the mutant
+draw was open. Release 1.1 closes the first two with the same RTL. Its flow
+balances the clock tree by the Vt flavour of each clock buffer and gate,
+repairs slew at global route with the larger scan flops freed, and repairs
+slew, capacitance, setup and hold in an ECO stage on the extracted routed
+design, whose passes keep the global routes and the wires of the clock nets
+that they do not touch (runs T1 to T3, R4 and R5, records
+`runs/t1_r4_release.rst` and `runs/t3_r5_release.rst`).
 
 The RTL was frozen at 2fc8a2c. Two changes followed, each with its reason
 from run R2 (the specification, section 8): the window banks' write ports
@@ -60,30 +69,30 @@ its own clock gate. The outline is 195.48 x 130.32 um, exactly 3:2, with
 
 The targets of the requirements are compared with the measured results in
 the following table. Unless a row says otherwise, every figure comes from
-sign-off run R3 (`make signoff`, commit db786ad) and its own checks.
+sign-off run R5 (`make signoff`, commit c9b3710) and its own checks.
 
 | Target | Requirement | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure) | R3 | met |
-| Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs (seeds 1 and 2, 189 and 184 stalls) match the model's count, signature, vectors and fields on the RTL and on the final netlist | R3 (`bench`, `gatesim`) | met |
-| Field projection | 0.22 ms for 1920x1080 | 0.2954 ms (43 cycles a block, scaled from the workload's field jobs) | R3, bench | open |
-| Setup, 841.75 ps, both modes | no negative slack at SS, TT, FF | +5.8 ps (SS) | R3 | met |
-| Hold, both modes | no negative slack at SS, TT, FF | +3.5 ps (FF) | R3 | met |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | 288 pins over 320 ps at SS, 30 at TT, 36 at FF; capacitance met | R3 | open |
-| Port budgets | AXI4 40%, AXI4-Lite 50%, strobe 35% | met; port registers within 37.0 ps of the mean clock arrival | R3 | met |
-| Core clock skew | at most 80 ps | 105.8 ps at SS, 68.2 ps at FF over the `clk` sinks | R3, `scripts/check_final.py` | open |
-| Size | about 50,000 cells (ceiling 100,000), corrected to the measured count | 64,439 placed cells, 74,352 after routing | R3 | met |
-| Outline and utilization | 3:2 at 56% starting utilization, fixed at freeze | die 195.48 x 130.32 um (25,475.0 um2), 58.6% placed, 63.1% routed | R3 | met |
-| Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R3 | met |
-| SLVT share | at most 25% of cells | 0.1% | R3 | met |
-| Static IR drop | 2.5% per rail at SS, 3 mW per SRAM | 1.07% | R3 | met |
-| Power, `workload` run at SS | reported | 108.9 mW, or 50.0 mW with each SRAM at 3 mW as the requirements count (integration notes, section 7) | R3 | -- |
-| DRC, LVS | kit deck, no class beyond a stock block | pass | R3 | met |
-| RTL against netlist | every register paired | 7 of 7 items, 547 of 50,190 points on random runs | R3 | met |
-| Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains, every chain shifts its pattern in the final netlist | R3, `scripts/check_scan_shift.py` | met |
-| Reset | no control output unknown after reset | none unknown after reset (Icarus) | R3, `scripts/check_reset_x.py` | met |
-| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | R3 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%), control 85% | R3 | open |
+| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure) | R5 | met |
+| Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs (seeds 1 and 2, 189 and 184 stalls) match the model's count, signature, vectors and fields on the RTL and on the final netlist | R5 (`bench`, `gatesim`) | met |
+| Field projection | 0.22 ms for 1920x1080 | 0.2954 ms (43 cycles a block, scaled from the workload's field jobs) | R5, bench | open |
+| Setup, 841.75 ps, both modes | no negative slack at SS, TT, FF | +13.9 ps (SS) | R5 | met |
+| Hold, both modes | no negative slack at SS, TT, FF | +6.6 ps (FF) | R5 | met |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over a limit at SS, TT or FF in either mode; worst slew 297.2 ps at SS, 244.4 at TT, 255.1 at FF against 320 | R5 | met |
+| Port budgets | AXI4 40%, AXI4-Lite 50%, strobe 35% | met; port registers within 20.9 ps of the mean clock arrival | R5 | met |
+| Core clock skew | at most 80 ps | 61.6 ps at SS, 39.5 ps at FF over the `clk` sinks, SRAM clock pins included | R5, `scripts/check_final.py` | met |
+| Size | about 50,000 cells (ceiling 100,000), corrected to the measured count | 64,439 placed cells, 74,417 after routing | R5 (placement as in R3) | met |
+| Outline and utilization | 3:2 at 56% starting utilization, fixed at freeze | die 195.48 x 130.32 um (25,475.0 um2), 58.6% placed, 63.2% routed | R5 | met |
+| Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R5 | met |
+| SLVT share | at most 25% of cells | 0.2% | R5 | met |
+| Static IR drop | 2.5% per rail at SS, 3 mW per SRAM | 1.08% (6.8 mV) | R5 | met |
+| Power, `workload` run at SS | reported | 109.1 mW, or 50.2 mW with each SRAM at 3 mW as the requirements count (integration notes, section 7) | R5 | -- |
+| DRC, LVS | kit deck, no class beyond a stock block | pass | R5 | met |
+| RTL against netlist | every register paired | 7 of 7 items, 547 of 50,190 points on random runs | R5 | met |
+| Scan | 8 chains over every flip-flop, balanced within 5% | 8 chains, every chain shifts its pattern in the final netlist | R5, `scripts/check_scan_shift.py` | met |
+| Reset | no control output unknown after reset | none unknown after reset (Icarus) | R5, `scripts/check_reset_x.py` | met |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | R5 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%), control 85% | R5 | open |
 
 The SRAM timing views are typical only, so paths through the SRAMs carry a
 10% derate and their figures are estimates, as are the SRAM power and the
@@ -152,8 +161,10 @@ rebuilt when the content of its sources changes. The stages from placement
 on run on eight threads whatever `NUM_CORES` says, because their results
 depend on the thread count. The ECO stage balances the clock tree by cell
 flavour on the extracted parasitics of the routed design, repairs slew,
-capacitance, setup and hold, and routes the design again, in up to three
-passes (run records K1 to K4, and T1, T2 and R4). `make unit-cells` counts
+capacitance, setup and hold, and routes every signal net again along the
+kept global routes, with the clock nets that a pass did not touch keeping
+their wires, in up to three passes that stop when nothing new fails (run
+records K1 to K4, T1, T2 and R4, T3 and R5). `make unit-cells` counts
 the placed cells by RTL unit, `make rc-correlation` compares the routed
 estimates with extraction net by net, and `make clock-branches` and
 `make slew-classes` report the `clk` sink arrivals by branch and the slew
@@ -163,8 +174,9 @@ misses by driver class of the final database at SS and FF.
 `signoff run signoff/asw.toml` (every check, both modes, all corners), the
 project's own final checks and the hand-off views. With
 `SIGNOFF_ARGS=--record` it also renews `runs/signoff.csv`, which must then be
-committed. It runs outside CI and took about two and a half hours from an
-empty build folder in run R3 (109 minutes of flow, 38 of sign-off). The own
+committed. It runs outside CI and took about five hours from an empty
+build folder in run R5 (265 minutes of flow, 158 of them in the two passes
+of the ECO stage, and 68 minutes of sign-off beside the release run). The own
 checks beside sign-off are:
 
 | Command | What it checks |
@@ -178,6 +190,7 @@ checks beside sign-off are:
 The floorplan, scan and reset checks, and the SLVT and outline items of the
 final check, are each seen to fail on a damaged copy by a `[[fault]]` of the
 sign-off configuration (six faults, all caught in run R3). The skew item of
-the final check fails on every routed design so far (105.8 ps at SS in R3).
+the final check failed on R3's design (105.8 ps at SS) and passes on R5's
+(61.6 ps).
 `make check-views` runs the view check's own self-test, in which five
 damaged copies of the views fail.
