@@ -212,7 +212,7 @@ pins without derates. The worst setup path still runs from
 registered bank write data, now with +13.9 ps, and is in
 ``runs/r5_worst_paths.txt`` with the first hold path at FF. The scan shift
 simulation, the reset check and the views are the own checks of
-``make signoff`` (below).
+``make signoff`` (below, after the release run).
 
 ``signoff run signoff/asw.toml --release`` ran on the same build folder,
 started with the sign-off run, with its own output folder, and ended::
@@ -223,6 +223,13 @@ started with the sign-off run, with its own output folder, and ended::
 Under the release bars nothing may stay open, so the pending mutant draw
 fails there, with the same figure. The record check passed all 19 figures
 against ``runs/signoff.csv``, as written by the sign-off run.
+
+The own checks of ``make signoff`` all passed: the final check (core skew
+61.6 ps at SS and 39.5 ps at FF, outline, utilization 63.2%, SLVT share
+0.2%), the scan shift simulation of the final netlist (all eight chains),
+the four-state reset simulation, and the check of the hand-off views with
+its self-test. The run ended with
+``make signoff: sign-off run and own checks passed``.
 
 6 What stays open
 =================
