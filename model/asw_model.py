@@ -460,11 +460,91 @@ def run_jobs(memory, config, jobs):
 
 
 # ----------------------------------------------------------------------------
+# Formula planes and line signatures
+# ----------------------------------------------------------------------------
+
+# Byte of pixel (x, y) of a formula plane: the top byte of a 32-bit integer
+# hash (lowbias32) of the seed XOR {y[15:0], x[15:0]}. The bench builds whole
+# frames this way, so no case file holds them.
+def pattern_hash(value):
+    value &= 0xFFFFFFFF
+    value ^= value >> 16
+    value = (value * 0x7FEB352D) & 0xFFFFFFFF
+    value ^= value >> 15
+    value = (value * 0x846CA68B) & 0xFFFFFFFF
+    value ^= value >> 16
+    return value
+
+
+def pattern_plane(seed, width, height):
+    rows = []
+    for y in range(height):
+        line = seed ^ (y & 0xFFFF) << 16
+        rows.append([pattern_hash(line ^ (x & 0xFFFF)) >> 24 for x in range(width)])
+    return Plane(width, height, rows)
+
+
+FNV_OFFSET = 0x811C9DC5
+FNV_PRIME = 0x01000193
+
+
+# 32-bit FNV-1a over the bytes of one line. Each step is a bijection of the
+# state for a given byte, so one changed byte always changes the signature.
+def line_signature(data):
+    value = FNV_OFFSET
+    for byte in data:
+        value = ((value ^ byte) * FNV_PRIME) & 0xFFFFFFFF
+    return value
+
+
+def plane_signatures(plane):
+    return [line_signature(row) for row in plane.rows]
+
+
+# A field case holds the vector field alone. Its source plane and the field
+# buffer's preload are formula planes whose seeds follow the field job in
+# config.hex.
+def field_case_job(memory, config, job, source_seed, preload_seed):
+    width = config.width
+    height = config.height
+    memory.write_plane(job.source_base, config.channel_stride,
+                       pattern_plane(source_seed, width, height))
+    memory.write_plane(job.dest_base, config.channel_stride,
+                       pattern_plane(preload_seed, width, height))
+    return field_job(memory, config, job)
+
+
+# ----------------------------------------------------------------------------
 # Case replay
 # ----------------------------------------------------------------------------
 
+def replay_field_case(folder):
+    memory = Memory.from_hex((folder / "memory.hex").read_text())
+    words = [word for _, word in parse_hex((folder / "config.hex").read_text())]
+    config, jobs = parse_config((folder / "config.hex").read_text())
+    source_seed, preload_seed = words[1 + len(REGISTER_FIELDS) + 3 * len(jobs):][:2]
+    field = field_case_job(memory, config, jobs[0], source_seed, preload_seed)
+    expected = [word for _, word in parse_hex((folder / "lines.hex").read_text())]
+
+    errors = 0
+    for line, (actual, word) in enumerate(zip(plane_signatures(field), expected)):
+        if actual != word:
+            errors += 1
+            if errors <= 10:
+                print(f"line {line}: model {actual:08x}, case {word:08x}")
+    if len(expected) != config.height:
+        errors += 1
+        print(f"lines.hex holds {len(expected)} signatures for {config.height} lines")
+
+    print(f"{folder.name}: field job of {config.blocks_across * config.blocks_down} blocks, "
+          f"{len(expected)} line signatures, {errors} mismatches")
+    return errors == 0
+
+
 def replay_case(folder):
     folder = Path(folder)
+    if (folder / "lines.hex").exists():
+        return replay_field_case(folder)
     memory = Memory.from_hex((folder / "memory.hex").read_text())
     config, jobs = parse_config((folder / "config.hex").read_text())
     result = run_jobs(memory, config, jobs)

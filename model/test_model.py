@@ -10,8 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import asw_model
-from asw_model import (Candidate, Memory, Plane, Pyramid, extrapolate, pack_vector,
-                       project, search_level, unpack_vector)
+from asw_model import (Candidate, Memory, Plane, Pyramid, extrapolate, line_signature,
+                       pack_vector, pattern_hash, pattern_plane, project, search_level,
+                       unpack_vector)
 
 
 # Hashed lattice every 8 pixels, interpolated bilinearly
@@ -176,6 +177,28 @@ class Projection(unittest.TestCase):
         project(source, field, [[(32, 0), (0, 0)]], 32768)
         self.assertEqual(field.rows[3][16:32], source.rows[3][16:32])
         self.assertEqual(field.rows[3][8:16], source.rows[3][0:8])
+
+
+class Signatures(unittest.TestCase):
+
+    def test_fnv1a_vectors(self):
+        self.assertEqual(line_signature(b""), 0x811C9DC5)
+        self.assertEqual(line_signature(b"a"), 0xE40C292C)
+        self.assertEqual(line_signature(b"foobar"), 0xBF9CF968)
+
+    def test_one_byte_changes_signature(self):
+        line = bytes(pattern_plane(0x5EED0001, 64, 1).rows[0])
+        reference = line_signature(line)
+        for position in range(len(line)):
+            for flip in (0x01, 0x80, 0xFF):
+                changed = bytearray(line)
+                changed[position] ^= flip
+                self.assertNotEqual(line_signature(changed), reference, (position, flip))
+
+    def test_pattern_plane(self):
+        plane = pattern_plane(0x5EED0001, 40, 3)
+        self.assertEqual(plane.rows[2][33], pattern_hash(0x5EED0001 ^ (2 << 16 | 33)) >> 24)
+        self.assertNotEqual(plane.rows[0], pattern_plane(0x5EED0002, 40, 1).rows[0])
 
 
 if __name__ == "__main__":
