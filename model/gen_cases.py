@@ -556,6 +556,205 @@ def describe(case, scene, regions, result, checked, notes, jobs):
 
 
 # ----------------------------------------------------------------------------
+# Full-field projection case
+# ----------------------------------------------------------------------------
+
+# A vector field shaped like the search's output on a real scene. Motion is
+# forward, in whole pixels, and the entries hold 4 times it, as the vector
+# writer stores the full-level winner.
+@dataclass
+class FieldCase:
+    name: str
+    seed: int
+    width: int
+    height: int
+    vector_base: int
+    source_base: int
+    dest_base: int
+    channel_stride: int
+    time_ratio: int
+    source_seed: int
+    preload_seed: int
+    pan: tuple
+    objects: tuple
+    stray_per_mille: int
+
+
+SEARCH_REACH = 38
+
+FIELD_CASE = FieldCase(
+    "field_1080p", 7, 1920, 1080,
+    vector_base=0x00100000, source_base=0x00200000, dest_base=0x80400000,
+    channel_stride=1920, time_ratio=21845,
+    source_seed=0x5EED_0001, preload_seed=0x5EED_0002,
+    pan=(7, -2),
+    objects=(
+        # name, first block (bx, by), size in blocks, motion in pixels
+        ("left",       (0, 8),    (5, 12),  (-38, 4)),
+        ("top",        (44, 0),   (16, 4),  (5, -38)),
+        ("static",     (100, 4),  (10, 3),  (0, 0)),
+        ("right",      (112, 24), (8, 12),  (38, -7)),
+        ("crossing",   (60, 36),  (12, 12), (27, 19)),
+        ("converging", (74, 38),  (6, 8),   (-33, 12)),
+        ("bottom",     (16, 60),  (16, 8),  (-11, 38)),
+        ("rising",     (84, 62),  (12, 6),  (9, -26)),
+    ),
+    stray_per_mille=25)
+
+
+# Pan everywhere, each object over its rectangle, then stray blocks with
+# any vector in reach, as the search gives in occlusions and flat areas.
+# Costs are drawn in bands so that the entries look like search results.
+def field_vectors(case, random):
+    blocks_across = case.width // BLOCK
+    blocks_down = (case.height + BLOCK - 1) // BLOCK
+    motion = [[case.pan] * blocks_across for _ in range(blocks_down)]
+    cost_band = [[(200, 600)] * blocks_across for _ in range(blocks_down)]
+    for _, (left, top), (across, down), object_motion in case.objects:
+        for by in range(top, top + down):
+            for bx in range(left, left + across):
+                motion[by][bx] = object_motion
+                cost_band[by][bx] = (600, 1500)
+    strays = 0
+    for by in range(blocks_down):
+        for bx in range(blocks_across):
+            if random.integer(0, 999) < case.stray_per_mille:
+                motion[by][bx] = (random.integer(-SEARCH_REACH, SEARCH_REACH),
+                                  random.integer(-SEARCH_REACH, SEARCH_REACH))
+                cost_band[by][bx] = (4000, 16000)
+                strays += 1
+    entries = []
+    for by in range(blocks_down):
+        row = []
+        for bx in range(blocks_across):
+            mx, my = motion[by][bx]
+            assert abs(mx) <= SEARCH_REACH and abs(my) <= SEARCH_REACH
+            row.append(asw_model.pack_vector(4 * mx, 4 * my, random.integer(*cost_band[by][bx])))
+        entries.append(row)
+    return entries, strays
+
+
+# Blocks of the field that leave the frame on each side, and pixels of it
+# that two or more blocks write
+def field_geometry(case, entries):
+    leaving = {"left": 0, "right": 0, "top": 0, "bottom": 0}
+    writes = {}
+    for by, row in enumerate(entries):
+        for bx, entry in enumerate(row):
+            dx, dy, _ = asw_model.unpack_vector(entry)
+            ix = asw_model.extrapolate(dx, case.time_ratio) >> 2
+            iy = asw_model.extrapolate(dy, case.time_ratio) >> 2
+            left = BLOCK * bx + ix
+            top = BLOCK * by + iy
+            bottom = min(BLOCK * by + BLOCK, case.height) - 1 + iy
+            leaving["left"] += left < 0
+            leaving["right"] += left + BLOCK > case.width
+            leaving["top"] += top < 0
+            leaving["bottom"] += bottom >= case.height
+            for y in range(max(top, 0), min(bottom + 1, case.height)):
+                for x in range(max(left, 0), min(left + BLOCK, case.width)):
+                    writes[(x, y)] = writes.get((x, y), 0) + 1
+    overlapped = sum(1 for count in writes.values() if count > 1)
+    uncovered = case.width * case.height - len(writes)
+    return leaving, overlapped, uncovered
+
+
+def generate_field(case):
+    started = time.perf_counter()
+    random = Random(case.seed)
+    entries, strays = field_vectors(case, random)
+    blocks_across = len(entries[0])
+    blocks_down = len(entries)
+    vector_stride = 8 * blocks_across
+
+    memory = Memory()
+    for by, row in enumerate(entries):
+        memory.write(case.vector_base + by * vector_stride,
+                     b"".join(entry.to_bytes(8, "little") for entry in row))
+
+    job = FieldJob(case.source_base, case.dest_base, case.time_ratio)
+    config = Config(
+        frame_size=case.width | case.height << 16,
+        vector_base=case.vector_base,
+        vector_stride=vector_stride,
+        source_base=job.source_base,
+        dest_base=job.dest_base,
+        channel_stride=case.channel_stride,
+        time_ratio=job.time_ratio)
+
+    after = memory.copy()
+    field = asw_model.field_case_job(after, config, job, case.source_seed, case.preload_seed)
+    signatures = asw_model.plane_signatures(field)
+    leaving, overlapped, uncovered = field_geometry(case, entries)
+    failures = [side for side, count in leaving.items() if count == 0]
+    if failures or overlapped == 0 or uncovered == 0:
+        raise SystemExit(f"{case.name}: no block leaves the frame at {failures}, "
+                         f"{overlapped} pixels overlapped, {uncovered} uncovered")
+
+    config_text = asw_model.format_config(config, [job], f"config.hex -- {case.name}, {BANNER}")
+    config_text += f"{case.source_seed:08x}\n{case.preload_seed:08x}\n"
+    files = {
+        "memory.hex": memory.to_hex([(case.vector_base, vector_stride * blocks_down)],
+                                    f"memory.hex -- {case.name}, {BANNER}"),
+        "config.hex": config_text,
+        "lines.hex": f"// lines.hex -- {case.name}, {BANNER}\n"
+                     + "".join(f"{signature:08x}\n" for signature in signatures),
+    }
+    seconds = time.perf_counter() - started
+    files["case.txt"] = describe_field(case, blocks_across, blocks_down, strays, leaving,
+                                       overlapped, uncovered)
+    return Generated(files, seconds)
+
+
+def describe_field(case, blocks_across, blocks_down, strays, leaving, overlapped, uncovered):
+    blocks = blocks_across * blocks_down
+    pan_x, pan_y = case.pan
+    lines = [f"Case {case.name}, {BANNER} (seed {case.seed}).", ""]
+    lines += textwrap.wrap(
+        f"One field job on a {case.width} x {case.height} frame of {blocks_across} x "
+        f"{blocks_down} blocks, whose last block row is cut at line {case.height - 1}. "
+        f"The vector field resembles the search's output on a real scene. The whole frame "
+        f"pans by ({pan_x:+d}, {pan_y:+d}) pixels, the objects in the table below move "
+        f"against it, and {strays} stray blocks ({case.stray_per_mille / 10:.1f}% of all, "
+        f"drawn with seed {case.seed}) take any vector within the search's reach of "
+        f"+-{SEARCH_REACH} pixels, as occlusions and flat areas give. A later row of the "
+        f"table is drawn over an earlier one, and stray blocks over both. Each entry holds "
+        f"dx and dy as 4 times the motion in whole pixels, a cost drawn from 200 to 600 for "
+        f"the pan, 600 to 1,500 for an object and 4,000 to 16,000 for a stray block, and "
+        f"zero in bits 63:48.", 78) + [""]
+    lines += ["  Object       First block  Blocks    Motion (pixels)  dx, dy"]
+    lines.append(f"  {'pan':11s}  {'(0, 0)':11s}  {f'{blocks_across} x {blocks_down}':8s}  "
+                 f"{f'({pan_x:+d}, {pan_y:+d})':15s}  {4 * pan_x:+d}, {4 * pan_y:+d}")
+    for name, (left, top), (across, down), (mx, my) in case.objects:
+        lines.append(f"  {name:11s}  {f'({left}, {top})':11s}  {f'{across} x {down}':8s}  "
+                     f"{f'({mx:+d}, {my:+d})':15s}  {4 * mx:+d}, {4 * my:+d}")
+    lines.append("")
+    lines += textwrap.wrap(
+        f"TIME_RATIO is {case.time_ratio} (about 2/3), so most scaled vectors carry a "
+        f"quarter-pixel fraction. At that ratio {leaving['left']} blocks are displaced past "
+        f"the left edge, {leaving['right']} past the right, {leaving['top']} past the top "
+        f"and {leaving['bottom']} past the bottom, {overlapped} pixels are written by more "
+        f"than one block, and {uncovered} pixels are written by none and keep the preload.",
+        78) + [""]
+    lines += textwrap.wrap(
+        f"The source plane and the field buffer's preload are formula planes: pixel (x, y) "
+        f"is the top byte of lowbias32(seed XOR (y << 16 | x)), with seed "
+        f"0x{case.source_seed:08x} for the source and 0x{case.preload_seed:08x} for the "
+        f"preload. The bench builds both, and lines.hex holds the FNV-1a signature of each "
+        f"of the {case.height} lines of the field that the model projects.", 78) + [""]
+    lines += ["Memory layout (byte addresses):", "",
+              "  Region       Base        End         Stride  Width  Rows"]
+    for name, base, stride, width, rows in (
+            ("vectors", case.vector_base, 8 * blocks_across, 8 * blocks_across, blocks_down),
+            ("source", case.source_base, case.channel_stride, case.width, case.height),
+            ("field", case.dest_base, case.channel_stride, case.width, case.height)):
+        lines.append(f"  {name:11s}  0x{base:08x}  0x{base + stride * rows:08x}"
+                     f"  {stride:6d}  {width:5d}  {rows:4d}")
+    lines += ["", f"Blocks: {blocks}."]
+    return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
 # Writing and checking
 # ----------------------------------------------------------------------------
 
@@ -569,6 +768,13 @@ def write_cases(output):
             (folder / name).write_text(text)
         total += generated.seconds
         print(f"{case.name:12s} {generated.seconds:6.1f} s")
+    generated = generate_field(FIELD_CASE)
+    folder = output / FIELD_CASE.name
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, text in generated.files.items():
+        (folder / name).write_text(text)
+    total += generated.seconds
+    print(f"{FIELD_CASE.name:12s} {generated.seconds:6.1f} s")
     print(f"{'total':12s} {total:6.1f} s")
 
 
