@@ -62,12 +62,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=field_1080p",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=write_backpressure",
       "+test=stall_phases",
-      "+test=core_reset",
-      "+test=lite_reset",
+      "+test=resets",
       "+test=stop",
       "+test=strobes",
       "+test=odd_height",

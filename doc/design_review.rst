@@ -35,15 +35,15 @@ DR-02   Whole quarter windows and one current row a beat     serious   Quarter w
 DR-03   A packed quarter operand needs four bytes from two   serious   Quarter segments hold two rows, each element has a      Bench ``workload``: bit-exact vectors,
         rows at one offset, and the sixteenth element's                2:1 select on its upper four bytes, 17 + 5 quarter      count of 339 a block
         use gave 34 leftover rounds                                    rounds
-DR-04   A core reset during a motion job leaves about 70 R   serious   ``rst_n`` is the ARESETn of both masters; a stop        Bench ``core_reset``, ``stop``
+DR-04   A core reset during a motion job leaves about 70 R   serious   ``rst_n`` is the ARESETn of both masters; a stop        Bench ``resets``, ``stop``
         beats and part of a write burst owed to the next               drains the owed beats and closes an open burst with
         job                                                            zero strobes
 DR-05   With the stall freezing only the SAD stages, a       serious   The stall freezes the whole search pipeline, and the    Bench ``stall_phases``,
         round that ends before a stall is taken repeatedly             SRAM read data holds as a stated contract               ``backpressure``: count and signature
         by the minimum tree
-DR-06   A reset that arrives while a clock gate is closed    serious   Every clock gate's enable includes the reset; resets    Bench ``core_reset`` (during a stall and
+DR-06   A reset that arrives while a clock gate is closed    serious   Every clock gate's enable includes the reset; resets    Bench ``resets`` (during a stall and
         never reaches the registers behind it                          last at least four cycles                               idle); four-state reset simulation
-DR-07   A registered READY of 1 completes a handshake at     serious   Every READY and master VALID is ANDed with its          Bench ``core_reset``, ``lite_reset``
+DR-07   A registered READY of 1 completes a handshake at     serious   Every READY and master VALID is ANDed with its          Bench ``resets``
         the edge that resets the logic behind it                       domain's reset pin; reset budgets of 25%                (accesses offered across the reset's
                                                                                                                                first edge, an ID read in the first
                                                                                                                                cycle after it); sign-off timing of
@@ -83,7 +83,7 @@ SR-1    The winner offset points from the latest frame to    serious   The store
         projects moving objects backwards                                                                                      known motion
 SR-2    Write backpressure longer than a block row lets the  serious   ``vec_space`` from the vector store joins the stall     Bench ``write_backpressure``
         search overwrite a vector bank not yet written out             before each block's first full-level round
-SR-3    The register file accepts a start while the core     serious   Commands stay set in the ``lite_clk`` domain until the  Bench ``core_reset``
+SR-3    The register file accepts a start while the core     serious   Commands stay set in the ``lite_clk`` domain until the  Bench ``resets``
         is in reset, and the core drops it                             core takes them, so a start waits out the reset
 SR-4    Pixels that no projected block covers keep an        moderate  Uncovered pixels are left unchanged, and the            Bench ``diverging``: preloaded pattern
         older field's content, which the plan left                     controller preloads the field buffer

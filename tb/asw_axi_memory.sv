@@ -321,6 +321,10 @@ module asw_axi_memory (
         words[32'((base + row * stride + column) >> 5)] = {32{value}};
   endfunction
 
+  function automatic void set_word(longint word, logic [255:0] data);
+    words[32'(word)] = data;
+  endfunction
+
   function automatic void set_byte(longint address, logic [7:0] value);
     logic [255:0] data;
     data = word_at(address >> 5);

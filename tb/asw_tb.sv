@@ -1051,7 +1051,6 @@ module asw_tb;
     logic [31:0] stalled;
     longint      field_cycles;
     longint      field_block_cycles;
-    real         field_ms;
     begin_test(pick_case("workload"));
     if (backpressure) begin
       if (!$value$plusargs("seed=%d", seed))
@@ -1091,14 +1090,11 @@ module asw_tb;
     if (field_count == 0)
       fail("workload case has no field job");
 
-    // The slowest field job, scaled by blocks to a 1920x1080 field
+    // Slowest field job, printed only. The field_1080p run gives the figures.
     if (!backpressure && field_cycles > 0) begin
       field_block_cycles = (field_cycles + blocks() - 1) / blocks();
-      field_ms = real'(field_block_cycles * FIELD_BLOCKS_1080P) / (CORE_CLOCK_GHZ * 1.0e6);
-      $display("field cycles: %0d a block, %0d blocks of 1920x1080 take %.4f ms at %.3f GHz, planned %.2f ms",
-               field_block_cycles, FIELD_BLOCKS_1080P, field_ms, CORE_CLOCK_GHZ, FIELD_MS_PLANNED);
-      $display("FIGURE field_block_cycles %0d", field_block_cycles);
-      $display("FIGURE field_1080p_ms %.4f", field_ms);
+      $display("field cycles: %0d a block, slowest of %0d field jobs of %0d blocks", field_block_cycles,
+               field_count, blocks());
     end
   endtask
 
@@ -1386,6 +1382,22 @@ module asw_tb;
     // Clean jobs afterwards
     configure();
     run_motion(0, "motion job after lite_rst_n");
+  endtask
+
+  // ==========================================================================
+  // Both reset sequences in one run
+  // ==========================================================================
+
+  // Both resets are asserted together between the sequences, as at power-up,
+  // so the AXI4-Lite sequence starts as it would in a run of its own.
+  task automatic test_resets();
+    test_core_reset();
+    note("rst_n and lite_rst_n together between the two sequences");
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n      = 0;
+    lite_rst_n = 0;
+    test_lite_reset();
   endtask
 
   // ==========================================================================
@@ -1690,6 +1702,154 @@ module asw_tb;
       run_field(field, $sformatf("field job %0d", field));
     if (field_count == 0)
       fail("odd_height: the case has no field job");
+  endtask
+
+  // ==========================================================================
+  // Whole 1920x1080 field
+  // ==========================================================================
+
+  logic [31:0] line_signatures [int unsigned];
+  logic [31:0] source_seed;
+  logic [31:0] preload_seed;
+
+  // Top byte of lowbias32(seed ^ {y, x}), as the model's pattern_plane
+  function automatic logic [7:0] pattern_byte(logic [31:0] seed, int x, int y);
+    logic [31:0] value;
+    value = seed ^ {16'(y), 16'(x)};
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb_352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846c_a68b;
+    value = value ^ (value >> 16);
+    return value[31:24];
+  endfunction
+
+  function automatic void fill_pattern(longint base, longint stride, logic [31:0] seed);
+    logic [255:0] word;
+    for (int y = 0; y < frame_height; y++)
+      for (int column = 0; column < frame_width; column += word_bytes) begin
+        for (int i = 0; i < word_bytes; i++)
+          word[8 * i +: 8] = pattern_byte(seed, column + i, y);
+        u_memory.set_word((base + longint'(y) * stride + column) >> 5, word);
+      end
+  endfunction
+
+  // 32-bit FNV-1a over the bytes of one line, as the model's line_signature.
+  // Lines start on a 32-byte word.
+  function automatic logic [31:0] line_signature(longint address, int length);
+    logic [31:0]  value;
+    logic [255:0] word;
+    value = 32'h811c_9dc5;
+    word  = '0;
+    for (int i = 0; i < length; i++) begin
+      if (i % word_bytes == 0)
+        word = u_memory.word_at((address + i) >> 5);
+      value = (value ^ {24'd0, word[8 * (i % word_bytes) +: 8]}) * 32'h0100_0193;
+    end
+    return value;
+  endfunction
+
+  // The case holds the configuration, the vector field and one signature a
+  // line. The seeds of the source plane and the preload follow the field job
+  // in config.hex.
+  task automatic load_field_case(string name);
+    string path;
+    case_name = name;
+    path = {"tests/cases/", name};
+    config_words = '{default: '0};
+    config_words[0] = 32'hffff_ffff;
+    expected_words.delete();
+    expected_owner.delete();
+    line_signatures.delete();
+    $readmemh({path, "/config.hex"}, config_words);
+    $readmemh({path, "/lines.hex"}, line_signatures);
+    u_memory.load({path, "/memory.hex"});
+    if (config_words[0] != 1)
+      fail($sformatf("case %s: config.hex is missing or gives %0d field jobs, expected 1", name, config_words[0]));
+    if (u_memory.words.size() == 0)
+      fail($sformatf("case %s: memory.hex is missing or empty", name));
+    derive();
+    if (line_signatures.size() != frame_height)
+      fail($sformatf("case %s: lines.hex holds %0d signatures for %0d lines", name, line_signatures.size(),
+                     frame_height));
+    source_seed  = config_words[17 + 3 * field_count];
+    preload_seed = config_words[18 + 3 * field_count];
+
+    // A field job reads only the vectors and the source, and writes only the field
+    u_memory.regions_clear();
+    u_memory.add_read_region(config_register(VECTOR_BASE), config_register(VECTOR_STRIDE), 8 * blocks_x, blocks_y);
+    u_memory.add_read_region(field_source(0), config_register(CHANNEL_STRIDE), frame_width, frame_height);
+    u_memory.add_write_region(field_dest(0), config_register(CHANNEL_STRIDE), frame_width, frame_height);
+    $display("case %s: %0dx%0d, %0d blocks, one field job, %0d vector words, %0d line signatures", name,
+             frame_width, frame_height, blocks(), u_memory.words.size(), line_signatures.size());
+  endtask
+
+  task automatic check_line_signatures(string what);
+    logic [31:0] signature;
+    longint      stride;
+    int          mismatches;
+    stride     = config_register(CHANNEL_STRIDE);
+    mismatches = 0;
+    for (int row = 0; row < frame_height; row++) begin
+      signature = line_signature(field_dest(0) + longint'(row) * stride, frame_width);
+      if (signature !== line_signatures[row]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          $display("  line %0d: signature %h, lines.hex gives %h", row, signature, line_signatures[row]);
+      end
+    end
+    checks += frame_height;
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d of %0d line signatures differ from lines.hex", what, mismatches, frame_height));
+    else
+      $display("%s: %0d line signatures match lines.hex at cycle %0d", what, frame_height, cycle);
+  endtask
+
+  // +corrupt_pixel=X,Y flips one byte of the written field before the
+  // comparison, which must then fail on line Y
+  task automatic corrupt_field();
+    string  text;
+    int     x;
+    int     y;
+    longint address;
+    if (!$value$plusargs("corrupt_pixel=%s", text))
+      return;
+    if ($sscanf(text, "%d,%d", x, y) != 2 || x < 0 || x >= frame_width || y < 0 || y >= frame_height) begin
+      fail($sformatf("corrupt_pixel=%s is not X,Y inside the frame", text));
+      return;
+    end
+    address = field_dest(0) + longint'(y) * config_register(CHANNEL_STRIDE) + x;
+    u_memory.set_byte(address, ~u_memory.byte_at(address));
+    note($sformatf("field pixel (%0d, %0d) at %h inverted", x, y, 32'(address)));
+  endtask
+
+  task automatic test_field_1080p();
+    logic [31:0] cycles;
+    load_field_case(pick_case("field_1080p"));
+    checks++;
+    if (blocks() != FIELD_BLOCKS_1080P)
+      fail($sformatf("field_1080p: the case has %0d blocks, not the %0d of a 1920x1080 field", blocks(),
+                     FIELD_BLOCKS_1080P));
+    fill_pattern(field_source(0), config_register(CHANNEL_STRIDE), source_seed);
+    fill_pattern(field_dest(0), config_register(CHANNEL_STRIDE), preload_seed);
+    initial_reset();
+    check_reset_values(1, "reset values");
+    configure();
+
+    compare_outputs = 0;
+    run_field(0, "1080p field job");
+    compare_outputs = 1;
+    read_register(FIELD_CYCLES, cycles);
+    $display("1080p field job: FIELD_CYCLES %0d for %0d blocks, %0d measured from the strobe to irq", cycles,
+             blocks(), irq_rise_cycle - strobe_cycle);
+    $display("1080p field job: %.4f ms at %.3f GHz, planned %.2f ms", real'(cycles) / (CORE_CLOCK_GHZ * 1.0e6),
+             CORE_CLOCK_GHZ, FIELD_MS_PLANNED);
+    $display("FIGURE field_1080p_cycles %0d", cycles);
+    $display("FIGURE field_1080p_block_cycles %.1f", real'(cycles) / real'(blocks()));
+    $display("FIGURE field_1080p_ms %.4f", real'(cycles) / (CORE_CLOCK_GHZ * 1.0e6));
+
+    corrupt_field();
+    check_line_signatures("1080p field job");
   endtask
 
   // ==========================================================================
@@ -2074,8 +2234,8 @@ module asw_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s", test_name);
-    if (!(test_name inside {"workload", "backpressure", "write_backpressure", "stall_phases", "core_reset",
-                            "lite_reset", "stop", "strobes", "odd_height", "shift", "diverging"})) begin
+    if (!(test_name inside {"workload", "field_1080p", "backpressure", "write_backpressure", "stall_phases",
+                            "resets", "stop", "strobes", "odd_height", "shift", "diverging"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -2084,6 +2244,12 @@ module asw_tb;
   initial
     if (selected("workload")) begin
       test_workload(0);
+      conclude();
+    end
+
+  initial
+    if (selected("field_1080p")) begin
+      test_field_1080p();
       conclude();
     end
 
@@ -2106,14 +2272,8 @@ module asw_tb;
     end
 
   initial
-    if (selected("core_reset")) begin
-      test_core_reset();
-      conclude();
-    end
-
-  initial
-    if (selected("lite_reset")) begin
-      test_lite_reset();
+    if (selected("resets")) begin
+      test_resets();
       conclude();
     end
 
