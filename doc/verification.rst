@@ -16,7 +16,8 @@ test case into ``tests/cases/``, with the memory image that the bench loads
 and the memory contents that the model expects after each job. The
 self-checking bench ``tb/asw_tb.sv`` drives the block through its ports only,
 with an AXI4 memory model, an AXI4-Lite driver and the field strobe, and
-compares the vector field and every projected field bit for bit.
+compares the vector field and every projected field bit for bit. A whole
+1920x1080 field is compared through one signature a line (section 3.2).
 
 2 Case files
 ============
@@ -46,130 +47,223 @@ Every field buffer is preloaded in ``memory.hex``, so pixels that no block
 writes are checked too. The readable regions for the out-of-plane check are
 computed by the bench from ``config.hex``.
 
+The case ``field_1080p`` holds one field job on a whole 1920x1080 frame and
+no motion job. Its source plane and the preload of its field buffer are
+about 2 MB each, so they are not kept as files. The bench builds both in the
+memory model from a formula before the job, and the case holds the files in
+the following table.
+
+=====================  =====================================================
+File                   Contents
+=====================  =====================================================
+``memory.hex``         The vector field alone, 2,040 words.
+``config.hex``         As above with F = 1, followed by the seed of the
+                       source plane and the seed of the preload.
+``lines.hex``          The signature of each line of the projected field,
+                       1,080 32-bit words from line 0.
+``case.txt``           The recipe of the vector field and the memory layout.
+=====================  =====================================================
+
+Pixel (x, y) of a formula plane with seed s is bits 31:24 of the 32-bit hash
+lowbias32 of ``s ^ {y[15:0], x[15:0]}``, which is computed modulo 2^32 as
+``v ^= v >> 16``, ``v *= 7FEB352Dh``, ``v ^= v >> 15``, ``v *= 846CA68Bh``,
+``v ^= v >> 16``. The signature of a line is the 32-bit FNV-1a of its 1,920
+bytes from x = 0, with the offset basis 811C9DC5h and the prime 01000193h.
+Each step of FNV-1a is a bijection of the state for a given byte, so one
+wrong byte in a line always changes its signature. Two or more wrong bytes
+in one line escape with a probability of about 2^-32.
+
 3 Runs
 ======
 
 The bench runs are listed in the following table. Each is selected by
 ``+test=NAME``, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
 run also makes the checks of section 6. Sign-off allows twelve runs, so the
-error responses share the ``stop`` run and the register map checks share the
-``lite_reset`` run. The last column names the review finding that the run
-covers (Orangewood-ASW Design Review).
+error responses share the ``stop`` run, and the register map checks and both
+reset sequences share the ``resets`` run. The last column names the review
+finding that the run covers (Orangewood-ASW Design Review).
 
-==============================  ==============  ==========================================================  ============
-Run                             Case            Checks                                                      Finding
-==============================  ==============  ==========================================================  ============
-``+test=workload``              ``workload``    Motion job and three field jobs started by strobes, with    DR-01,
-                                                no backpressure. Vectors, fields, count and signature are   DR-02, DR-03
-                                                bit-exact. Prints the throughput figures of section 3.1.
-``+test=backpressure +seed=1``  ``workload``    As ``workload`` under random read backpressure (section     DR-05
-                                                5.1). ``STALL_CYCLES`` and ``STALL_EVENTS`` are not zero.
-                                                Prints the stalls and the candidate check (section 3.2).
-``+test=backpressure +seed=2``  ``workload``    The same with another draw.                                 DR-05
-``+test=write_backpressure``    ``workload``    Motion job with ``AWREADY`` and ``WREADY`` held low from    SR-2
-                                                its start for three block rows of 160 cycles a block and
-                                                500 cycles more, then released. Vectors are bit-exact.
-``+test=stall_phases``          ``small``       A reference motion job, then 136 motion jobs with one       DR-05
-                                                R-channel gap each, of 150 to 270 cycles at 16 elements,
-                                                scaled by 16 over the element count. Each gap starts
-                                                one cycle later than the last, from a third of the
-                                                reference job on, so the gaps start across more than one
-                                                slot. Each gap must raise ``STALL_CYCLES``. Count,
-                                                signature and vectors are checked after every job.
-``+test=core_reset``            ``small``       ``rst_n`` alone for 8 to 12 cycles: in a motion job with    DR-04,
-                                                ``ARVALID`` waiting and read bursts owed, in a stall, in a  DR-06,
-                                                field job with a write waiting, and with every unit idle.   DR-07, SR-3
-                                                A write is offered in the first ``lite_clk`` cycle of each
-                                                reset and a read in the first cycle after it. ``STATUS``,
-                                                the counters and the events clear, a waiting strobe is
-                                                lost, and a ``MOTION_START`` written during the reset runs
-                                                after it. Every job that follows is bit-exact.
-``+test=lite_reset``            ``small``       The register map (section 6.3). ``lite_rst_n`` alone in a   DR-07
-                                                motion job and in a field job, with a write and a read
-                                                offered across its first edge and a read in the first
-                                                cycle after it. The registers read their reset values,
-                                                ``irq`` falls, an armed field job is disarmed, and the
-                                                running job ends bit-exact with its done event.
-``+test=stop``                  ``small``       ``STOP`` while idle, in a motion job with read bursts owed  DR-04
-                                                and a write burst open, and in a field job with a write
-                                                burst open. SLVERR and DECERR on a read beat and on a
-                                                write response, in both kinds of job. ``STOPPING`` is read
-                                                while a stop drains, each job ends with ``STOPPED`` (and
-                                                ``READ_ERROR`` or ``WRITE_ERROR``), and the job after it
-                                                is bit-exact.
-``+test=strobes``               ``workload``    Every row of the strobe table (Orangewood-ASW Interface,    none
-                                                section 4.7) with ``STROBES_MISSED`` and
-                                                ``STROBE_MISSED``, a waiting strobe taken before a waiting
-                                                ``MOTION_START``, and field configuration written during a
-                                                job used by the next job only. The case is moved up by
-                                                8008_0000h, so field rows that cross a 4 KB page carry
-                                                address bits 19 and 31.
-``+test=odd_height``            ``odd_height``  A frame of 72 lines, with the whole case moved up by        DR-09, SR-5
-                                                8006_0000h in memory, so that address bit 31 is used and
-                                                the field buffer crosses a 512 KB boundary. Every job is
-                                                bit-exact, with no read outside the planes and no write
-                                                below line 71.
-``+test=shift``                 ``shift``       Interior vectors are (+32, +16), and the field is computed  SR-1
-                                                in the bench from that motion and the source plane,
-                                                uncovered pixels included. Six more field jobs at the time
-                                                ratios of section 5.2. The left 96 columns as a frame of
-                                                its own, whose vector rows end inside a 32-byte word:
-                                                count, interior vectors, write strobes and the computed
-                                                field.
-``+test=diverging``             ``diverging``   The field is computed in the bench, and the uncovered       SR-4
-                                                columns keep the preloaded pattern. Six more field jobs at
-                                                the time ratios of section 5.2. Both luma frames filled
-                                                with one value, so every candidate ties: every vector and
-                                                cost is zero, and the signature is computed in the bench.
-==============================  ==============  ==========================================================  ============
+==============================  ===============  ==========================================================  ============
+Run                             Case             Checks                                                      Finding
+==============================  ===============  ==========================================================  ============
+``+test=workload``              ``workload``     Motion job and three field jobs started by strobes, with    DR-01,
+                                                 no backpressure. Vectors, fields, count and signature are   DR-02, DR-03
+                                                 bit-exact. Prints the motion figures of section 3.1.
+``+test=field_1080p``           ``field_1080p``  One field job of 8,160 blocks on a whole 1920x1080 frame,   DR-09, SR-5
+                                                 started by ``FIELD_ARM`` and a strobe, with no
+                                                 backpressure. The signature of each of the 1,080 lines
+                                                 written equals ``lines.hex`` (section 3.2), and no read
+                                                 or write leaves the vector field, the source plane or
+                                                 the field buffer. Prints the field figures of section
+                                                 3.1.
+``+test=backpressure +seed=1``  ``workload``     As ``workload`` under random read backpressure (section     DR-05
+                                                 5.1). ``STALL_CYCLES`` and ``STALL_EVENTS`` are not zero.
+                                                 Prints the stalls and the candidate check (section 3.3).
+``+test=backpressure +seed=2``  ``workload``     The same with another draw.                                 DR-05
+``+test=write_backpressure``    ``workload``     Motion job with ``AWREADY`` and ``WREADY`` held low from    SR-2
+                                                 its start for three block rows of 160 cycles a block and
+                                                 500 cycles more, then released. Vectors are bit-exact.
+``+test=stall_phases``          ``small``        A reference motion job, then 136 motion jobs with one       DR-05
+                                                 R-channel gap each, of 150 to 270 cycles at 16 elements,
+                                                 scaled by 16 over the element count. Each gap starts
+                                                 one cycle later than the last, from a third of the
+                                                 reference job on, so the gaps start across more than one
+                                                 slot. Each gap must raise ``STALL_CYCLES``. Count,
+                                                 signature and vectors are checked after every job.
+``+test=resets``                ``small``        Two sequences, each from a reset of both domains. First     DR-04,
+                                                 ``rst_n`` alone for 8 to 12 cycles: in a motion job with    DR-06,
+                                                 ``ARVALID`` waiting and read bursts owed, in a stall, in a  DR-07, SR-3
+                                                 field job with a write waiting, and with every unit idle.
+                                                 A write is offered in the first ``lite_clk`` cycle of each
+                                                 reset and a read in the first cycle after it. ``STATUS``,
+                                                 the counters and the events clear, a waiting strobe is
+                                                 lost, and a ``MOTION_START`` written during the reset runs
+                                                 after it. Then the register map (section 6.3), and
+                                                 ``lite_rst_n`` alone in a motion job and in a field job,
+                                                 with a write and a read offered across its first edge and
+                                                 a read in the first cycle after it. The registers read
+                                                 their reset values, ``irq`` falls, an armed field job is
+                                                 disarmed, and the running job ends bit-exact with its
+                                                 done event. Every other job is bit-exact.
+``+test=stop``                  ``small``        ``STOP`` while idle, in a motion job with read bursts owed  DR-04
+                                                 and a write burst open, and in a field job with a write
+                                                 burst open. SLVERR and DECERR on a read beat and on a
+                                                 write response, in both kinds of job. ``STOPPING`` is read
+                                                 while a stop drains, each job ends with ``STOPPED`` (and
+                                                 ``READ_ERROR`` or ``WRITE_ERROR``), and the job after it
+                                                 is bit-exact.
+``+test=strobes``               ``workload``     Every row of the strobe table (Orangewood-ASW Interface,    none
+                                                 section 4.7) with ``STROBES_MISSED`` and
+                                                 ``STROBE_MISSED``, a waiting strobe taken before a waiting
+                                                 ``MOTION_START``, and field configuration written during a
+                                                 job used by the next job only. The case is moved up by
+                                                 8008_0000h, so field rows that cross a 4 KB page carry
+                                                 address bits 19 and 31.
+``+test=odd_height``            ``odd_height``   A frame of 72 lines, with the whole case moved up by        DR-09, SR-5
+                                                 8006_0000h in memory, so that address bit 31 is used and
+                                                 the field buffer crosses a 512 KB boundary. Every job is
+                                                 bit-exact, with no read outside the planes and no write
+                                                 below line 71.
+``+test=shift``                 ``shift``        Interior vectors are (+32, +16), and the field is computed  SR-1
+                                                 in the bench from that motion and the source plane,
+                                                 uncovered pixels included. Six more field jobs at the time
+                                                 ratios of section 5.2. The left 96 columns as a frame of
+                                                 its own, whose vector rows end inside a 32-byte word:
+                                                 count, interior vectors, write strobes and the computed
+                                                 field.
+``+test=diverging``             ``diverging``    The field is computed in the bench, and the uncovered       SR-4
+                                                 columns keep the preloaded pattern. Six more field jobs at
+                                                 the time ratios of section 5.2. Both luma frames filled
+                                                 with one value, so every candidate ties: every vector and
+                                                 cost is zero, and the signature is computed in the bench.
+==============================  ===============  ==========================================================  ============
 
-The whole set takes 11 to 17 s of simulation in Verilator on the RTL,
-depending on the load of the machine, and ``stall_phases`` takes a third
-of it.
+The run times of the RTL are given in the following table. Each is the
+figure ``rtl_simulation_s`` of the bench check, or the wall time that
+Verilator prints in a run's log. The times at commit 893cc50 come from
+``signoff run signoff/asw.toml --only design,bench -j 2``, and the time
+before ``field_1080p`` from ``signoff run signoff/asw.toml --only
+design,bench,coverage,mutants -j 3`` on a copy of commit 48e1074. The second
+time of all twelve comes from ``signoff run signoff/asw.toml --only
+design,bench,coverage,mutants -j 2`` at commit 893cc50. The machine was
+shared with two place-and-route runs, so the times vary with its load.
+``field_1080p`` took 10.9 s and 8.8 s in these two checks, and 8.9 s when it
+was run alone from its ``.cmd`` file with ``+corrupt_pixel`` added (section
+3.2). The netlist times are given in section 8.
+
+====================================  ==========  ==========================
+Runs                                  Time (s)    Commit
+====================================  ==========  ==========================
+All twelve, before ``field_1080p``    18.2        48e1074
+All twelve                            29.7        893cc50
+All twelve, second time               24.6        893cc50
+``field_1080p`` alone                 10.9        893cc50
+``stall_phases`` alone                6.7         893cc50
+====================================  ==========  ==========================
 
 3.1 Throughput figures
 ----------------------
 
-The ``workload`` run prints the lines in the following table. Sign-off takes
-each ``FIGURE NAME`` line of this run as the figure ``bench_NAME``. Its goal
-``block_cycles_at_16`` (``bench_block_cycles`` times ``bench_sad_elements``
-over 16, at most 160) is judged by the goals check. The field figures have
-no bound and fail nothing.
+The ``workload`` run prints the motion figures and the ``field_1080p`` run
+the field figures, as listed in the following table. Sign-off takes each
+``FIGURE NAME`` line as the figure ``bench_NAME``, and each name is printed
+by one run only. The goal ``block_cycles_at_16`` (``bench_block_cycles``
+times ``bench_sad_elements`` over 16, at most 160) is judged by the goals
+check. The field figures have no bound and fail nothing.
 
-================================  ==========================================================
-Line                              Value
-================================  ==========================================================
-``FIGURE block_cycles``           ``MOTION_CYCLES`` over the blocks, rounded up
-``FIGURE sad_elements``           ``SAD_ELEMENTS``, from ``BUILD``
-``block cycles:``                 The same cycles a block, and scaled to 16 elements
-                                  against 160
-``FIGURE field_block_cycles``     The largest ``FIELD_CYCLES`` of the three field jobs over
-                                  the blocks, rounded up
-``FIGURE field_1080p_ms``         ``field_block_cycles`` times 8,160 blocks at 1.188 GHz,
-                                  in ms
-================================  ==========================================================
+======================================  =========================================================
+Line                                    Value
+======================================  =========================================================
+``FIGURE block_cycles``                 ``MOTION_CYCLES`` of ``workload`` over its 128 blocks,
+                                        rounded up
+``FIGURE sad_elements``                 ``SAD_ELEMENTS``, from ``BUILD``
+``block cycles:``                       The same cycles a block, and scaled to 16 elements
+                                        against 160
+``field cycles:``                       The largest ``FIELD_CYCLES`` of the three field jobs of
+                                        ``workload`` over its 128 blocks, rounded up
+``FIGURE field_1080p_cycles``           ``FIELD_CYCLES`` of the ``field_1080p`` job
+``FIGURE field_1080p_block_cycles``     The same over 8,160 blocks, to one decimal
+``FIGURE field_1080p_ms``               The same at 1.188 GHz, in ms, to four decimals
+======================================  =========================================================
 
 A 1920x1080 field holds 120 by 68 blocks of 16x16, the last block row being
-cut at line 1079, so 8,160 blocks. A field job of the case covers 128
-blocks. The start and end of a job, with the first read latency and the fill
-of the projector, are therefore spread over 64 times fewer blocks than in a
-1080p field, and they are included in the figure.
+cut at line 1079, so 8,160 blocks. The ``field_1080p`` job projects all of
+them, and ``FIELD_CYCLES`` runs from the strobe to ``FIELD_DONE``, so the
+first read latency and the fill and drain of the projector are counted once
+and nothing is scaled. ``FIELD_CYCLES`` is checked against the cycles from
+the strobe to ``irq`` (section 6.4).
 
-The figures of the RTL at commit c1b9388 are given in the following table,
-from ``signoff run signoff/asw.toml --only design,bench,goals``.
+The figures of the RTL at commit 893cc50 are given in the following table,
+from ``signoff run signoff/asw.toml --only design,bench -j 2``. The goal
+follows from ``block_cycles`` and ``sad_elements``.
 
-=========================  ===========  ===========================
-Figure                     Value        Requirement
-=========================  ===========  ===========================
-``FIELD_CYCLES``           5,404        (largest of 5,404, 5,388
-                                        and 5,404)
-``field_block_cycles``     43
-``field_1080p_ms``         0.2954       0.22 planned
-``block_cycles``           190          at 12 elements
-``block_cycles_at_16``     142.5        at most 160
-=========================  ===========  ===========================
+=================================  ===========  ===========================
+Figure                             Value        Requirement
+=================================  ===========  ===========================
+``field_1080p_cycles``             341,294      (341,303 from the strobe
+                                                to ``irq``)
+``field_1080p_block_cycles``       41.8
+``field_1080p_ms``                 0.2873       0.22 planned
+``workload`` field cycles          43           (5,404 over 128 blocks)
+``block_cycles``                   190          at 12 elements
+``block_cycles_at_16``             142.5        at most 160
+=================================  ===========  ===========================
 
-3.2 Stalls and candidates under backpressure
+Before ``field_1080p`` existed, the ``workload`` run scaled its 43 cycles a
+block to 8,160 blocks and gave 0.2954 ms. That estimate rounded 42.2 cycles
+up to 43 and counted the start and end of a 128-block job 64 times, so it
+lay 0.0081 ms above the measured figure.
+
+3.2 Whole-field projection
+--------------------------
+
+The ``field_1080p`` run loads its case, builds the source plane at
+``SOURCE_BASE`` and the preload at ``DEST_BASE`` from their seeds (section
+2), and gives the memory model one readable region for the vector field,
+one for the source plane and one writable region for the field buffer. After
+the reset and the register checks it configures the block, arms the field
+job, raises the strobe and waits for ``FIELD_DONE`` with the checks of
+section 6.4. It then computes the signature of each of the 1,080 lines of
+the field buffer and compares it with ``lines.hex``, printing the first six
+lines that differ. The memory model keeps its defaults (section 4) and
+applies no backpressure. The vector field of the case is described in its
+``case.txt``.
+
+The comparison was seen to fail once. ``+corrupt_pixel=X,Y``, which no run
+of the set uses, inverts the byte of field pixel (X, Y) in the memory model
+after the job and before the comparison. The bench of commit 893cc50, run
+as the ``.cmd`` file of the ``field_1080p`` log with ``+corrupt_pixel=1000,540``
+added, ended as follows.
+
+::
+
+    NOTE: cycle 342065: field pixel (1000, 540) at 804fd5e8 inverted
+      line 540: signature e4f31f5b, lines.hex gives 0e1057f4
+    ERROR: 288018459 cycle 342065: 1080p field job: 1 of 1080 line signatures differ from lines.hex
+    test field_1080p: 1083 checks, 72 register accesses, 1 errors, 342084 clk cycles
+    BENCH FAIL
+
+3.3 Stalls and candidates under backpressure
 --------------------------------------------
 
 Each ``backpressure`` run prints the stall counters of the motion job, its
@@ -203,12 +297,14 @@ signature against those of the file and ended with ``BENCH FAIL``.
 4 Memory model
 ==============
 
-The bench's memory holds the image of ``memory.hex``. In the runs without
-backpressure it takes every address at once and returns the first beat of a
-read burst 60 ``clk`` cycles after the address handshake, then one beat a
-cycle, bursts in order. Writes are taken every cycle and each response
-follows the last beat by 8 cycles. A read of any 32-byte word outside the
-readable regions (Orangewood-ASW Interface, section 4.3) fails the run.
+The bench's memory holds the image of ``memory.hex``, and in the
+``field_1080p`` run also the two planes that the bench builds (section 2).
+In the runs without backpressure it takes every address at once and returns
+the first beat of a read burst 60 ``clk`` cycles after the address
+handshake, then one beat a cycle, bursts in order. Writes are taken every
+cycle and each response follows the last beat by 8 cycles. A read of any
+32-byte word outside the readable regions (Orangewood-ASW Interface, section
+4.3) fails the run.
 
 5 Stimulus
 ==========
@@ -228,12 +324,12 @@ Read latency        ``backpressure``          60 cycles plus a draw of 0 to 199,
 ``ARREADY`` low     ``backpressure``          30% of cycles
 No new R beat       ``backpressure``          30% of cycles
 One R gap           ``stall_phases``          150 to 270 cycles
-One R gap           ``core_reset``            3,000 cycles, ended by the reset
-``ARREADY`` low     ``core_reset``            Spells of 30 cycles until ``ARVALID`` waits with
+One R gap           ``resets``                3,000 cycles, ended by the reset
+``ARREADY`` low     ``resets``                Spells of 30 cycles until ``ARVALID`` waits with
                                               bursts owed, then until the reset
 Write READYs low    ``write_backpressure``    ``AWREADY`` and ``WREADY``, 8,180 cycles from the job
                                               start
-Write READYs low    ``core_reset``            From a write burst in a field job until the reset
+Write READYs low    ``resets``                From a write burst in a field job until the reset
 ``WREADY`` low      ``stop``                  From the job start, or a few write bursts into a field
                                               job, until 40 cycles after ``STOP``
 Error response      ``stop``                  One read beat or one write response
@@ -298,7 +394,7 @@ reset. ``irq`` may change only at a ``lite_clk`` edge.
 
 Every run reads all registers after the first reset and expects the reset
 values of the map, with ``BUILD`` giving 12, 16 or 20 elements. The
-``lite_reset`` run also checks the read-back mask of every configuration
+``resets`` run also checks the read-back mask of every configuration
 register, byte strobes, that address bits 1:0 are ignored, SLVERR with no
 effect on every read-only register, DECERR with data 0 at unmapped offsets,
 that a read meeting a write on one register returns the old value,
@@ -327,7 +423,8 @@ Events                    Exactly those of the job's outcome
                           below them
 ``FIELD_CYCLES``          The same, counted from the strobe
 Memory                    Every word of ``expected.hex`` that the job is the last
-                          to write
+                          to write, or in ``field_1080p`` the signature of every
+                          line of the field buffer (section 3.2)
 ========================  ========================================================
 
 A motion job must end within 500 cycles a block plus 20,000 cycles and a
@@ -357,6 +454,32 @@ No ``patience``             24 of 30     17 of 20  20 s and 28 s    484, 535 s
 
 The check time follows the load of the machine, which the runs shared with
 flow runs.
+
+The runs ``field_1080p`` and ``resets`` left the draw of 51 mutants and
+every verdict unchanged. The figures of ``signoff run signoff/asw.toml
+--only design,bench,coverage,mutants`` before and after them are given in
+the following table, from runs that shared the machine with two
+place-and-route runs. ``field_1080p`` reaches two lines and two branches
+that no run reached before: the carry into the upper half of a cycle
+counter, because ``FIELD_CYCLES`` passes 65,535 (``asw_job_ctrl.sv``, line
+422), and vector read bursts of 16 beats before a row end, because a vector
+row of 120 blocks is 30 beats long (``asw_vector_store.sv``, line 225).
+
+==========================  ==========================  ==========================
+Figure                      Commit 48e1074, ``-j 3``    Commit 893cc50, ``-j 2``
+==========================  ==========================  ==========================
+Lines covered               98.90% (2,429 of 2,456)     98.98% (2,431 of 2,456)
+Branches covered            97.46% (960 of 985)         97.66% (962 of 985)
+Mutants caught, general     24 of 30                    24 of 30
+Mutants caught, control     17 of 20                    17 of 20
+Bench check time            399 s                       593 s
+Coverage check time         440 s                       641 s
+Mutant check time           1,135 s                     1,576 s
+==========================  ==========================  ==========================
+
+The bench and coverage check times include a build of the bench. A
+surviving mutant passes all twelve runs, so ``field_1080p`` adds about 10 s
+of simulation to each of the nine survivors.
 
 The reasons in the following table rest on a reading of the RTL, not on a
 proof. Each covers every input sequence at 12 elements, so if they hold, no
@@ -406,7 +529,7 @@ synthesized netlist and on the final netlist, each from three random start
 states and from all ones, with cells from Liberty and no delays. All 24
 items passed, and both ``backpressure`` runs printed the same stalls (189
 and 184), count, signature and bit-exact words on the final netlist as on
-the RTL (section 3.2). The scan shift simulation of the final netlist
+the RTL (section 3.3). The scan shift simulation of the final netlist
 shifted its pattern through all eight chains (1,979 or 1,978 flip-flops
 each), and the four-state reset simulation found no unknown control output
 after reset. The comparison of the RTL with the final netlist, register by register,
@@ -415,3 +538,24 @@ runs because synthesis ties three registers to 1 (the sign-off
 configuration lists them under ``[[retimed]]``).
 Sign-off run R3, the run of release 1.0, gave the same results on its own
 netlists.
+
+The ``field_1080p`` run and the merged ``resets`` run came after R5. On the
+synthesized netlist of the current RTL (``build/asw/synth/asw_synth.v``),
+``signoff run signoff/asw.toml --only gatesim -j 2`` at commit 893cc50
+passed all twelve runs from all four starts. Its part on the final netlist
+failed because that build folder held no final database. ``field_1080p``
+gave the same ``FIELD_CYCLES`` (341,294) and line signatures on the netlist
+as on the RTL. The wall times of the synthesized netlist are given in the
+following table, from the logs of that check.
+
+============================  ======================  ======================
+Runs                          Time a start (s)        Four starts (s)
+============================  ======================  ======================
+``field_1080p``               27.5 to 33.1            118.5
+``stall_phases``              26.4 to 29.8            111.6
+All twelve                    about 97                387.8
+============================  ======================  ======================
+
+The whole check took 420 s with two runs at a time. The final netlist was
+not simulated, and its runs are estimated to take about as long, because it
+holds the same logic with scan and buffers added.

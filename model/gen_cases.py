@@ -634,8 +634,8 @@ def field_vectors(case, random):
     return entries, strays
 
 
-# Blocks of the field that leave the frame on each side, and pixels of it
-# that two or more blocks write
+# Blocks displaced past each edge of the frame, pixels that more than one
+# block writes and pixels that no block writes
 def field_geometry(case, entries):
     leaving = {"left": 0, "right": 0, "top": 0, "bottom": 0}
     writes = {}
