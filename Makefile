@@ -187,6 +187,14 @@ slew-classes: $(FINAL)
 	  SLEW_CORNER=$$corner $(OPENROAD) scripts/slew_classes.tcl > $(BUILD)/logs/slew_classes_$$corner.log 2>&1; \
 	done
 
+# Cycle profile of the field jobs of one bench run, taken outside the bench.
+# The run is the full-field one where the bench has it, else the workload.
+FIELD_TEST   ?=
+PROFILE_ARGS ?=
+.PHONY: field-profile
+field-profile:
+	python3 scripts/field_profile.py $(if $(FIELD_TEST),--test $(FIELD_TEST)) $(PROFILE_ARGS) --out build/field_profile
+
 # Placed cells by RTL unit, for the specification's size table
 .PHONY: unit-cells
 unit-cells: $(PLACE)
