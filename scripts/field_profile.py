@@ -70,25 +70,32 @@ def default_test(design):
     return "workload"
 
 
-def sources(design):
+# Design and bench come from the tree, the profile from this checkout
+def sources(design, tree, home):
     macros = [f"macros/{name}.sv" for name in design.get("macros", [])]
-    files = macros + design["files"] + design["bench"]["files"] + PROFILE_FILES
+    files = [str(tree / name) for name in macros + design["files"] + design["bench"]["files"]]
+    files += [str(home / name) for name in PROFILE_FILES]
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         fail("missing source files", missing)
     return files
 
 
-def build(design, out, jobs):
-    files = sources(design)
+def build(design, tree, home, out, jobs):
+    files = sources(design, tree, home)
     binary = out / "obj" / "field_profile"
-    newest = max(Path(name).stat().st_mtime for name in files + ["design.json", __file__])
-    if binary.is_file() and binary.stat().st_mtime > newest:
-        return binary
-    includes = [f"-I{folder}" for folder in design["bench"].get("inc", []) + design.get("inc", [])]
+    includes = [f"-I{tree / folder}" for folder in design["bench"].get("inc", []) + design.get("inc", [])]
     command = (["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--top-module", TOP, "--Mdir", str(out / "obj"),
                "-o", "field_profile"] + includes + files)
-    (out / "build.cmd").write_text(" ".join(command) + "\n")
+    text = " ".join(command) + "\n"
+
+    # A kept build serves only the same command on sources no newer than it
+    newest = max(Path(name).stat().st_mtime for name in files + [str(tree / "design.json"), __file__])
+    record = out / "build.cmd"
+    if (binary.is_file() and binary.stat().st_mtime > newest and record.is_file()
+            and record.read_text() == text):
+        return binary
+    record.write_text(text)
     log = out / "build.log"
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
@@ -97,14 +104,14 @@ def build(design, out, jobs):
     return binary
 
 
-def run(binary, design, test, extra, out):
+def run(binary, design, tree, test, extra, out):
     period = design["clocks"][0]["period_ns"]
-    command = [str(binary), f"+test={test}"] + extra + [f"+period_ns={period}"]
+    command = [str(binary.resolve()), f"+test={test}"] + extra + [f"+period_ns={period}"]
     log = out / f"{test}.log"
-    (out / f"{test}.cmd").write_text(" ".join(command) + "\n")
+    (out / f"{test}.cmd").write_text(f"cd {tree} && " + " ".join(command) + "\n")
     with open(log, "w") as handle:
         try:
-            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS, cwd=tree)
         except subprocess.TimeoutExpired:
             fail(f"the run did not finish within {RUN_SECONDS} s (log in {log})")
     return log.read_text().splitlines(), log
@@ -118,6 +125,9 @@ def parse(lines):
         match = re.match(r"field job (\d+): (\d+) cycles", line)
         if match:
             bench[int(match.group(1))] = int(match.group(2))
+        match = re.match(r"FIGURE field_1080p_cycles (\d+)", line)
+        if match:
+            bench[0] = int(match.group(1))
         if not line.startswith("PROFILE "):
             continue
         words = line.split()
@@ -251,29 +261,36 @@ def table(test, number, job, bench):
 
 
 def main():
-    os.chdir(Path(os.path.abspath(__file__)).parent.parent)
-    design = json.loads(Path("design.json").read_text())
+    home = Path(os.path.abspath(__file__)).parent.parent
+    os.chdir(home)
 
     parser = argparse.ArgumentParser(description="Cycle profile of the field jobs of one bench run")
-    parser.add_argument("--test", default=default_test(design), help="bench run, as its +test= name")
+    parser.add_argument("--test", help="bench run, as its +test= name")
     parser.add_argument("--plusarg", action="append", default=[], help="further plusarg of the run")
+    parser.add_argument("--tree", default=".", help="checkout whose design, bench and cases are run")
     parser.add_argument("--out", default="build/field_profile", help="folder for the build, logs and table")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
     arguments = parser.parse_args()
+
+    tree = Path(arguments.tree).resolve()
+    design = json.loads((tree / "design.json").read_text())
+    if arguments.test is None:
+        arguments.test = default_test(design)
 
     if arguments.test not in bench_tests(design):
         fail(f"+test={arguments.test} is not a run of the bench", bench_tests(design))
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    binary = build(design, out, arguments.jobs)
-    lines, log = run(binary, design, arguments.test, arguments.plusarg, out)
+    binary = build(design, tree, home, out, arguments.jobs)
+    lines, log = run(binary, design, tree, arguments.test, arguments.plusarg, out)
     jobs, bench, errors = parse(lines)
     problems = check(jobs, bench, errors, lines)
 
     report = []
     command = " ".join(["scripts/field_profile.py", f"--test {arguments.test}"] +
-                       [f"--plusarg {value}" for value in arguments.plusarg])
+                       [f"--plusarg {value}" for value in arguments.plusarg] +
+                       ([f"--tree {arguments.tree}"] if arguments.tree != "." else []))
     report.append(f"Made by: {command}")
     report.append("")
     for number, job in sorted(jobs.items()):
