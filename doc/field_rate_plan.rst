@@ -83,6 +83,28 @@ fill. The 36-line buffer does not hide the read latency at 17 lines in
 32 cycles (section 4). The stated cause of the open item on the field time,
 that the projector waits on source reads, does not match the profile.
 
+Two of the planned changes were tried on an uncommitted copy of the RTL, on
+the ``field_1080p`` run alone, which passed the bench each time. The results
+are given in the following table, in cycles of the field job.
+
+=============================================  ===========  ===========  ===========
+Cause                                          Release 1.1  AW ahead     AW ahead,
+                                                                         48 lines
+=============================================  ===========  ===========  ===========
+Datapath, rows, top lines                      277,440      277,440      277,440
+Source lines, request in flight                1,012        19,581       0
+Write channel                                  62,730       0            0
+Job start and end                              112          112          112
+Total (``FIELD_CYCLES``)                       341,294      297,133      277,552
+Field time                                     0.2873 ms    0.2501 ms    0.2336 ms
+=============================================  ===========  ===========  ===========
+
+Loading each row's AW one cycle ahead of its first W beat removes every
+write channel cycle. The 36-line buffer then holds the datapath for 2.40
+cycles a block, and 48 lines hold it for none. The remaining 16,320 cycles
+of top lines and 4,832 cycles of rows that write nothing are the work of
+sections 3 and 6.
+
 3 Pipeline
 ==========
 
@@ -163,8 +185,11 @@ the first chunk full, with the bench's read latency of 60 cycles, three more
 requests and the registers of both masters and of the buffer. With one cycle
 to reserve the chunk, one to register the request and about six cycles to
 pop four lines at 17 lines in 32 cycles, a chunk is held for about 75
-cycles. K chunks deliver 4K lines in that time, and 17 lines in 32 cycles
-need 4K >= 75 x 17 / 32 = 39.8, so 10 chunks are the least for the bench.
+cycles. In the trial with the AW change alone, at 17 lines in 34 cycles, the
+36-line buffer delivered 36 lines in about 77 cycles, which is this hold
+time with two more cycles to pop four lines. K chunks deliver 4K lines in
+that time, and 17 lines in 32 cycles need 4K >= 75 x 17 / 32 = 39.8, so 10
+chunks are the least for the bench.
 Twelve chunks cover a hold time of 48 x 32 / 17 = 90 cycles, which hides a
 read latency of up to 75 cycles (63 ns) at the port. This is the latency
 that the fetch unit is designed to hide (the Orangewood-ASW Block
