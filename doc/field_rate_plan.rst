@@ -29,10 +29,11 @@ testbench's full-field run and 259,314 cycles (0.2183 ms) for the worst
 vector field (section 9). The arithmetic of the datapath is unchanged, so
 every projected pixel stays bit-exact with the model.
 
-The RTL is not changed by this document. It is the plan for review, and every
-figure of the current design comes from the field profile
+This document is the plan for review, and the RTL is not changed by it.
+Every cycle count of the current design comes from the field profile
 (``make field-profile``) of the release 1.1 RTL on the testbench's
-``workload`` and ``field_1080p`` runs.
+``workload`` and ``field_1080p`` runs, and every timing figure from sign-off
+run R5. Cell counts and areas of the change are estimates.
 
 2 Measured starting point
 =========================
@@ -185,15 +186,14 @@ the first chunk full, with the bench's read latency of 60 cycles, three more
 requests and the registers of both masters and of the buffer. With one cycle
 to reserve the chunk, one to register the request and about six cycles to
 pop four lines at 17 lines in 32 cycles, a chunk is held for about 75
-cycles. In the trial with the AW change alone, at 17 lines in 34 cycles, the
-36-line buffer delivered 36 lines in about 77 cycles, which is this hold
-time with two more cycles to pop four lines. K chunks deliver 4K lines in
-that time, and 17 lines in 32 cycles need 4K >= 75 x 17 / 32 = 39.8, so 10
-chunks are the least for the bench.
-Twelve chunks cover a hold time of 48 x 32 / 17 = 90 cycles, which hides a
-read latency of up to 75 cycles (63 ns) at the port. This is the latency
-that the fetch unit is designed to hide (the Orangewood-ASW Block
-Specification, section 4.4).
+cycles. K chunks deliver 4K lines in that time, and 17 lines in 32 cycles
+need 4K >= 75 x 17 / 32 = 39.8, so 10 chunks are the least for the bench.
+In the trial with the AW change alone, at 17 lines in 34 cycles, the 36-line
+buffer delivered 36 lines in about 77 cycles, which is the same hold time
+with two more cycles to pop four lines. Twelve chunks cover a hold time of
+48 x 32 / 17 = 90 cycles, which hides a read latency of up to 75 cycles
+(63 ns) at the port. This is the latency that the fetch unit is designed to
+hide (the Orangewood-ASW Block Specification, section 4.4).
 
 A block fetches 17 lines, or, in a block row that the frame's last line cuts,
 the lines of the rows inside plus one: 9 lines in the last block row of a
