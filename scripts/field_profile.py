@@ -12,6 +12,7 @@ import sys
 from pathlib import Path
 
 TOP = "asw_field_profile"
+FULL_FIELD_TEST = "field_1080p"
 PROFILE_FILES = ["tests/reset_x/asw_icg_model.sv", "scripts/field_profile.sv"]
 BUILD_SECONDS = 1800
 RUN_SECONDS = 3600
@@ -62,11 +63,10 @@ def bench_tests(design):
     return names
 
 
-# The full-field run once the bench has one, else the workload
+# The full-field run where the bench has it, else the workload
 def default_test(design):
-    for name in bench_tests(design):
-        if "1080" in name or "full_field" in name:
-            return name
+    if FULL_FIELD_TEST in bench_tests(design):
+        return FULL_FIELD_TEST
     return "workload"
 
 
@@ -303,8 +303,8 @@ def main():
 
     if problems:
         fail(f"field profile of +test={arguments.test} (log in {log})", problems)
-    print(f"PASS  {len(jobs)} field jobs of +test={arguments.test} profiled, every total equals FIELD_CYCLES "
-          f"(table in {path})")
+    print(f"PASS  field profile of +test={arguments.test}: every total of {len(jobs)} field job(s) equals "
+          f"FIELD_CYCLES (table in {path})")
 
 
 if __name__ == "__main__":
