@@ -300,14 +300,87 @@ The extrapolator scales both components by the field's time ratio and rounds
 half to even to quarter pixels. The projector reads the 17x17 source window
 of each block, shifts it bilinearly by the quarter-pixel fraction, and writes
 the 16x16 block at its displaced address, 8 pixels a cycle. A displaced row
-spans at most two 32-byte beats, so a block takes at most 32 beats, and a
-1920x1080 field of 8,160 blocks takes about 261,000 cycles (0.22 ms) at 32
-cycles a block. The projector reads one single beat for each of the 17
-window lines of a block and holds 36 lines in flight to hide the read
-latency. Its datapath takes 34 cycles a block, and with the bench's read
-latency of 60 cycles it takes 36.6, so a 1080p field takes about 299,000
-cycles (0.25 ms) against the 0.22 ms planned. The extrapolator saturates its
-results to 16 bits, which no legal frame size reaches.
+spans at most two 32-byte beats, so a block takes at most 32 beats. The
+projector reads one single beat for each of the 17 window lines of a block
+and holds 36 lines to hide the read latency. Its datapath takes 34 cycles a
+block, two of them for window line 0, which only feeds the line-above
+register. The extrapolator saturates its results to 16 bits, which no legal
+frame size reaches.
+
+The block is sized for a NoC stop that returns the first R beat of a burst
+60 clk cycles after its address handshake and a write response 8 cycles
+after the burst's last W beat. The testbench's memory model uses these
+latencies.
+
+5.1 Field projection time
+-------------------------
+
+At 8 pixels a cycle a block of 16 rows takes 32 cycles, so a 1920x1080 field
+of 8,160 blocks takes 261,120 cycles, and 0.22 ms at 1.188 GHz is 261,360
+cycles. The testbench run ``field_1080p`` projects a whole 1920x1080 field
+as one field job, with no backpressure. It takes 341,294 cycles (41.8 a
+block, 0.2873 ms), read from ``FIELD_CYCLES``. The field profile
+(``make field-profile``), a trace of the same run taken outside the
+testbench, puts each of its cycles into one cause, as given in the following
+table.
+
+=============================================  ========  ==========
+Cause                                          Cycles    Per block
+=============================================  ========  ==========
+Datapath, output rows that write               256,288   31.41
+Datapath, output rows that write nothing       4,832     0.59
+Datapath, top window line                      16,320    2.00
+Source lines, request in flight                1,012     0.12
+Write channel, W or AW register held           62,730    7.69
+Block vector (read, extrapolation, address)    0         0
+Job start and end                              112       0.01
+Total (``FIELD_CYCLES``)                       341,294   41.83
+=============================================  ========  ==========
+
+The write channel holds the datapath for one cycle on each row that spans
+two beats, because the projector loads a row's address and its first beat
+in the same cycle and the write master sends a first beat only in the cycle
+after its address. These stalls fall mid-block (58,822 cycles) and at block
+turns (3,908). The waits for source lines fall mid-block (793), at block
+turns (109) and at block-row turns (110). The change that removes the
+write channel cycles, line 0 and the rows that write nothing is given in the
+Orangewood-ASW Field Rate Plan.
+
+5.2 Full-field test
+-------------------
+
+The vector field of run ``field_1080p`` resembles the search's output on a
+real scene and is made by the reference model. The whole frame pans by
+(+7, -2) pixels, and the objects in the following table move against it.
+199 stray blocks (2.5%, drawn with seed 7) take any vector within the
+search's reach of +-38 pixels, as occlusions and flat areas give. A later
+row of the table is drawn over an earlier one, and stray blocks over both.
+Each entry holds dx and dy as 4 times the forward motion in whole pixels, a
+cost of 200 to 600 for the pan, 600 to 1,500 for an object and 4,000 to
+16,000 for a stray block, and zero in bits 63:48.
+
+==========  ===========  ========  ===============  ==============
+Object      First block  Blocks    Motion (pixels)  dx, dy
+==========  ===========  ========  ===============  ==============
+pan         (0, 0)       120 x 68  (+7, -2)         +28, -8
+left        (0, 8)       5 x 12    (-38, +4)        -152, +16
+top         (44, 0)      16 x 4    (+5, -38)        +20, -152
+static      (100, 4)     10 x 3    (0, 0)           0, 0
+right       (112, 24)    8 x 12    (+38, -7)        +152, -28
+crossing    (60, 36)     12 x 12   (+27, +19)       +108, +76
+converging  (74, 38)     6 x 8     (-33, +12)       -132, +48
+bottom      (16, 60)     16 x 8    (-11, +38)       -44, +152
+rising      (84, 62)     12 x 6    (+9, -26)        +36, -104
+==========  ===========  ========  ===============  ==============
+
+``TIME_RATIO`` is 21845 (about 2/3), so most scaled vectors carry a
+quarter-pixel fraction. At that ratio 23 blocks are displaced past the left
+edge, 79 past the right, 134 past the top and 48 past the bottom, 54,984
+pixels are written by more than one block, and 86,830 are written by none
+and keep the preload. The source plane and the preload are formula planes,
+in which pixel (x, y) is the top byte of lowbias32(seed XOR (y << 16 | x)),
+with seeds 5EED0001h and 5EED0002h. The testbench builds both and compares
+the FNV-1a signature of each of the 1,080 written lines with the model's.
 
 6 Memories
 ==========

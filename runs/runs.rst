@@ -107,3 +107,25 @@ stage's reroute, sign-off run of release 1.1).
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
 break.
+
+3 Testbench and profile runs
+============================
+
+Runs of the testbench and of the field profile that gave a figure of the
+documents are listed in the following table. Their RTL is that of
+release 1.1 (c9b3710), which these runs did not change.
+
+===  ===========================================  ===========================================
+Run  What was run                                 Result
+===  ===========================================  ===========================================
+F1   ``signoff run signoff/asw.toml --only        All twelve runs pass. ``field_1080p``:
+     design,bench`` at 893cc50, and the gate-     ``FIELD_CYCLES`` 341,294 (41.8 a block,
+     level check on the synthesized netlist       0.2873 ms). RTL time of the twelve runs
+                                                  24.6 to 29.7 s, of ``field_1080p`` 8.8 to
+                                                  10.9 s. Synthesized netlist: 27.5 to
+                                                  33.1 s a start for ``field_1080p``
+F2   ``make field-profile`` on the bench and      Every cycle of the job in one cause, total
+     case of 893cc50 (``runs/field_profile_       equal to ``FIELD_CYCLES``. 7.69 cycles a
+     1080p.txt``) and on ``workload``             block on the write channel, 2.00 on the top
+     (``runs/field_profile_workload.txt``)        window line
+===  ===========================================  ===========================================
