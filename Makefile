@@ -171,6 +171,13 @@ check-views: views
 check-final: $(FINAL)
 	python3 scripts/check_final.py --build $(BUILD)
 
+# Wires of the ECO stage against the routed database: a clock net that no
+# ECO pass touched must keep its wires
+.PHONY: check-eco-wires
+check-eco-wires: $(ECO)
+	openroad -python -no_init scripts/compare_wires.py $(ROUTE) $(ECO) \
+	  --touched $(wildcard $(BUILD)/eco/touched_*.txt)
+
 # Routed estimates against extraction, net by net and by layer
 .PHONY: rc-correlation
 rc-correlation: $(FINAL)

@@ -160,6 +160,36 @@ foreach vt {L R SL} {
   }
 }
 
+proc write_text {path text} {
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# Names of every net of the clock network, sinks' nets excluded
+proc clock_net_names {} {
+  set names {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set names [$net getName] 1
+  }
+  return $names
+}
+
+# The database terminal of a pin named as the router names it
+proc find_iterm {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+}
+
 proc repair_pass {pass spef} {
   global block fill_cells
   remove_fillers
@@ -205,13 +235,54 @@ proc repair_pass {pass spef} {
   set_case_analysis 0 [get_ports scan_en]
   log_step "repair_hold $pass"
 
-  # Every cell may move in legalization, because the design is routed
-  # again below. With the unchanged cells locked, the buffers that repair
-  # put into full rows found no site (DPL-0036 on R3's database). Where the
-  # crossbar is full, cells may move further than the legalizer's default.
+  # Legalization keeps the clock tree where it is: every cell that drives
+  # a clock net (tree buffers, delay buffers and clock gates) stays fixed,
+  # so that a clock net is touched only where the repair changed one of its
+  # pins. In run R5 legalization moved a leaf buffer by one row, its trunk
+  # net was routed again and came out 10 ps faster. Cells that the pass left
+  # unchanged are held too, so that only new and resized cells look for
+  # sites (the core is under 60% placed); should that find no site for one,
+  # the other cells are freed again and may move, the clock tree still held.
+  set clock_nets [clock_net_names]
+  set clock_cells {}
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set held {}
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set status $name [$inst getPlacementStatus]
+    if {[dict exists $clock_cells $name]} {
+      $inst setPlacementStatus FIRM
+    } elseif {[dict exists $placed $name]
+              && [footprint [[$inst getMaster] getName]] eq [footprint [lindex [dict get $placed $name] 0]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts [format "ECO pass %d: %d clock tree cells and %d unchanged cells held in legalization" \
+    $pass [dict size $clock_cells] [llength $held]]
   if {[catch {detailed_placement} message]} {
-    puts "Legalization with the default displacement: $message"
-    detailed_placement -max_displacement {60 40}
+    puts "Legalization of the new and resized cells alone: $message"
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  dict for {name was} $status {
+    [$block findInst $name] setPlacementStatus $was
   }
   log_step "legalization $pass"
 
@@ -229,6 +300,7 @@ proc repair_pass {pass spef} {
   }
   set added 0
   set moved 0
+  set shifted {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name]} {
@@ -239,6 +311,12 @@ proc repair_pass {pass spef} {
     if {[footprint [[$inst getMaster] getName]] ne [footprint $master]
         || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
       incr moved
+      if {[$inst getLocation] ne $location} {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        lappend shifted [format "%-60s %-24s %8.3f %8.3f" $name [[$inst getMaster] getName] \
+          [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -249,6 +327,17 @@ proc repair_pass {pass spef} {
   }
   puts [format "ECO pass %d: %d cells added, %d moved or reshaped, %d nets touched" \
     $pass $added $moved [dict size $touched]]
+  puts [format "ECO pass %d: %d cells moved by legalization" $pass [llength $shifted]]
+  write_text [stage_report eco moved_$pass.rpt] \
+    "Cells that ECO pass $pass moved (cell, master, dx and dy in um)\n\n[join $shifted \n]\n"
+  set touched_clocks {}
+  foreach name [dict keys $touched] {
+    if {[dict exists $clock_nets $name]} {
+      lappend touched_clocks $name
+    }
+  }
+  puts [format "ECO pass %d: %d clock nets touched: %s" $pass [llength $touched_clocks] \
+    [lrange [lsort $touched_clocks] 0 19]]
   global_route -end_incremental -congestion_report_file [stage_report eco congestion_$pass.rpt]
   log_step "incremental_route $pass"
 
@@ -256,48 +345,85 @@ proc repair_pass {pass spef} {
   check_placement -verbose
   connect_supplies
 
-  # Rerouting only the touched nets stopped with DRT-1231 (a pin without an
-  # access point) on scan-enable pins of cells that the ECO had not touched
-  # (run K4), and its pin access and first pass cover the whole die anyway.
-  # Every signal net therefore loses its wires and is routed again, along
-  # the global routes that the routed database keeps for untouched nets and
-  # that the incremental global route above made for touched ones. A new
-  # global route of the whole design here moved the crossbar's write-data
-  # paths from +0.3 to -37.5 ps at SS in run R4. Clock nets that the pass
-  # did not touch keep their wires: rerouted, one trunk net of the clk tree
-  # came out 10.6 ps faster at SS in run T3, which took a write-port
-  # register's capture clock and its setup slack with it.
-  set clock_nets {}
-  foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-  }
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
+  # Only the touched nets lose their wires and are routed again, along the
+  # global routes that the incremental global route above made for them.
+  # The router still rips up a few untouched neighbours to clear its
+  # violations (eight clock nets in run E1). A route that stops on a pin
+  # without an access point (DRT-1231, met on scan-enable pins of untouched
+  # cells in runs K4 and E2) writes the stopped pins to the log and the
+  # database as it was to eco/, frees the stopped pins' nets and runs again
+  # once. Should it stop a second time, every
+  # signal net loses its wires and the whole design is routed again along
+  # the kept global routes, the untouched clock nets still keeping theirs.
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set name [$net getName]
-    if {[dict exists $clock_nets $name] && ![dict exists $touched $name]} {
-      incr kept
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
   }
-  puts "ECO pass $pass: $kept clock nets keep their wires"
+  puts "ECO pass $pass: [dict size $touched] touched nets routed again"
 
   set route_options [list -output_drc [stage_report eco route_drc_$pass.rpt] \
     -output_maze [stage_report eco maze_$pass.log] -drc_report_iter_step 5 -verbose 1]
-  if {[catch {detailed_route {*}$route_options} message]} {
-    # Should the kept clock wires leave a pin without access, the clock
-    # nets are routed again as well
-    puts "Detailed route with the clock wires kept: $message"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    puts "ECO pass $pass, route attempt $attempt stopped: $message"
+    set stuck {}
+    foreach {line pin_name} [regexp -all -inline -line \
+                               {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [find_iterm $pin_name]
+      if {$iterm eq "NULL"} {
+        puts "  stopped pin $pin_name: not found in the database"
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set net [$iterm getNet]
+      set moved_cell [expr {[dict exists $placed $name]
+        && [lindex [dict get $placed $name] 1] ne [$inst getLocation]}]
+      puts [format "  stopped pin %s: cell %s at %s, %s, net %s, %s" $pin_name \
+        [[$inst getMaster] getName] [$inst getLocation] \
+        [expr {$moved_cell ? "moved by legalization" : "not moved"}] \
+        [expr {$net eq "NULL" ? "none" : [$net getName]}] \
+        [expr {$net ne "NULL" && [dict exists $touched [$net getName]] ? "touched" : "untouched"}]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set stuck [$net getName] $net
       }
     }
-    detailed_route {*}$route_options
+    if {![dict size $stuck]} {
+      error "ECO pass $pass: detailed routing stopped: $message"
+    }
+    write_db [file join [file dirname [stage_db eco]] asw_eco_stop_${pass}_$attempt.odb]
+    if {$attempt < 2} {
+      foreach net [dict values $stuck] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] $net
+      }
+      puts "ECO pass $pass, route attempt $attempt: [dict size $stuck] stopped nets routed again"
+    } else {
+      set kept 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        if {[dict exists $clock_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+          incr kept
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO pass $pass: every signal net routed again, $kept clock nets keep their wires"
+      detailed_route {*}$route_options
+      break
+    }
   }
+  write_text [stage_report eco touched_$pass.txt] "[join [lsort [dict keys $touched]] \n]\n"
   log_step "detailed_route $pass"
   if {![design_is_routed]} {
     error "ECO pass $pass left unrouted nets"

@@ -40,10 +40,12 @@ global_route -start_incremental
 # Slew on routed estimates. The crossbar's bank word registers drive 50 to
 # 80 um to the SAD elements, and an x1 scan flop leaves those edges over the
 # limit. Scan flops are kept out of mapping, so repair may size them here.
+# Extracted slew ran up to 23% over these estimates on R4's routed database,
+# hence the 25% margin (run G1).
 set scan_flop_sizes [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 unset_dont_use $scan_flop_sizes
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $scan_flop_sizes
 log_step repair_design

@@ -37,6 +37,7 @@ own final      python3 scripts/check_final.py --build "$build"
 own scan-shift python3 scripts/check_scan_shift.py "$build/final/asw_final.odb" --work build/scanshift-final
 own reset-x    python3 scripts/check_reset_x.py --out "$build/reset_x"
 own views      make check-views
+own eco-wires  make check-eco-wires
 
 if [ -n "$failed" ]; then
   echo "make signoff: failed:$failed"
