@@ -81,6 +81,14 @@ R4   R4 database            12   ECO pass 1    -37.5     -130.7      -2    0    
 T3   R4 routed database,    12   ECO pass 1    -8.4      -8.4        -1    0         0    --      --          --
      ECO bf5251e
 R5   c9b3710, fresh clone   12   sign-off      +13.9     0           +6.6  0         0    74,417  11,642.9    63.2%
+E1   R5 routed database,    12   ECO pass 1    +18.1     0           +4.5  0         0    --      --          --
+     ECO of this job
+G1   R5 clock-tree          12   routed        -11.9     -28.1       -6.4  0         0    --      11,707.6    --
+     database, slew
+     margin 25%
+E2   G1 routed database     12   ECO pass 1    +18.5     0           +7.7  0         0    --      --          --
+E3   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
+     clock nets held             stopped
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -101,8 +109,10 @@ P2 (first placements), P3 and P4 (synthesis mapping and repair), P5 and P6
 (hold at the clock tree), R1 (first routed design and sign-off run), C9
 to G12 (closing after the first sign-off), R2 and C13 (sign-off run of
 the frozen RTL), K1 to K4 (closing after R2), R3 (sign-off run of
-release 1.0), T1, T2 and R4 (slew and clock skew) and T3 and R5 (the ECO
-stage's reroute, sign-off run of release 1.1).
+release 1.0), T1, T2 and R4 (slew and clock skew), T3 and R5 (the ECO
+stage's reroute, sign-off run of release 1.1) and E1 to E5, G1, H1 and H2
+(the ECO stage's held clock tree and touched-net route, and the slew margin
+at global route).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not

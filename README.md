@@ -164,15 +164,25 @@ and `make gds`, each saving its database under `build/asw/`. A stage is
 rebuilt when the content of its sources changes. The stages from placement
 on run on eight threads whatever `NUM_CORES` says, because their results
 depend on the thread count. The ECO stage balances the clock tree by cell
-flavour on the extracted parasitics of the routed design, repairs slew,
-capacitance, setup and hold, and routes every signal net again along the
-kept global routes, with the clock nets that a pass did not touch keeping
-their wires, in up to three passes that stop when nothing new fails (run
-records K1 to K4, T1, T2 and R4, T3 and R5). `make unit-cells` counts
+flavour on the extracted parasitics of the routed design and repairs slew,
+capacitance, setup and hold. Its legalization holds every clock tree cell
+and, where the new cells find sites, every unchanged cell. Only the nets
+that the pass touched lose their wires and are routed again along the kept
+global routes. A route that stops on a pin without an access point frees
+that pin's net and runs again once before the whole design is routed
+again. Up to three passes run and stop when nothing new fails (run records
+K1 to K4, T1, T2 and R4, T3 and R5, E1 to E5). The router still moves a few
+untouched nets while it clears its violations, clock nets among them, so
+`make check-eco-wires`, which compares the wires of the ECO database with
+the routed one and fails when a clock net that no pass touched has changed,
+fails on runs E1 and E2 (a pending item). `make unit-cells` counts
 the placed cells by RTL unit, `make rc-correlation` compares the routed
 estimates with extraction net by net, and `make clock-branches` and
 `make slew-classes` report the `clk` sink arrivals by branch and the slew
 misses by driver class of the final database at SS and FF.
+`make field-profile` runs the testbench's `field_1080p` run inside a wrapper
+that counts every cycle of the field job by cause, outside the testbench,
+and fails unless the causes add up to `FIELD_CYCLES`.
 
 `make signoff` builds every stage to the GDS, runs
 `signoff run signoff/asw.toml` (every check, both modes, all corners), the
