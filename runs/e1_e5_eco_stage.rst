@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================================
-Runs E1 to E4, G1, H1 and H2: the ECO stage reworked
+Runs E1 to E5, G1, H1 and H2: the ECO stage reworked
 =====================================================
 
 1 Starting point
@@ -21,7 +21,7 @@ shows 144 clock nets and 52,019 signal nets with changed wires.
 
 The runs below start from R5's own databases, which its build folder still
 held: the clock-tree database for G1 and the routed database for E1, E3,
-H1 and H2. They were made by R5 from the files of c9b3710, and the stage
+E5, H1 and H2. They were made by R5 from the files of c9b3710, and the stage
 digests in the copied build folder equal those of c9b3710, whose flow files
 up to the routed database are unchanged since. Every run used eight
 threads, except H2 (six).
@@ -221,9 +221,12 @@ routes had lost their mark of reaching a pin::
 The held nets' global routes are now restored with their pin and jumper
 marks, which a probe on R5's routed database showed equal to the originals
 for that net (17 routes). E4, the same stage on G1's routed database, was
-stopped before its route when E3 failed. A repeat of E3 with the fix (E5)
-was started, and the committed ECO stage stays E1's until such a run shows
-that the held clock nets route clean.
+stopped before its route when E3 failed. E5 repeated E3 with the restored
+marks and stopped in the same two places, with the same
+``Pin ... not covered by guide`` warnings for the released net, so the
+cause lies elsewhere, perhaps in what the router keeps of a net between two
+calls in one session. It was not found in this job, and the committed ECO
+stage is E1's.
 
 7 What is left
 ==============
@@ -234,8 +237,8 @@ where the route stopped (E2). What is left is given below.
 
 - The router moves untouched nets while it clears its violations, eight
   clock nets in E1 and four in E2, so ``make check-eco-wires`` fails on
-  both. Holding the clock nets as special nets stopped in H1 and E3. The
-  item stands in the pending list as ``eco_clock_wires``.
+  both. Holding the clock nets as special nets stopped in H1, E3 and E5.
+  The item stands in the pending list as ``eco_clock_wires``.
 - A kept wire that enters a pin away from its access points stops the route
   (E2). Freeing the net and routing again costs another pin access of about
   12 minutes.

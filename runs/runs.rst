@@ -89,6 +89,8 @@ G1   R5 clock-tree          12   routed        -11.9     -28.1       -6.4  0    
 E2   G1 routed database     12   ECO pass 1    +18.5     0           +7.7  0         0    --      --          --
 E3   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
      clock nets held             stopped
+E5   as E3, global routes   12   ECO, route    --        --          --    --        --   --      --          --
+     restored with marks         stopped
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
