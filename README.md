@@ -52,6 +52,12 @@ projector one cycle on every row of two beats, and on the top window line of
 each block. The change that reaches 0.22 ms is planned in
 `doc/field_rate_plan.rst` and not yet made.
 
+Since release 1.1 the flow has a reworked ECO stage and a larger slew margin
+at global route (runs E1 to E5 and G1), which no sign-off run has used yet.
+Its detailed route still moves a few clock nets that the ECO did not touch,
+so the wire check that `make signoff` now runs fails, and the item
+`eco_clock_wires` stands in `signoff/pending`.
+
 Release 1.0 (commit db786ad, sign-off run R3, record
 `runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
 SS, the core clock skew was 105.8 ps at SS against 80 ps, and the mutant
