@@ -91,6 +91,9 @@ E3   R5 routed database,    12   ECO, route    --        --          --    --   
      clock nets held             stopped
 E5   as E3, global routes   12   ECO, route    --        --          --    --        --   --      --          --
      restored with marks         stopped
+E6   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
+     every untouched net         not ended
+     held in a scratch route
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -114,7 +117,8 @@ the frozen RTL), K1 to K4 (closing after R2), R3 (sign-off run of
 release 1.0), T1, T2 and R4 (slew and clock skew), T3 and R5 (the ECO
 stage's reroute, sign-off run of release 1.1) and E1 to E5, G1, H1 and H2
 (the ECO stage's held clock tree and touched-net route, and the slew margin
-at global route).
+at global route), and E6 (the touched nets routed with every other net
+held, record `runs/e6_eco_held_route.rst`).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not

@@ -57,6 +57,10 @@ at global route (runs E1 to E5 and G1), which no sign-off run has used yet.
 Its detailed route still moves a few clock nets that the ECO did not touch,
 so the wire check that `make signoff` now runs fails, and the item
 `eco_clock_wires` stands in `signoff/pending`.
+A route of the touched nets with every other net held as a special net, in
+a scratch session (`scripts/eco_held_route.tcl` and
+`scripts/eco_copy_wires.tcl`, run E6), is not part of the flow: its first
+attempt on R5's database still had 50 violations when the run had to stop.
 
 Release 1.0 (commit db786ad, sign-off run R3, record
 `runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
