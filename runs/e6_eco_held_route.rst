@@ -43,7 +43,7 @@ a touched net and a held net, for example::
         srcs: net:_28154_ net:net12701
         bbox = (117.1030, 104.2560) - (117.1710, 104.2740) on Layer M2
 
-The run was still in its first attempt when the session had to land, so
+The run was stopped in its first attempt, so
 no held net was freed, no wire was copied back into the ECO database, and
 make check-eco-wires was not run on it. The cause of the shorts was not
 read further.

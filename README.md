@@ -60,7 +60,7 @@ so the wire check that `make signoff` now runs fails, and the item
 A route of the touched nets with every other net held as a special net, in
 a scratch session (`scripts/eco_held_route.tcl` and
 `scripts/eco_copy_wires.tcl`, run E6), is not part of the flow: its first
-attempt on R5's database still had 50 violations when the run had to stop.
+attempt on R5's database still had 50 violations when it was stopped.
 
 Release 1.0 (commit db786ad, sign-off run R3, record
 `runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
