@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Not part of the flow yet: tried in run E6 (record of runs E6), where its
-# first attempt did not end clean in the session's time.
+# first attempt had not ended clean when it was stopped.
 #
 # A scratch session for the ECO stage. It reads the pass's DEF (the repaired,
 # legalized and filled design, with the wires of the nets to route already
