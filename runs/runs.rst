@@ -94,6 +94,9 @@ E5   as E3, global routes   12   ECO, route    --        --          --    --   
 E6   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
      every untouched net         not ended
      held in a scratch route
+E7   R5 routed database     12   ECO, route    --        --          --    --        --   --      --          --
+     rebuilt, held route,        not ended
+     clock wires cleared
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -118,7 +121,9 @@ release 1.0), T1, T2 and R4 (slew and clock skew), T3 and R5 (the ECO
 stage's reroute, sign-off run of release 1.1) and E1 to E5, G1, H1 and H2
 (the ECO stage's held clock tree and touched-net route, and the slew margin
 at global route), and E6 (the touched nets routed with every other net
-held, record `runs/e6_eco_held_route.rst`).
+held, record `runs/e6_eco_held_route.rst`), and E7 (the same held route
+with new cells moved off clock wires and the wires on their pins freed,
+record `runs/e7_eco_held_route.rst`).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
