@@ -6,6 +6,7 @@ set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/skew.tcl
+source flow/eco_wires.tcl
 open_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -190,6 +191,505 @@ proc find_iterm {pin_name} {
   return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
 }
 
+# Count of the violations in a router report, the nets that they name and
+# their boxes (dbu)
+proc report_violations {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set names {}
+  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {[string match net:* $src]} {
+        dict set names [string range $src 4 end] 1
+      }
+    }
+  }
+  set boxes {}
+  set number {(-?[0-9.]+)}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline -line \
+      "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    lappend boxes [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+                     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
+  set count [regexp -all {violation type:} $text]
+  if {[llength $boxes] != $count} {
+    error "router report $report: $count violations but [llength $boxes] boxes read"
+  }
+  return [list $count [dict keys $names] $boxes]
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Signal nets with wire shapes within a distance (um) of any of the boxes
+# (dbu), nets in skip left out; with layers, only shapes on those layers
+# and vias from them count
+proc nets_near_boxes {boxes distance skip {layers {}}} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $distance]
+  set bin [ord::microns_to_dbu 2.0]
+  set grid {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend grid $i,$j $area
+      }
+    }
+  }
+  set near {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    set hit 0
+    while {!$hit && [odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {!$hit && [odb::dbWirePathItr_getNextShape $itr $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[llength $layers]} {
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$shape getTechLayer] getName]
+          }
+          if {$layer ni $layers} {
+            continue
+          }
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set i [expr {$sx0 / $bin}]} {!$hit && $i <= $sx1 / $bin} {incr i} {
+          for {set j [expr {$sy0 / $bin}]} {!$hit && $j <= $sy1 / $bin} {incr j} {
+            if {![dict exists $grid $i,$j]} {
+              continue
+            }
+            foreach area [dict get $grid $i,$j] {
+              lassign $area x0 y0 x1 y1
+              if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend near [$net getName]
+    }
+  }
+  odb::delete_dbWirePathShape $piece
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $itr
+  return $near
+}
+
+# Boxes (dbu) of the clock nets' shapes on M1 and M2 and of their vias from
+# M1 and M2, binned by 1 um
+proc clock_shape_grid {clock_nets} {
+  set block [ord::get_db_block]
+  set bin [ord::microns_to_dbu 1.0]
+  set grid {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+          for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+            dict lappend grid $i,$j $box
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $piece
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $itr
+  return $grid
+}
+
+# Boxes (dbu) of a cell's signal pins other than clock pins, widened by
+# 30 nm each side in x, where an access via lands
+proc pin_areas {inst} {
+  set margin [ord::microns_to_dbu 0.03]
+  set areas {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [$box yMin] \
+                     [expr {[$box xMax] + $margin}] [$box yMax]]
+  }
+  return $areas
+}
+
+proc boxes_hit_grid {areas grid} {
+  set bin [ord::microns_to_dbu 1.0]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {![dict exists $grid $i,$j]} {
+          continue
+        }
+        foreach box [dict get $grid $i,$j] {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# New and reshaped cells whose signal pins lie under a clock net's M1 or M2
+# wires or vias move to the nearest free sites, within 10 um and two rows,
+# where none do. In run E7 the access vias of twelve new hold buffers could
+# land only on held clock wires, and the router of the stage's own session
+# moved those clock wires instead (run E1). The pass's own cells only: an
+# unchanged cell stays.
+proc clear_eco_cells {pass names clock_nets} {
+  set block [ord::get_db_block]
+  set grid [clock_shape_grid $clock_nets]
+  set blocked {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [boxes_hit_grid [pin_areas $inst] $grid]} {
+      lappend blocked $inst
+    }
+  }
+  if {![llength $blocked]} {
+    puts "ECO pass $pass: no new or reshaped cell has a pin under a clock wire"
+    return 0
+  }
+  # Rows by their y, and the cells in each row as x spans
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [list $x [expr {$x + [$row getSiteCount] * [$row getSpacing]}] \
+                        [$row getSpacing] [$row getOrient]]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend spans $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set reach [ord::microns_to_dbu 10.0]
+  set moved 0
+  foreach inst $blocked {
+    set name [$inst getName]
+    lassign [$inst getLocation] x0 y0
+    set orient0 [$inst getOrient]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set best {}
+    foreach dy {0 1 -1 2 -2} {
+      set y [expr {[$box yMin] + $dy * $row_height}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      lassign [dict get $rows $y] row_x0 row_x1 step orient
+      for {set k 0} {$k <= $reach / $step} {incr k} {
+        foreach sign {1 -1} {
+          set x [expr {$x0 + $sign * $k * $step}]
+          set x [expr {$row_x0 + (($x - $row_x0) / $step) * $step}]
+          set cost [expr {abs($x - $x0) + abs($dy) * $row_height}]
+          if {$best ne "" && $cost >= [lindex $best 0]} {
+            continue
+          }
+          if {$x < $row_x0 || $x + $width > $row_x1} {
+            continue
+          }
+          set free 1
+          foreach span [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] {
+            lassign $span sx0 sx1 other
+            if {$other ne $name && $sx1 > $x && $sx0 < $x + $width} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} {
+            continue
+          }
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          set clear [expr {![boxes_hit_grid [pin_areas $inst] $grid]}]
+          $inst setOrient $orient0
+          $inst setLocation $x0 $y0
+          if {$clear} {
+            set best [list $cost $x $y $orient]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "  cell $name: no free site within reach keeps its pins off the clock wires"
+      continue
+    }
+    lassign $best cost x y orient
+    # The spans of the rows that it leaves and enters
+    for {set row_y [$box yMin]} {$row_y < [$box yMax]} {incr row_y $row_height} {
+      set kept {}
+      foreach span [dict get $spans $row_y] {
+        if {[lindex $span 2] ne $name} {
+          lappend kept $span
+        }
+      }
+      dict set spans $row_y $kept
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    for {set row_y [$box yMin]} {$row_y < [$box yMax]} {incr row_y $row_height} {
+      dict lappend spans $row_y [list [$box xMin] [$box xMax] $name]
+    }
+    incr moved
+    puts [format "  cell %s moved off clock wires by %.3f um, %.3f um" $name \
+      [ord::dbu_to_microns [expr {$x - $x0}]] [ord::dbu_to_microns [expr {$y - $y0}]]]
+  }
+  puts "ECO pass $pass: [llength $blocked] new or reshaped cells with pins under clock wires, $moved moved"
+  return $moved
+}
+
+# The touched nets routed in scratch sessions with every other net held, at
+# most five attempts; returns the held nets that had to be freed, or
+# "failed"
+proc held_route {pass touched clock_nets eco_cells} {
+  global threads eco_dir
+  set dir $eco_dir/route_$pass
+  file delete -force $dir
+  file mkdir $dir
+  write_def $dir/in.def
+  # The held signal nets whose M1 or M2 wires or vias lie on the pins of the
+  # pass's own cells are freed from the start: new cells sit in free sites
+  # under wires that the router would otherwise have to move (40 of run
+  # E7's 64 violations after five iterations were of this kind)
+  set block [ord::get_db_block]
+  set areas {}
+  foreach name $eco_cells {
+    lappend areas {*}[pin_areas [$block findInst $name]]
+  }
+  set freed {}
+  foreach name [nets_near_boxes $areas 0.0 [dict merge $touched $clock_nets] {M1 M2}] {
+    dict set freed $name 1
+  }
+  puts "ECO pass $pass: [dict size $freed] held nets with wires on the pins of [llength $eco_cells] new, reshaped or moved cells freed"
+  set attempts 5
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set work $dir/attempt_$attempt
+    file mkdir $work
+    file link -symbolic $work/in.def ../in.def
+    set names [lsort [concat [dict keys $touched] [dict keys $freed]]]
+    write_text $work/route_nets.txt "[join $names \n]\n"
+    set settings [list ECO_ROUTE_DIR=$work NUM_CORES=$threads]
+    lappend settings ECO_ROUTE_END_ITER=[expr {$attempt == 1 ? 5 : 20}]
+    set start [clock seconds]
+    if {[catch {exec env {*}$settings openroad -no_init -exit flow/eco_route.tcl \
+                  > $work/route.log 2>@1} message]} {
+      puts "ECO pass $pass, held route attempt $attempt: the scratch session failed: $message"
+      return failed
+    }
+    set in [open $work/status.txt]
+    set status [string trim [read $in]]
+    close $in
+    set in [open $work/held.txt]
+    set held [string trim [read $in]]
+    close $in
+    puts [format "ECO pass %d, held route attempt %d: %d nets routed, %s, %d s, %s" \
+      $pass $attempt [llength $names] $held [expr {[clock seconds] - $start}] $status]
+    set more {}
+    if {$status eq "routed"} {
+      lassign [report_violations $work/route_drc.rpt] count nets boxes
+      puts "ECO pass $pass, held route attempt $attempt: $count violations"
+      if {$count == 0} {
+        set scratch [odb::dbDatabase_create]
+        odb::read_db $scratch $work/out.odb
+        copy_wires [[$scratch getChip] getBlock] $names
+        odb::dbDatabase_destroy $scratch
+        puts "ECO pass $pass, held route attempt $attempt: wires of [llength $names] nets copied"
+        return [dict keys $freed]
+      }
+      foreach name $nets {
+        set net [find_net $name]
+        if {$net eq "NULL"} {
+          puts "  violation net $name: not found in the database"
+          continue
+        }
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $touched $name] || [dict exists $freed $name]} {
+          continue
+        }
+        if {[dict exists $clock_nets $name]} {
+          puts "  violation against held clock net $name, which stays held"
+          continue
+        }
+        dict set more $name 1
+      }
+      # The held neighbours of each violation are freed with the nets that
+      # it names, so that the router has room to move them apart
+      set skip [dict merge $touched $freed $clock_nets $more]
+      set near [nets_near_boxes $boxes 0.3 $skip]
+      puts "ECO pass $pass, held route attempt $attempt: [dict size $more] held nets in the violations, [llength $near] more within 0.3 um of them"
+      foreach name $near {
+        dict set more $name 1
+      }
+    } else {
+      set in [open $work/route.log]
+      set log [read $in]
+      close $in
+      foreach {line pin_name} [regexp -all -inline -line \
+                                 {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL"} {
+          puts "  stopped pin $pin_name: not found in the database"
+          continue
+        }
+        set skip [dict merge $touched $freed $clock_nets]
+        set cell [[$iterm getInst] getBBox]
+        set near [nets_near_boxes [list [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]] \
+                    1.0 $skip]
+        puts "  stopped pin $pin_name: cell [[[$iterm getInst] getMaster] getName], [llength $near] held signal nets within 1 um: [lrange $near 0 9]"
+        foreach name $near {
+          dict set more $name 1
+        }
+      }
+    }
+    if {![dict size $more]} {
+      puts "ECO pass $pass, held route attempt $attempt: no held signal net to free"
+      if {$attempt == $attempts || $status ne "routed"} {
+        return failed
+      }
+      continue
+    }
+    puts "ECO pass $pass, held route attempt $attempt: [dict size $more] held nets freed: [lrange [dict keys $more] 0 19]"
+    set freed [dict merge $freed $more]
+  }
+  return failed
+}
+
+# The touched nets routed in this session (run E1). A route that stops on a
+# pin without an access point (DRT-1231, met on scan-enable pins of
+# untouched cells in runs K4 and E2) writes the stopped pins to the log and
+# the database as it was to eco/, frees the stopped pins' nets and runs
+# again once. Should it stop a second time, every signal net loses its
+# wires and the whole design is routed again along the kept global routes,
+# the untouched clock nets still keeping theirs.
+proc own_session_route {pass touched_name clock_nets placed} {
+  global block
+  upvar $touched_name touched
+  set route_options [list -output_drc [stage_report eco route_drc_$pass.rpt] \
+    -output_maze [stage_report eco maze_$pass.log] -drc_report_iter_step 5 -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    puts "ECO pass $pass, route attempt $attempt stopped: $message"
+    set stuck {}
+    foreach {line pin_name} [regexp -all -inline -line \
+                               {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [find_iterm $pin_name]
+      if {$iterm eq "NULL"} {
+        puts "  stopped pin $pin_name: not found in the database"
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set net [$iterm getNet]
+      set moved_cell [expr {[dict exists $placed $name]
+        && [lindex [dict get $placed $name] 1] ne [$inst getLocation]}]
+      puts [format "  stopped pin %s: cell %s at %s, %s, net %s, %s" $pin_name \
+        [[$inst getMaster] getName] [$inst getLocation] \
+        [expr {$moved_cell ? "moved by legalization" : "not moved"}] \
+        [expr {$net eq "NULL" ? "none" : [$net getName]}] \
+        [expr {$net ne "NULL" && [dict exists $touched [$net getName]] ? "touched" : "untouched"}]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set stuck [$net getName] $net
+      }
+    }
+    if {![dict size $stuck]} {
+      error "ECO pass $pass: detailed routing stopped: $message"
+    }
+    write_db [file join [file dirname [stage_db eco]] asw_eco_stop_${pass}_$attempt.odb]
+    if {$attempt < 2} {
+      foreach net [dict values $stuck] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] $net
+      }
+      puts "ECO pass $pass, route attempt $attempt: [dict size $stuck] stopped nets routed again"
+    } else {
+      set kept 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        if {[dict exists $clock_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+          incr kept
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO pass $pass: every signal net routed again, $kept clock nets keep their wires"
+      detailed_route {*}$route_options
+      break
+    }
+  }
+}
+
 proc repair_pass {pass spef} {
   global block fill_cells
   remove_fillers
@@ -286,6 +786,40 @@ proc repair_pass {pass spef} {
   }
   log_step "legalization $pass"
 
+  # The pass's own cells: new, reshaped or moved
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || [dict exists $clock_cells $name]} {
+      continue
+    }
+    if {![dict exists $placed $name]} {
+      lappend eco_cells $name
+      continue
+    }
+    lassign [dict get $placed $name] master location orient
+    if {[footprint [[$inst getMaster] getName]] ne [footprint $master]
+        || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend eco_cells $name
+    }
+  }
+  # The legalizer keeps its own map of the rows, which the filler placement
+  # below reads: a run with every cell held reads the moves into it
+  if {[clear_eco_cells $pass $eco_cells $clock_nets]} {
+    set status {}
+    foreach inst [$block getInsts] {
+      if {![$inst isFixed]} {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus FIRM
+      }
+    }
+    detailed_placement
+    dict for {name was} $status {
+      [$block findInst $name] setPlacementStatus $was
+    }
+  }
+  log_step "clock wire clearance $pass"
+
   # What the pass changed, for the log. A swap between flavours keeps the
   # footprint and pins and counts as no change.
   set touched {}
@@ -345,87 +879,51 @@ proc repair_pass {pass spef} {
   check_placement -verbose
   connect_supplies
 
-  # Only the touched nets lose their wires and are routed again, along the
-  # global routes that the incremental global route above made for them.
-  # The router still rips up a few untouched neighbours to clear its
-  # violations (eight clock nets in run E1). A route that stops on a pin
-  # without an access point (DRT-1231, met on scan-enable pins of untouched
-  # cells in runs K4 and E2) writes the stopped pins to the log and the
-  # database as it was to eco/, frees the stopped pins' nets and runs again
-  # once. Should it stop a second time, every
-  # signal net loses its wires and the whole design is routed again along
-  # the kept global routes, the untouched clock nets still keeping theirs.
+  # Only the touched nets lose their wires and are routed again, in a
+  # scratch session (flow/eco_route.tcl) where every other routed net is
+  # held as a special net, so that the router can change no wire outside
+  # its list; their wires are then copied into this database. The router
+  # of the stage's own session rips up untouched neighbours, clock trunks
+  # among them (eight clock nets in run E1). An attempt that ends with
+  # violations against held nets frees those nets (clock nets never) for the
+  # next one; an attempt that stops on a pin without an access point
+  # (DRT-1231) frees the signal nets whose wires lie near that pin. The first
+  # attempt ends after five iterations, since a violation against a held net
+  # does not clear with more, and the router's first stubborn-tiles
+  # iteration (the eighth) took 12.6 minutes and 35 GB (run E7). Later ones
+  # end after twenty: with five, the second attempt of run E7 was still
+  # converging (211, 85, 26 violations) when it ended. Should no attempt route clean, the touched nets are
+  # routed in this session as in run E1, and the wire check fails on any
+  # clock net that this moves.
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   puts "ECO pass $pass: [dict size $touched] touched nets routed again"
-
-  set route_options [list -output_drc [stage_report eco route_drc_$pass.rpt] \
-    -output_maze [stage_report eco maze_$pass.log] -drc_report_iter_step 5 -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_options} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # A net that the repair took apart and made again with the same pins has
+  # no wires but is not touched by the test above; the route in this session
+  # routed such nets unseen, the held route needs them named (run E7)
+  set bare 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} {
+      continue
     }
-    puts "ECO pass $pass, route attempt $attempt stopped: $message"
-    set stuck {}
-    foreach {line pin_name} [regexp -all -inline -line \
-                               {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set iterm [find_iterm $pin_name]
-      if {$iterm eq "NULL"} {
-        puts "  stopped pin $pin_name: not found in the database"
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set net [$iterm getNet]
-      set moved_cell [expr {[dict exists $placed $name]
-        && [lindex [dict get $placed $name] 1] ne [$inst getLocation]}]
-      puts [format "  stopped pin %s: cell %s at %s, %s, net %s, %s" $pin_name \
-        [[$inst getMaster] getName] [$inst getLocation] \
-        [expr {$moved_cell ? "moved by legalization" : "not moved"}] \
-        [expr {$net eq "NULL" ? "none" : [$net getName]}] \
-        [expr {$net ne "NULL" && [dict exists $touched [$net getName]] ? "touched" : "untouched"}]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set stuck [$net getName] $net
-      }
-    }
-    if {![dict size $stuck]} {
-      error "ECO pass $pass: detailed routing stopped: $message"
-    }
-    write_db [file join [file dirname [stage_db eco]] asw_eco_stop_${pass}_$attempt.odb]
-    if {$attempt < 2} {
-      foreach net [dict values $stuck] {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] $net
-      }
-      puts "ECO pass $pass, route attempt $attempt: [dict size $stuck] stopped nets routed again"
-    } else {
-      set kept 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
-        }
-        if {[dict exists $clock_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
-          incr kept
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "ECO pass $pass: every signal net routed again, $kept clock nets keep their wires"
-      detailed_route {*}$route_options
-      break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+      incr bare
     }
   }
+  puts "ECO pass $pass: $bare more nets without wires routed"
+  set freed [held_route $pass $touched $clock_nets $eco_cells]
+  if {$freed eq "failed"} {
+    set freed {}
+    own_session_route $pass touched $clock_nets $placed
+  }
   write_text [stage_report eco touched_$pass.txt] "[join [lsort [dict keys $touched]] \n]\n"
+  write_text [stage_report eco freed_$pass.txt] "[join [lsort $freed] \n]\n"
   log_step "detailed_route $pass"
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "ECO pass $pass left unrouted nets"
   }
 }

@@ -1,11 +1,23 @@
 # ============================================================================
-# eco_copy_wires.tcl -- wires of named nets copied from another database
+# eco_wires.tcl -- wires of named nets copied from another database
 # ============================================================================
 #
-# Not part of the flow yet: for the ECO stage's held route
-# (scripts/eco_held_route.tcl, run E6). Checked on a small routed design
-# only: ten nets routed in a scratch session and copied back decoded to the
-# same opcodes, points and patches.
+# For the ECO stage's held route (flow/eco_route.tcl): the routed nets'
+# wires come back from the scratch session's database. First checked on a
+# small routed design of the platform, where ten nets routed in a scratch
+# session and copied back decoded to the same opcodes, points and patches.
+
+# A via that the other session generated, made again here from its shapes
+proc copy_via {source_via block} {
+  set tech [[$block getDb] getTech]
+  set via [odb::dbVia_create $block [$source_via getName]]
+  foreach box [$source_via getBoxes] {
+    set layer [$tech findLayer [[$box getTechLayer] getName]]
+    odb::dbBox_create $via $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "copy_wires: via [$source_via getName] made from [llength [$source_via getBoxes]] shapes"
+  return $via
+}
 
 # Copies the wire of each named net from another database's block, shape by
 # shape through the wire decoder and encoder: layers, vias, non-default
@@ -84,7 +96,7 @@ proc copy_wires {source_block names} {
           set via_name [[$decoder getVia] getName]
           set via [$block findVia $via_name]
           if {$via eq "NULL"} {
-            error "copy_wires: net $name: via $via_name not found"
+            set via [copy_via [$decoder getVia] $block]
           }
           dict set ids [$decoder getJunctionId] [$encoder addVia $via]
         } \

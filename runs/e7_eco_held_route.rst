@@ -21,9 +21,9 @@ matched E1 and E6: 33 misses at the start, 420 cells added, 8 moved or
 reshaped, 850 nets touched, no clock net touched, 3,240 clock-tree cells and
 70,680 unchanged cells held in legalization.
 
-The held route is run E6's (``scripts/eco_held_route.tcl`` and
-``scripts/eco_copy_wires.tcl``), called from a changed ECO stage that is
-not committed: it reads the pass's DEF, removes the wires of the nets to
+The held route is run E6's, now ``flow/eco_route.tcl`` and
+``flow/eco_wires.tcl``, called from the ECO stage (``flow/eco.tcl``): it
+reads the pass's DEF, removes the wires of the nets to
 route, turns the 74,410 other routed nets into special nets (1,407,548
 shapes, 26 s), routes globally and in detail, and writes its database; the
 stage copies the routed nets' wires back. An attempt that ends with
@@ -80,7 +80,7 @@ stage's own session moves such wires (eight clock nets in run E1); held,
 they cannot move. Freeing the held signal nets in the violations clears the
 first kind, but a held clock net is never freed.
 
-Two changes followed, both in the changed ECO stage:
+Two changes followed, both in ``flow/eco.tcl``:
 
 - After legalization, each of the pass's own cells (new, reshaped or moved;
   428 here) whose signal pins lie under a clock net's M1 or M2 wire or via
@@ -114,12 +114,76 @@ ended, and it freed 249 more nets. The start was stopped there, and the
 attempts after the first now run to iteration 20.
 
 A fourth start with that schedule repeated the first attempt to the digit
-(11 violations, the same 153 nets freed). Its second attempt was running
-when this record was written, so its outcome is not given here.
+(11 violations, the same 153 nets freed), and its second attempt routed
+clean at iteration 8 (violations 8,572, 1,701, 1,152, 211, 85, 26, 26, 3, 3,
+0). The stage then stopped on its own check::
 
-5 Outcome so far
-================
+    Error: eco.tcl, 947 ECO pass 1 left unrouted nets
 
-The changed ECO stage is not committed: it has not yet ended clean on the
-rebuilt database, and the committed ECO stage is still E1's, whose route
-moves untouched clock nets (pending item ``eco_clock_wires``).
+The repair had taken some nets apart and made them again with the same
+pins, so they had no wires but were not among the touched nets. The route
+in the stage's own session had routed them unseen, and the scratch session
+routed them too, but only the listed nets' wires were copied back. The
+stage now adds every net of two or more pins without wires to the list (57
+here) and names unrouted nets if its check fails.
+
+5 Fifth start: the committed stage
+==================================
+
+The fifth start is the ECO stage as committed with this record (eight
+threads, 4,015 s, 12.5 GB for the stage's own session)::
+
+    ECO pass 1: 122 new or reshaped cells with pins under clock wires, 110 moved
+    ECO pass 1: 850 touched nets routed again
+    ECO pass 1: 57 more nets without wires routed
+    ECO pass 1: 771 held nets with wires on the pins of 428 new, reshaped or moved cells freed
+    ECO pass 1, held route attempt 1: 1678 nets routed, 73639 nets held, 1345403 shapes, 1484 s, routed
+    ECO pass 1, held route attempt 1: 11 violations
+    ECO pass 1, held route attempt 1: 152 held nets freed: ...
+    ECO pass 1, held route attempt 2: 0 violations
+    ECO pass 1, held route attempt 2: wires of 1830 nets copied
+    ECO pass 1: 0 misses at the end, 0 of them new
+
+``scripts/compare_wires.py`` on R5's rebuilt routed database and this ECO
+database, with the pass's touched list (907 nets: the 850 touched and the
+57 without wires)::
+
+    Signal nets: 73043 with the same wires, 1363 with changed wires, 915 new
+    Clock nets: 3242, 0 with changed wires
+    Nets changed outside the touched list: 888
+    WIRES CHECK PASS
+
+The 888 changed nets outside the touched list are signal nets that the
+held route freed (923 listed in ``eco/freed_1.txt``). The first pass is
+compared with E1's in the following table (extracted, the stage's own
+timing at SS and FF).
+
+==================================  =================  =================
+First ECO pass                      E1                 E7, fifth start
+==================================  =================  =================
+Misses at the start                 33                 33
+Cells added                         420                420
+Cells moved off clock wires         --                 110
+Nets routed                         850                1,830
+Setup SS (ps)                       +18.1              +1.1
+Hold SS / FF (ps)                   +14.6 / +4.5       +13.9 / +4.8
+Slew and capacitance misses SS, FF  0                  0
+Untouched clock nets changed        8                  0
+Misses at the end of the pass       0                  0
+Stage time (s)                      2,699              4,015
+==================================  =================  =================
+
+Setup lost 17 ps against E1; which of the moved cells or rerouted nets
+took it was not read. The final stage, the GDS and the sign-off checks were
+not run on this database, nor was TT slew.
+
+6 Outcome
+=========
+
+The ECO stage on R5's rebuilt database routed only the touched nets (with
+the wireless ones and freed signal neighbours), changed the wires of no
+clock net, and ended after one pass with nothing failing. It is the
+committed ECO stage. Left open: the 17 ps of setup against E1, a stage
+longer than E1's by 22 minutes (two pin-access passes of the whole die
+in the scratch sessions, about 12 minutes each), and the sign-off checks
+on its database.

@@ -94,8 +94,8 @@ E5   as E3, global routes   12   ECO, route    --        --          --    --   
 E6   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
      every untouched net         not ended
      held in a scratch route
-E7   R5 routed database     12   ECO, route    --        --          --    --        --   --      --          --
-     rebuilt, held route,        not ended
+E7   R5 routed database     12   ECO pass 1    +1.1      0           +4.8  0         0    --      --          --
+     rebuilt, held route,
      clock wires cleared
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 

@@ -53,14 +53,13 @@ each block. The change that reaches 0.22 ms is planned in
 `doc/field_rate_plan.rst` and not yet made.
 
 Since release 1.1 the flow has a reworked ECO stage and a larger slew margin
-at global route (runs E1 to E5 and G1), which no sign-off run has used yet.
-Its detailed route still moves a few clock nets that the ECO did not touch,
-so the wire check that `make signoff` now runs fails, and the item
-`eco_clock_wires` stands in `signoff/pending`.
-A route of the touched nets with every other net held as a special net, in
-a scratch session (`scripts/eco_held_route.tcl` and
-`scripts/eco_copy_wires.tcl`, run E6), is not part of the flow: its first
-attempt on R5's database still had 50 violations when it was stopped.
+at global route (runs E1 to E7 and G1), which no sign-off run has used yet.
+The ECO stage now routes the nets that its pass touched in a scratch session
+where every other routed net is held as a special net, so that no clock net
+that the pass did not touch changes. On R5's rebuilt routed database it
+ended clean in one pass and `make check-eco-wires` passed (run E7, record
+`runs/e7_eco_held_route.rst`); the sign-off checks were not run on that
+database.
 
 Release 1.0 (commit db786ad, sign-off run R3, record
 `runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
@@ -176,16 +175,20 @@ on run on eight threads whatever `NUM_CORES` says, because their results
 depend on the thread count. The ECO stage balances the clock tree by cell
 flavour on the extracted parasitics of the routed design and repairs slew,
 capacitance, setup and hold. Its legalization holds every clock tree cell
-and, where the new cells find sites, every unchanged cell. Only the nets
-that the pass touched lose their wires and are routed again along the kept
-global routes. A route that stops on a pin without an access point frees
-that pin's net and runs again once before the whole design is routed
-again. Up to three passes run and stop when nothing new fails (run records
-K1 to K4, T1, T2 and R4, T3 and R5, E1 to E5). The router still moves a few
-untouched nets while it clears its violations, clock nets among them, so
-`make check-eco-wires`, which compares the wires of the ECO database with
-the routed one and fails when a clock net that no pass touched has changed,
-fails on runs E1 and E2 (a pending item). `make unit-cells` counts
+and, where the new cells find sites, every unchanged cell. New, reshaped or moved cells whose
+pins lie under a clock net's M1 or M2 wires move to the nearest free site
+where none do. Only the nets that the pass touched lose their wires; they
+are routed in a scratch session (`flow/eco_route.tcl`) where every other
+routed net is held as a special net, together with the held signal nets
+whose wires lie on the new cells' pins, and their wires are copied back
+(`flow/eco_wires.tcl`). An attempt that ends with violations frees the held
+signal nets in and near them for the next one, five attempts at most;
+clock nets are never freed, and only if every attempt fails are the nets
+routed in the stage's own session. Up to three passes run and stop when
+nothing new fails (run records K1 to K4, T1, T2 and R4, T3 and R5, E1 to
+E7). `make check-eco-wires` compares the wires of the ECO database with the
+routed one and fails when a clock net that no pass touched has changed; it
+failed on runs E1 and E2 and passed on run E7. `make unit-cells` counts
 the placed cells by RTL unit, `make rc-correlation` compares the routed
 estimates with extraction net by net, and `make clock-branches` and
 `make slew-classes` report the `clk` sink arrivals by branch and the slew
