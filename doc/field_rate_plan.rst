@@ -19,9 +19,9 @@ writes nothing takes no datapath cycle either. Rows below the frame are not
 fetched at all, and the lines of rows displaced outside the frame are
 dropped from the source buffer without entering the datapath, at one cycle
 each where they meet a block turn (section 6). Each row's write address is
-sent one cycle before its first data beat, so the write master takes one beat
-in every cycle. The source buffer grows from 36 to 48 lines to hide the read
-latency at the higher line rate.
+loaded into the write master one cycle before its first data beat, so the
+write master takes one beat in every cycle. The source buffer grows from 36
+to 48 lines to hide the read latency at the higher line rate.
 
 The requirement is one 1920x1080 field in 0.22 ms, which is 261,360 cycles
 at 1.188 GHz. The plan gives about 258,000 cycles (0.2172 ms) for the
@@ -66,7 +66,7 @@ Three causes account for the excess over 32 cycles a block:
 - The write channel holds the datapath for exactly one cycle on every row
   that spans two beats (62,730 rows and 62,730 cycles in ``field_1080p``).
   The projector loads a row's AW and first W register in the same cycle, and
-  the write master sends a burst's first beat no earlier than the cycle after
+  the write master drives a burst's first beat no earlier than the cycle after
   it loads the burst's address (the Orangewood-ASW Unit Interfaces, section
   5.2). The first beat therefore waits in the write master's skid entry, the
   projector's ``proj_wr_w_ready`` falls for one cycle, and the second beat
@@ -219,8 +219,8 @@ bursts are outstanding against the read master's 63.
 
 ``asw_axi_write`` takes at most one AW and one W beat a cycle from the
 projector, lets addresses run up to four bursts ahead of their data, and
-holds up to 64 responses owed. A burst's first beat goes to the port no
-earlier than the cycle after its address is loaded. That rule stays, because
+holds up to 64 responses owed. It drives a burst's first beat no earlier
+than the cycle after it loads the burst's address. That rule stays, because
 a first beat that rose with its address put ``AWREADY`` in front of the W
 clock gate enables, which missed their gating check. The projector therefore
 loads a row's AW register in the cycle of the row's left half, from the block

@@ -102,9 +102,9 @@ Port                       Dir    Width   Description
 ``m_axi_wr_bready``        out    1       Response ready
 =========================  =====  ======  ==========================================
 
-All writes carry one ID. The address of a burst is always sent before its
-first data beat, and ``WVALID`` of a burst never rises before its ``AWVALID``
-has. A burst never crosses a 4 KB boundary and is at most 16 beats long.
+All writes carry one ID. ``WVALID`` of a burst never rises before its
+``AWVALID``, and its first beat can be taken before the address, as AXI4
+allows. A burst never crosses a 4 KB boundary and is at most 16 beats long.
 Bytes whose strobe is low are left unchanged in memory.
 
 2.4 AXI4-Lite slave
@@ -139,8 +139,10 @@ A write is taken when both its address and its data are valid, and
 ``AWREADY`` and ``WREADY`` rise together for one cycle. One write and one
 read can be outstanding at a time, and the two proceed independently.
 Address bits 1:0 are ignored. A write with a strobe low leaves that byte of
-the register unchanged. A read and a write that complete in the same cycle on
-one register return the value from before the write.
+the register unchanged. A read whose address handshake is in the same
+``lite_clk`` cycle as the handshake of a write to that register returns the
+value from before the write, and a read one cycle later returns the new
+value.
 
 The responses are given in the following table.
 
@@ -214,11 +216,14 @@ Offset   Name                       Access  Reset            Contents
 
 Base registers hold byte addresses whose bits 4:0 are zero, and stride
 registers hold byte pitches whose bits 4:0 are zero and that are below
-65,536. Bits 4:0 of both read as zero and ignore writes. The counters at
-0x54 to 0x64 and 0x70 are cleared when a motion job starts, and
-``FIELD_CYCLES`` when a field job starts. ``STROBES_MISSED`` is cleared only
-by ``rst_n``, and two strobes missed in one cycle are counted over two
-consecutive cycles. The counters wrap at 2^32.
+65,536. Bits 4:0 of both, and bits 31:16 of the stride registers, read as
+zero and ignore writes. The counters at 0x54 to 0x64 and 0x70 are cleared
+when a motion job starts, and ``FIELD_CYCLES`` when a field job starts.
+``STROBES_MISSED`` is cleared only by ``rst_n``, and two strobes missed in
+one cycle are counted over two consecutive cycles. ``MOTION_CYCLES`` and
+``FIELD_CYCLES`` count the ``clk`` cycles in which ``STATUS.BUSY`` is set
+for a job of their kind, the drain of a stop included. The counters wrap at
+2^32.
 
 3.2 COMMAND
 -----------
@@ -239,9 +244,11 @@ The core takes ``MOTION_START`` when it is idle and no strobe is waiting for
 an armed field job, and it clears the bit as the job starts. It takes
 ``FIELD_ARM`` when a strobe starts the field job, and clears the bit then. It
 takes ``STOP`` at once. A stop of a running job ends with the ``STOPPED``
-event (section 4.6), and a stop while idle clears the bit with no event.
-Because a waiting command is a level in the ``lite_clk`` domain, a command
-written while ``rst_n`` is low waits and is taken after the core reset ends.
+event (section 4.6), and a stop while idle clears the bit with no event. A
+``STOP`` written while a stop or an error drains is taken and has no further
+effect. Because a waiting command is a level in the ``lite_clk`` domain, a
+command written while ``rst_n`` is low waits and is taken after the core
+reset ends.
 
 3.3 STATUS
 ----------
@@ -260,9 +267,7 @@ Bit    Name                Meaning
 3.4 IRQ_STATUS and IRQ_ENABLE
 -----------------------------
 
-The events are listed in the following table. ``irq`` is high while any bit
-of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, and it is
-registered in the ``lite_clk`` domain.
+The events are listed in the following table.
 
 =====  =================  ==================================================
 Bit    Name               Set when
@@ -275,8 +280,32 @@ Bit    Name               Set when
 5      ``STROBE_MISSED``  A strobe started no job (section 4.7)
 =====  =================  ==================================================
 
-An event is set two to three ``lite_clk`` cycles after its cause. If an
-event and a write of 1 to its bit meet in one cycle, the bit stays set.
+``MOTION_DONE`` and ``FIELD_DONE`` show in ``IRQ_STATUS`` from the fourth or
+fifth ``clk`` edge after the edge that takes the job's last write response.
+A strobe that is missed on arrival shows as ``STROBE_MISSED`` from the fourth
+or fifth ``clk`` edge after the edge that first samples it high, and a
+waiting strobe that is missed when a job ends shows from the fifth or sixth
+``clk`` edge after the edge that takes the job's last write response. A read
+whose address handshake is at the edge at which an event first shows
+returns it.
+
+A field job whose last blocks write nothing sets ``FIELD_DONE`` when its last
+block has left the datapath instead, and the event shows at most 90 ``clk``
+cycles after the later of the job's last R beat and its last write response.
+``READ_ERROR`` and ``WRITE_ERROR`` are set together with ``STOPPED`` once the
+drain has ended (section 4.6), which can be hundreds of cycles after the
+error response when write responses are slow.
+
+A write to ``IRQ_STATUS`` takes effect at the ``lite_clk`` edge after its
+handshake, and an event set at that same edge stays set. A write whose
+handshake is at the edge at which an event first shows clears it.
+
+``irq`` is a ``lite_clk`` register of the OR of the ``IRQ_STATUS`` bits whose
+``IRQ_ENABLE`` bits are set, so it follows both registers one ``lite_clk``
+cycle later. It stays high for one cycle after a write clears the last
+enabled event. When a write whose handshake is at the edge at which an event
+first shows clears that event, ``irq`` is high for one cycle while
+``IRQ_STATUS`` already reads zero.
 
 4 Operation
 ===========
@@ -289,6 +318,9 @@ multiple of 32 from 64 to 4,096 and ``H`` lies from 32 to 4,096. Outside
 these ranges the vectors and fields are undefined, but every job still ends.
 Every plane holds one byte a pixel, row by row, at its base address with its
 own stride. Pixel (x, y) of a plane is at byte ``base + y * stride + x``.
+The luma strides can take any value, 0 and values below the plane's width
+included. ``CHANNEL_STRIDE`` must be at least ``W`` bytes, because no two
+pixels of a field may share a byte.
 
 A motion job reads three pyramid levels of two luma frames: the latest frame
 (``CUR_*``) and the previous one (``REF_*``). The level sizes are given in the
@@ -399,10 +431,12 @@ as a wrong count or signature whatever the stalls were.
 -------------------------
 
 One job runs at a time. At its start the core copies every configuration
-register into a shadow, so the job uses the values held at its start, and
-configuration written during a job is used by the next job. A write that
-completes in the ``lite_clk`` cycle in which a job starts may or may not be
-taken by that job.
+register into a shadow, and configuration written during a job is used by
+the next job. A job started from idle uses every configuration write whose
+handshake comes before that of its ``COMMAND`` write. A job that waits
+behind another copies the configuration in the cycle after the edge that
+takes the other job's last write response, so it uses a write whose
+handshake is before that edge and not one at or after it.
 
 A motion job reads both frames and writes the whole vector field, then sets
 ``MOTION_DONE``. A field job reads the vector field, projects every block
@@ -435,6 +469,11 @@ When a job ends with a strobe waiting, the armed field job starts at once.
 If no field job is armed by then, the waiting strobe counts as missed. A
 waiting strobe takes precedence over a waiting ``MOTION_START``.
 
+When a job's done event follows its last write response, a strobe first
+sampled high at or before the edge that takes that response counts as
+arriving during the job, and one first sampled at the next edge finds the
+block idle.
+
 4.8 Resets of one domain
 ------------------------
 
@@ -455,7 +494,9 @@ Reset                               Effect
                                     the reset has ended. Events during the reset are lost.
 ==================================  =========================================================
 
-An access in the first cycle after a reset ends is served normally.
+A reset ends at the first edge of its clock that samples its pin high. An
+input first sampled at that edge or later, a strobe included, is served
+normally.
 
 4.9 Requests that meet
 ----------------------
@@ -474,8 +515,8 @@ An error response in the last cycle of a job   The job ends with ``STOPPED`` and
 An error response while a stop drains          ``STOPPED`` and the error event together
 A write of 1 to a ``COMMAND`` bit in the       The bit stays set, so the command runs again
 cycle in which the core takes that command
-A write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set
-cycle in which its event is set
+A write of 1 to an ``IRQ_STATUS`` bit as its   Section 3.4
+event is set
 Configuration written while a job runs         Used by the next job (section 4.6)
 A strobe during a job, or twice                Section 4.7
 A reset of one domain                          Section 4.8

@@ -318,8 +318,12 @@ latencies.
 At 8 pixels a cycle a block of 16 rows takes 32 cycles, so a 1920x1080 field
 of 8,160 blocks takes 261,120 cycles, and 0.22 ms at 1.188 GHz is 261,360
 cycles. The testbench run ``field_1080p`` projects a whole 1920x1080 field
-as one field job, with no backpressure. It takes 341,294 cycles (41.8 a
-block, 0.2873 ms), read from ``FIELD_CYCLES``. The field profile
+as one field job, with no backpressure. Its vector field takes 341,294
+cycles (41.8 a block, 0.2873 ms), read from ``FIELD_CYCLES``. The time
+depends on the vectors through the write channel cycles below. A block whose
+rows all span two beats takes 34 datapath cycles and 16 write channel
+cycles, so a field in which every row spans two beats takes about 50 cycles
+a block, 0.34 ms for 8,160 blocks. The field profile
 (``make field-profile``), a trace of the same run taken outside the
 testbench, puts each of its cycles into one cause, as given in the following
 table.
@@ -339,10 +343,10 @@ Total (``FIELD_CYCLES``)                       341,294   41.83
 
 The write channel holds the datapath for one cycle on each row that spans
 two beats, because the projector loads a row's address and its first beat
-in the same cycle and the write master sends a first beat only in the cycle
-after its address. These stalls fall mid-block (58,822 cycles) and at block
-turns (3,908). The waits for source lines fall mid-block (793), at block
-turns (109) and at block-row turns (110). The change that removes the
+in the same cycle and the write master drives a first beat no earlier than
+the cycle after it loads the burst's address. These stalls fall mid-block
+(58,822 cycles) and at block turns (3,908). The waits for source lines fall
+mid-block (793), at block turns (109) and at block-row turns (110). The change that removes the
 write channel cycles, line 0 and the rows that write nothing is given in the
 Orangewood-ASW Field Rate Plan.
 

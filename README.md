@@ -45,12 +45,14 @@ One item stays open, in `signoff/pending` with its figure and cause:
   its `patience` setting does not raise (a `tool:` row). The analysis in
   the verification plan, section 7, stands in for the proofs.
 
-The field projection time is listed as well: a whole 1920x1080 field takes
-0.2873 ms against 0.22 ms planned (bench run `field_1080p`, run F1). The
-field profile (run F2) puts the excess on the write channel, which holds the
-projector one cycle on every row of two beats, and on the top window line of
-each block. The change that reaches 0.22 ms is planned in
-`doc/field_rate_plan.rst` and not yet made.
+The field projection time is listed as well. The vector field of bench run
+`field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
+planned (run F1), and a field in which every row spans two beats takes about
+50 cycles a block, 0.34 ms for 8,160 blocks. The field profile (run F2) puts
+the excess on the write channel, which holds the projector one cycle on
+every row of two beats, and on the top window line of each block. The
+change that reaches 0.22 ms is planned in the Orangewood-ASW Field Rate Plan
+and not yet made.
 
 Since release 1.1 the flow has a reworked ECO stage and a larger slew margin
 at global route (runs E1 to E7 and G1), which no sign-off run has used yet.
@@ -88,7 +90,7 @@ sign-off run R5 (`make signoff`, commit c9b3710) and its own checks.
 |---|---|---|---|---|
 | Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure) | R5 | met |
 | Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs (seeds 1 and 2, 189 and 184 stalls) match the model's count, signature, vectors and fields on the RTL and on the final netlist | R5 (`bench`, `gatesim`) | met |
-| Field projection | 0.22 ms for 1920x1080 | 0.2873 ms (341,294 cycles, 41.8 a block, one field job of 8,160 blocks) | F1, bench `field_1080p` | open |
+| Field projection | 0.22 ms for 1920x1080 | 0.2873 ms for the vector field of bench `field_1080p` (341,294 cycles, 41.8 a block, one field job of 8,160 blocks), about 0.34 ms (about 50 cycles a block) when every row spans two beats | F1, bench `field_1080p` | open |
 | Setup, 841.75 ps, both modes | no negative slack at SS, TT, FF | +13.9 ps (SS) | R5 | met |
 | Hold, both modes | no negative slack at SS, TT, FF | +6.6 ps (FF) | R5 | met |
 | Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over a limit at SS, TT or FF in either mode; worst slew 297.2 ps at SS, 244.4 at TT, 255.1 at FF against 320 | R5 | met |
