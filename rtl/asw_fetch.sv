@@ -279,27 +279,33 @@ module asw_fetch (
   end
 
   // Blocks of the next phase of each level. The quarter phase of column bx
-  // needs the strip up to virtual beat ((bx / 2) + 1) / 4 of its row.
+  // needs the strip up to virtual beat ((bx / 2) + 1) / 4 of its row, or
+  // the row's last beat where the row is shorter, as in a frame whose block
+  // count is odd.
   logic [6:0] need_quarter_block;
   logic [8:0] need_quarter_column;
   logic [5:0] need_quarter_row_jobs;
+  logic [5:0] need_quarter_beat;
   logic [5:0] need_quarter_strip;
   logic [6:0] need_half_block;
   logic [5:0] need_full_block;
   logic       need_column_wrap;
   logic [8:0] need_next_column;
+  logic [8:0] need_next_beat;
   logic [5:0] need_next_row_jobs;
 
   assign need_column_wrap   = (need_quarter_column == last_column);
   assign need_next_column   = need_column_wrap ? 9'd0 : need_quarter_column + 9'd1;
+  assign need_next_beat     = ({1'b0, need_next_column[8:1]} + 9'd1) >> 2;
   assign need_next_row_jobs = need_quarter_row_jobs + (need_column_wrap ? strip_beats + 6'd1 : 6'd0);
-  assign need_quarter_strip = need_quarter_row_jobs + 6'(({1'b0, need_quarter_column[8:1]} + 9'd1) >> 2);
+  assign need_quarter_strip = need_quarter_row_jobs + need_quarter_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush || motion_start) begin
       need_quarter_block    <= '0;
       need_quarter_column   <= '0;
       need_quarter_row_jobs <= '0;
+      need_quarter_beat     <= '0;
       need_half_block       <= '0;
       need_full_block       <= '0;
     end else if (phase_started) begin
@@ -307,6 +313,7 @@ module asw_fetch (
         need_quarter_block    <= need_quarter_block + 7'd1;
         need_quarter_column   <= need_next_column;
         need_quarter_row_jobs <= need_next_row_jobs;
+        need_quarter_beat     <= (need_next_beat > {3'd0, strip_beats}) ? strip_beats : need_next_beat[5:0];
       end
       if (phase_started_level == LEVEL_HALF) begin
         need_half_block <= need_half_block + 7'd1;
@@ -380,7 +387,7 @@ module asw_fetch (
 
   // Stall counters. A flag register says that the lower half is all ones,
   // and the upper half counts on it, so no carry chain is longer than
-  // sixteen bits.
+  // sixteen bits. A stop leaves the counts of the job that it ends.
   logic stall_previous;
   logic stall_begins;
   logic cycles_low_full;
@@ -389,7 +396,7 @@ module asw_fetch (
   assign stall_begins = stall_copy[0] & ~stall_previous;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || job_flush || motion_start) begin
+    if (!rst_n || motion_start) begin
       stall_previous  <= 1'b0;
       stall_cycles    <= '0;
       stall_events    <= '0;
@@ -792,7 +799,7 @@ module asw_fetch (
           CURRENT_QUARTER_JOB: begin
             pair_quarter_mark  <= pair_quarter_mark + 6'd2;
             pair_quarter_mod4  <= pair_quarter_mod4 + 2'd2;
-            if (pair_quarter_column == last_pair_column) begin
+            if (pair_quarter_column == last_pair_column || pair_quarter_column == last_column) begin
               pair_quarter_column <= '0;
               pair_quarter_row    <= pair_quarter_row + 9'd1;
               pair_quarter_exists <= (pair_quarter_row != last_block_row);
@@ -803,7 +810,7 @@ module asw_fetch (
           CURRENT_HALF_JOB: begin
             pair_half_mark  <= pair_half_mark + 6'd2;
             pair_half_mod3  <= modulo3_increment(pair_half_mod3, 2'd2);
-            if (pair_half_column == last_pair_column) begin
+            if (pair_half_column == last_pair_column || pair_half_column == last_column) begin
               pair_half_column <= '0;
               pair_half_row    <= pair_half_row + 9'd1;
               pair_half_exists <= (pair_half_row != last_block_row);

@@ -104,7 +104,7 @@ module asw_job_ctrl (
   // Commands
   // --------------------------------------------------------------------------
 
-  // The command levels are sampled before any logic, because a path from a
+  // The command levels are sampled before most logic, because a path from a
   // lite_clk register to a clk register has one clk period less the
   // 150 ps phase window. The samples take no reset, so a command written
   // during a core reset is seen as soon as the reset ends.
@@ -159,9 +159,13 @@ module asw_job_ctrl (
     end
   end
 
+  // A lite reset clears the commands and the configuration at one lite_clk
+  // edge, and cmd_*_q still shows the command for a clk cycle after it. A
+  // job therefore starts only while the register file's own level is set as
+  // well, so the shadow never copies a cleared configuration.
   assign ack_mask       = ack_q | ack_history_q[0] | ack_history_q[1] | ack_history_q[2];
-  assign motion_waiting = cmd_motion_q & ~ack_mask[0];
-  assign field_armed    = cmd_field_q & ~ack_mask[1];
+  assign motion_waiting = cmd_motion_q & cmd_motion & ~ack_mask[0];
+  assign field_armed    = cmd_field_q & cmd_field & ~ack_mask[1];
   assign stop_waiting   = cmd_stop_q & ~ack_mask[2];
 
   // Strobe outcome
@@ -177,8 +181,15 @@ module asw_job_ctrl (
 
   // A waiting strobe and a new edge can meet in the first idle cycle. The
   // waiting one starts an armed job and the new one waits, or both are missed.
+  // While the mask hides a field command, as in the first cycles after a
+  // core reset, the strobe waits as it does during a job and is judged once
+  // the command shows.
+  logic field_masked;
+
+  assign field_masked = cmd_field_q & ack_mask[1];
+
   always_comb begin
-    if (busy_q) begin
+    if (busy_q || field_masked) begin
       strobe_waiting_next = strobe_waiting_q | strobe_edge;
       missed_count        = {1'b0, strobe_waiting_q & strobe_edge};
     end else if (field_armed) begin

@@ -37,6 +37,7 @@ module asw_min_tree #(
   // Vectors and statistics
   output logic                       vec_valid,
   output logic [63:0]                vec_data,
+  input  logic                       empty_frame,
   output logic                       motion_done,
   output logic [31:0]                candidate_count,
   output logic [31:0]                candidate_signature
@@ -621,9 +622,14 @@ module asw_min_tree #(
   // The counters add in parts of at most twelve bits, and the carry out of
   // a part enters the next part one cycle later. Carries still pending keep
   // the counters clocked, and motion_done waits until they have settled.
+  // The register file reads copies that load only settled totals, so a read
+  // never sees a part that has wrapped before its carry has been added.
   logic        statistics_clk;
   logic        statistics_pending;
   logic        statistics_busy;
+  logic        statistics_settle;
+  logic [31:0] count_total;
+  logic [31:0] signature_total;
   logic [10:0] signature_low;
   logic [10:0] signature_middle;
   logic [11:0] signature_high;
@@ -642,36 +648,59 @@ module asw_min_tree #(
   assign addend_term  = addend_valid ? join_terms[11:0] : '0;
   assign addend_count = addend_valid ? join_terms[16:12] : '0;
 
-  assign signature_low    = 11'(candidate_signature[9:0]) + 11'(addend_sad[9:0]);
-  assign signature_middle = 11'(candidate_signature[19:10]) + 11'(addend_sad[19:10]) + 11'(signature_low_carry);
-  assign signature_high   = candidate_signature[31:20] + addend_term + 12'(signature_middle_carry);
-  assign count_low        = 13'(candidate_count[11:0]) + 13'(addend_count);
-  assign count_high       = candidate_count[31:12] + 20'(count_carry);
+  assign signature_low    = 11'(signature_total[9:0]) + 11'(addend_sad[9:0]);
+  assign signature_middle = 11'(signature_total[19:10]) + 11'(addend_sad[19:10]) + 11'(signature_low_carry);
+  assign signature_high   = signature_total[31:20] + addend_term + 12'(signature_middle_carry);
+  assign count_low        = 13'(count_total[11:0]) + 13'(addend_count);
+  assign count_high       = count_total[31:12] + 20'(count_carry);
 
   assign statistics_pending = signature_low_carry | signature_middle_carry | count_carry;
   assign statistics_busy    = statistics_pending | (|sum_valid);
+  assign statistics_settle  = ~(signature_low[10] | signature_middle[10] | count_low[12]);
 
   asw_clock_gate u_statistics_gate (
     .clk         (clk),
-    .enable      (addend_valid | statistics_pending | motion_start | job_flush),
+    .enable      (addend_valid | statistics_pending | motion_start),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (statistics_clk)
   );
 
+  // A stop leaves the totals of the job that it ends
   always_ff @(posedge statistics_clk) begin
-    if (!rst_n || job_flush || motion_start) begin
-      candidate_count        <= '0;
-      candidate_signature    <= '0;
+    if (!rst_n || motion_start) begin
+      count_total            <= '0;
+      signature_total        <= '0;
       signature_low_carry    <= 1'b0;
       signature_middle_carry <= 1'b0;
       count_carry            <= 1'b0;
     end else begin
-      candidate_count        <= {count_high, count_low[11:0]};
-      candidate_signature    <= {signature_high, signature_middle[9:0], signature_low[9:0]};
+      count_total            <= {count_high, count_low[11:0]};
+      signature_total        <= {signature_high, signature_middle[9:0], signature_low[9:0]};
       signature_low_carry    <= signature_low[10];
       signature_middle_carry <= signature_middle[10];
       count_carry            <= count_low[12];
+    end
+  end
+
+  // Readable copies
+  logic copy_clk;
+
+  asw_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (motion_start | ((addend_valid | statistics_pending) & statistics_settle)),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n || motion_start) begin
+      candidate_count     <= '0;
+      candidate_signature <= '0;
+    end else begin
+      candidate_count     <= {count_high, count_low[11:0]};
+      candidate_signature <= {signature_high, signature_middle[9:0], signature_low[9:0]};
     end
   end
 
@@ -761,7 +790,7 @@ module asw_min_tree #(
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush || motion_done) begin
       final_seen <= 1'b0;
-    end else if (vec_valid && final_vector) begin
+    end else if ((vec_valid && final_vector) || empty_frame) begin
       final_seen <= 1'b1;
     end
   end

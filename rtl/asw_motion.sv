@@ -52,6 +52,7 @@ module asw_motion #(
   logic [1:0]                phase_started_level;
   logic                      reads_done;
   logic [1:0]                reads_done_level;
+  logic                      empty_frame;
 
   logic [7:0]                bank_read_enable;
   logic [55:0]               bank_read_address;
@@ -188,7 +189,8 @@ module asw_motion #(
     .data_phase_first    (data_phase_first),
     .data_phase_last     (data_phase_last),
     .data_parity         (data_parity),
-    .data_final          (data_final)
+    .data_final          (data_final),
+    .empty_frame         (empty_frame)
   );
 
   // ==========================================================================
@@ -310,6 +312,7 @@ module asw_motion #(
     .half_winner_y        (half_winner_y),
     .vec_valid            (vec_valid),
     .vec_data             (vec_data),
+    .empty_frame          (empty_frame),
     .motion_done          (motion_done),
     .candidate_count      (candidate_count),
     .candidate_signature  (candidate_signature)

@@ -38,7 +38,10 @@ module asw_search_ctrl #(
   output logic        data_phase_first,
   output logic        data_phase_last,
   output logic        data_parity,
-  output logic        data_final
+  output logic        data_final,
+
+  // A frame without blocks ends at its start
+  output logic        empty_frame
 );
 
   // ==========================================================================
@@ -199,15 +202,61 @@ module asw_search_ctrl #(
     following_level = (slot_level != LEVEL_NONE) ? slot_level : next_slot_level;
   end
 
-  assign issue          = active & ~stall;
-  assign upcoming_level = !active ? LEVEL_NONE : pending ? level : following_level;
-  assign phase_ending   = active & last_cycle & last_round;
+  // A width under 16 or a height of 0 leaves no block to search, and a
+  // frame of one block is final from its start.
+  logic frame_empty;
+  logic frame_single;
+
+  assign frame_empty  = (job_frame_width[12:4] == 9'd0) || (job_frame_height == 13'd0);
+  assign frame_single = (job_frame_width[12:4] == 9'd1) && (job_frame_height <= 13'd16);
+
+  // A frame of one block has no phase between a level and the next level of
+  // the same block, whose window needs the winner still in the pipeline.
+  // The search therefore lets the pipeline drain before each such level
+  // and checks the level's data only at the end of the wait.
+  logic       single_frame;
+  logic       drain_start;
+  logic       drain_hold;
+  logic [5:0] drain_count;
+
+  assign drain_start = single_frame & issue & last_cycle & last_round
+                     & (slot_level == LEVEL_NONE) & (next_slot_level != LEVEL_NONE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush) begin
+      single_frame <= 1'b0;
+      drain_hold   <= 1'b0;
+      drain_count  <= '0;
+    end else if (motion_start) begin
+      single_frame <= frame_single;
+      drain_hold   <= 1'b0;
+      drain_count  <= '0;
+    end else if (drain_start) begin
+      drain_hold   <= 1'b1;
+      drain_count  <= '1;
+    end else if (drain_hold) begin
+      drain_hold   <= (drain_count != 6'd1);
+      drain_count  <= drain_count - 6'd1;
+    end
+  end
+
+  assign issue          = active & ~stall & ~drain_hold;
+  assign upcoming_level = !active ? LEVEL_NONE : pending ? level : single_frame ? LEVEL_NONE : following_level;
+  assign phase_ending   = active & ((last_cycle & last_round & ~single_frame) | (drain_hold & (drain_count == 6'd1)));
 
   // ==========================================================================
   // Scheduler registers
   // ==========================================================================
 
   logic schedule_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_frame <= 1'b0;
+    end else begin
+      empty_frame <= motion_start & frame_empty;
+    end
+  end
 
   asw_clock_gate u_schedule_gate (
     .clk         (clk),
@@ -228,9 +277,9 @@ module asw_search_ctrl #(
       half_exists    <= 1'b0;
       full_exists    <= 1'b0;
     end else if (motion_start) begin
-      active         <= 1'b1;
-      level          <= LEVEL_QUARTER;
-      pending        <= 1'b1;
+      active         <= ~frame_empty;
+      level          <= frame_empty ? LEVEL_NONE : LEVEL_QUARTER;
+      pending        <= ~frame_empty;
       round          <= '0;
       cycle          <= '0;
       row_base       <= '0;
@@ -242,8 +291,8 @@ module asw_search_ctrl #(
       quarter_ring   <= 3'd6;
       quarter_mod4   <= '0;
       quarter_mod3   <= '0;
-      quarter_exists <= 1'b1;
-      quarter_final  <= 1'b0;
+      quarter_exists <= ~frame_empty;
+      quarter_final  <= frame_single;
       half_exists    <= 1'b0;
       half_final     <= 1'b0;
       full_exists    <= 1'b0;

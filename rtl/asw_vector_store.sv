@@ -86,12 +86,12 @@ module asw_vector_store (
 
   logic [8:0] columns;
   logic [8:0] rows;
-  logic [6:0] row_beats;
+  logic [7:0] row_beats;
   logic       empty_frame;
 
   assign columns     = job_frame_width[12:4];
   assign rows        = job_frame_height[12:4] + {8'd0, (job_frame_height[3:0] != 4'd0)};
-  assign row_beats   = columns[8:2] + {6'd0, (columns[1:0] != 2'd0)};
+  assign row_beats   = {1'b0, columns[8:2]} + {7'd0, (columns[1:0] != 2'd0)};
   assign empty_frame = (columns == 9'd0) || (rows == 9'd0);
 
   // Sizes derived from the shadow configuration are registered at the job
@@ -100,8 +100,8 @@ module asw_vector_store (
   logic [8:0]  last_column_q;
   logic [8:0]  before_last_column_q;
   logic [8:0]  last_row_q;
-  logic [6:0]  row_beats_q;
-  logic [6:0]  last_beat_q;
+  logic [7:0]  row_beats_q;
+  logic [7:0]  last_beat_q;
   logic        partial_row_q;
   logic        empty_q;
   logic [10:0] stride_q;
@@ -113,7 +113,7 @@ module asw_vector_store (
       before_last_column_q <= columns - 9'd2;
       last_row_q           <= rows - 9'd1;
       row_beats_q          <= row_beats;
-      last_beat_q          <= row_beats - 7'd1;
+      last_beat_q          <= row_beats - 8'd1;
       partial_row_q        <= columns[1];
       empty_q              <= empty_frame;
       stride_q             <= job_vector_stride;
@@ -128,7 +128,7 @@ module asw_vector_store (
   logic [8:0]  drain_row_q;
   logic [8:0]  drain_column_q;
   logic [26:0] row_address_q;
-  logic [6:0]  row_beat_q;
+  logic [7:0]  row_beat_q;
 
   // ==========================================================================
   // Bank ports
@@ -211,18 +211,18 @@ module asw_vector_store (
   // ==========================================================================
 
   logic [26:0] beat_address;
-  logic [6:0]  beats_left;
+  logic [7:0]  beats_left;
   logic [7:0]  page_left;
   logic [4:0]  burst_beats;
 
-  assign beat_address = row_address_q + {20'd0, row_beat_q};
+  assign beat_address = row_address_q + {19'd0, row_beat_q};
   assign beats_left   = row_beats_q - row_beat_q;
   assign page_left    = 8'd128 - {1'b0, beat_address[6:0]};
 
   // Bursts stop at 16 beats, at the row end and at a 4 KB boundary.
   always_comb begin
     burst_beats = 5'd16;
-    if (beats_left < 7'd16) begin
+    if (beats_left < 8'd16) begin
       burst_beats = beats_left[4:0];
     end
     if (page_left < {3'd0, burst_beats}) begin
@@ -452,7 +452,7 @@ module asw_vector_store (
       if (writer_row_done || reader_row_done) begin
         row_beat_q <= '0;
       end else if (writer_beat_taken || (reader_state_q == READER_WRITE && writes_q == 2'd3)) begin
-        row_beat_q <= row_beat_q + 7'd1;
+        row_beat_q <= row_beat_q + 8'd1;
       end
     end
   end
