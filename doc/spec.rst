@@ -225,6 +225,18 @@ them are known, about 60 cycles into slot s, and are needed about 44 and 60
 cycles into slot s+1, so a read latency of about 70 cycles (59 ns) is hidden
 at full rate.
 
+Bank 7 takes one word a cycle and a current beat brings two, so current
+words wait in a queue. A current burst is issued only when the queue could
+take it with every burst in flight arriving back to back. At 12 and 16
+elements the queue holds 8 words, the full window goes first, and half
+window bursts alternate with current ones. At 20 elements the full window
+of a block has about 94 cycles from its half winner to the next full phase,
+which its 60-cycle latency and up to 40 beats nearly fill, so any current
+beat ahead of it costs a cycle of the slot. The queue then holds 16 words,
+every window burst goes first, and current bursts run back to back between
+the windows. Noise frames and frames whose blocks move by their own offsets
+take 123 to 126 cycles a block at 20 elements against the 128 required.
+
 4.5 Broadcast pipeline
 ----------------------
 

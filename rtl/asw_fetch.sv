@@ -2,7 +2,9 @@
 // asw_fetch.sv -- window fetch unit and search stall
 // ============================================================================
 
-module asw_fetch (
+module asw_fetch #(
+  parameter int SAD_ELEMENTS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -101,11 +103,12 @@ module asw_fetch (
   localparam logic [6:0] CURRENT_QUARTER = 7'd120;
 
   // Bursts in flight, queued jobs per stream, and words queued for bank 7
-  localparam int TAG_DEPTH   = 64;
-  localparam int TAG_BITS    = $clog2(TAG_DEPTH);
-  localparam int JOB_DEPTH   = 4;
-  localparam int QUEUE_WORDS = 8;
-  localparam int COUNT_BITS  = $clog2(QUEUE_WORDS + 3);
+  localparam int TAG_DEPTH    = 64;
+  localparam int TAG_BITS     = $clog2(TAG_DEPTH);
+  localparam int JOB_DEPTH    = 4;
+  localparam bit WINDOW_FIRST = (SAD_ELEMENTS > 16);
+  localparam int QUEUE_WORDS  = WINDOW_FIRST ? 16 : 8;
+  localparam int COUNT_BITS   = $clog2(QUEUE_WORDS + 3);
 
   // A window row that spans two beats starts at byte 13 (full) or 21
   // (half) of its first beat, so at most 19 bytes wait for the second.
@@ -1169,21 +1172,25 @@ module asw_fetch (
   // credit replays the queue as if every issued beat arrived back to back.
   // Reference beats drain it. With no current beat in flight
   // (current_settled) the queue itself is the bound. A beat of two words
-  // fits when the credit is at most seven.
+  // fits when the credit is at most one below the queue size.
   assign current_words = !((current_type == CURRENT_QUARTER_JOB) && !current_row[0]);
   assign credit_base   = current_settled ? queue_count : credit;
   assign credit_after  = credit_base + (current_words ? COUNT_BITS'(2) : '0) - ((credit_base != '0) ? COUNT_BITS'(1) : '0);
   assign current_ready = (current_state == CONTEXT_RUN) && (!current_words || (credit_base <= COUNT_BITS'(QUEUE_WORDS - 1)));
 
   // The full window is the longest dependency of a slot, so it goes first.
-  // Other reference bursts alternate with current ones.
+  // Half window bursts alternate with current ones. Above 16 elements every
+  // window burst goes first, because the shorter slot leaves the full window
+  // no cycle to spare, and the deeper queue takes the current beats between
+  // windows.
   always_comb begin
     request_load  = !fetch_rd_req_valid || fetch_rd_req_ready;
     grant_window  = 1'b0;
     grant_strip   = 1'b0;
     grant_current = 1'b0;
     if (request_load && (tag_count < (TAG_BITS+1)'(TAG_DEPTH - 1))) begin
-      if (window_state == CONTEXT_RUN && (window_full || window_second || !(prefer_current && current_ready))) begin
+      if (window_state == CONTEXT_RUN && (WINDOW_FIRST || window_full || window_second ||
+                                          !(prefer_current && current_ready))) begin
         grant_window = 1'b1;
       end else if (prefer_current && current_ready) begin
         grant_current = 1'b1;

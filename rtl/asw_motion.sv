@@ -110,7 +110,9 @@ module asw_motion #(
   // Window fetch
   // ==========================================================================
 
-  asw_fetch u_fetch (
+  asw_fetch #(
+    .SAD_ELEMENTS (SAD_ELEMENTS)
+  ) u_fetch (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
