@@ -123,15 +123,26 @@ Run                             Case             Checks                         
                                                  with a write and a read offered across its first edge and
                                                  a read in the first cycle after it. The registers read
                                                  their reset values, ``irq`` falls, an armed field job is
-                                                 disarmed, and the running job ends bit-exact with its
-                                                 done event. Every other job is bit-exact.
+                                                 disarmed, and the running job ends bit-exact with its done
+                                                 event. A strobe first sampled 2 to 5 cycles after
+                                                 ``rst_n`` rises starts the field job armed before the
+                                                 reset. ``lite_rst_n`` starts in each ``clk`` cycle from 8
+                                                 before to 3 after the last B response of a motion job
+                                                 with a second ``MOTION_START`` waiting, at B latencies of
+                                                 8 and 9, and 0 to 6 cycles before a strobe with
+                                                 ``FIELD_ARM`` waiting. The waiting job must run whole on
+                                                 its configuration or not at all. Every other job is
+                                                 bit-exact.
 ``+test=stop``                  ``small``        ``STOP`` while idle, in a motion job with read bursts owed  DR-04
                                                  and a write burst open, and in a field job with a write
                                                  burst open. SLVERR and DECERR on a read beat and on a
                                                  write response, in both kinds of job. ``STOPPING`` is read
                                                  while a stop drains, each job ends with ``STOPPED`` (and
                                                  ``READ_ERROR`` or ``WRITE_ERROR``), and the job after it
-                                                 is bit-exact.
+                                                 is bit-exact. A stopped motion job keeps a
+                                                 ``CANDIDATE_COUNT`` no lower than before the stop, and a
+                                                 stopped or failed field job leaves the six motion counters
+                                                 unchanged.
 ``+test=strobes``               ``workload``     Every row of the strobe table (Orangewood-ASW Interface,    none
                                                  section 4.7) with ``STROBES_MISSED`` and
                                                  ``STROBE_MISSED``, a waiting strobe taken before a waiting
@@ -143,7 +154,11 @@ Run                             Case             Checks                         
                                                  8006_0000h in memory, so that address bit 31 is used and
                                                  the field buffer crosses a 512 KB boundary. Every job is
                                                  bit-exact, with no read outside the planes and no write
-                                                 below line 71.
+                                                 below line 71. Then motion jobs at any address on frames
+                                                 of 0x0, 0x32, 64x0, 16x16 and one block row of 7, 15, 510
+                                                 and 255 blocks, whose vectors are undefined. Each must end
+                                                 within 400 cycles a block plus 8,000 with the burst rules
+                                                 kept, and the case's motion job is then bit-exact again.
 ``+test=shift``                 ``shift``        Interior vectors are (+32, +16), and the field is computed  SR-1
                                                  in the bench from that motion and the source plane,
                                                  uncovered pixels included. Six more field jobs at the time
@@ -415,7 +430,9 @@ Item                      Expected
 ========================  ========================================================
 Events                    Exactly those of the job's outcome
 ``STATUS``                0
-``CANDIDATE_COUNT``       ``counts.hex``, and 339 a block
+``CANDIDATE_COUNT``       ``counts.hex``, and 339 a block. Read back to back during
+                          every motion job of 4,096 candidates or more, it never
+                          falls below the read before it.
 ``CANDIDATE_SIGNATURE``   ``counts.hex``
 ``READ_BEATS``            The R beats that the memory model counted in the job
 ``MOTION_CYCLES``         At most the cycles that the bench counts from the

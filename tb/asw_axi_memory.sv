@@ -233,6 +233,10 @@ module asw_axi_memory (
     read_gap_percent    = gap;
   endfunction
 
+  function automatic void write_response_delay(int cycles);
+    response_latency = cycles;
+  endfunction
+
   function automatic void write_backpressure(int address_low, int data_low);
     awready_low_percent = address_low;
     wready_low_percent  = data_low;

@@ -674,6 +674,49 @@ module asw_tb;
   endtask
 
   // ==========================================================================
+  // Candidate count during a job
+  // ==========================================================================
+
+  // While a motion job whose count passes 4096 runs, CANDIDATE_COUNT is
+  // read back to back, so some reads fall next to a carry out of bit 11.
+  // A read must never be lower than the one before it in the same job.
+  bit          count_watch;
+  logic [31:0] count_last;
+  int          count_reads;
+
+  initial begin
+    count_watch = 0;
+    count_last  = '0;
+    count_reads = 0;
+  end
+
+  task automatic watch_count(string what);
+    logic [31:0] value;
+    read_register_now(CANDIDATE_COUNT, value);
+    count_reads++;
+    checks++;
+    if (value < count_last)
+      fail($sformatf("%s: CANDIDATE_COUNT read %0d after %0d during the job", what, value, count_last));
+    count_last = value;
+  endtask
+
+  // Only a job whose count passes 4096 is watched
+  function automatic void watch_count_begin();
+    count_last  = '0;
+    count_reads = 0;
+    count_watch = CANDIDATES_PER_BLOCK * blocks() >= 4096;
+  endfunction
+
+  function automatic void watch_count_end(string what);
+    if (count_watch) begin
+      checks++;
+      if (count_reads < 100)
+        fail($sformatf("%s: CANDIDATE_COUNT read only %0d times during the job", what, count_reads));
+    end
+    count_watch = 0;
+  endfunction
+
+  // ==========================================================================
   // Events and interrupt
   // ==========================================================================
 
@@ -702,6 +745,8 @@ module asw_tb;
       end
       if (irq)
         collect_events();
+      else if (count_watch)
+        watch_count(what);
       else
         @(posedge lite_clk);
     end
@@ -893,7 +938,9 @@ module asw_tb;
     logic [31:0] value;
     logic [31:0] build;
     longint cycles;
+    watch_count_begin();
     wait_events(MOTION_DONE, motion_timeout(), what);
+    watch_count_end(what);
     expect_events(MOTION_DONE, what);
     check_quiet(what);
     expect_register(STATUS, 0, {what, ": STATUS after the job"});
@@ -1207,6 +1254,34 @@ module asw_tb;
       u_memory.read_address_hold(cycle, 1000);
   endtask
 
+  // A field job armed before rst_n waits through it, so a strobe first
+  // sampled at the given clk edge after rst_n rises must start it
+  task automatic strobe_after_core_reset(int sample);
+    string what;
+    what = $sformatf("strobe at clk edge %0d after rst_n", sample);
+    configure_field(0);
+    arm_field();
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 0;
+    wait_clk(7);
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n = 1;
+
+    wait_clk(sample - 1);
+    #(DRIVE_DELAY);
+    field_strobe = 1;
+    strobe_cycle = cycle;
+    wait_clk(4);
+    #(DRIVE_DELAY);
+    field_strobe = 0;
+
+    expect_register(STROBES_MISSED, 0, {what, ": STROBES_MISSED"});
+    expect_register_masked(STATUS, BUSY | FIELD_JOB, BUSY | FIELD_JOB, {what, ": field job running"});
+    finish_field(0, what);
+  endtask
+
   task automatic test_core_reset();
     bit     caught;
     longint reference;
@@ -1306,6 +1381,8 @@ module asw_tb;
       note("rst_n with every unit idle");
       core_reset(8, IRQ_ENABLE, 32'(ALL_EVENTS));
       run_field(0, "field job after an idle rst_n");
+      for (int sample = 2; sample <= 5; sample++)
+        strobe_after_core_reset(sample);
     end else begin
       fail("core reset: the case has no field job");
     end
@@ -1315,6 +1392,115 @@ module asw_tb;
   // ==========================================================================
   // AXI4-Lite reset
   // ==========================================================================
+
+  task automatic wait_idle(longint timeout, string what);
+    logic [31:0] value;
+    longint deadline;
+    deadline = cycle + timeout;
+    do
+      read_register(STATUS, value);
+    while ((value & BUSY) != 0 && cycle < deadline);
+    if ((value & BUSY) != 0) begin
+      fail($sformatf("%s: still busy after %0d clk cycles", what, timeout));
+      finish();
+    end
+  endtask
+
+  // lite_rst_n clears the register file in one lite_clk edge, while the
+  // core still sees a waiting command for a cycle or two. Every lite_rst_n
+  // below starts at a clk offset from the job's end or the strobe, and the
+  // sweep covers both lite_clk phases. The waiting job must either be
+  // cleared or run whole on the configuration as written.
+  task automatic lite_reset_after(longint start, int length);
+    wait_until_cycle(start);
+    #(DRIVE_DELAY);
+    lite_rst_n = 0;
+    wait_lite(length);
+    #(DRIVE_DELAY);
+    lite_rst_n = 1;
+  endtask
+
+  task automatic clear_after_lite_reset(string what);
+    checks++;
+    if (!u_memory.quiet())
+      fail($sformatf("%s: AXI4 transfers still outstanding when idle", what));
+    expect_register(COMMAND, 0, {what, ": COMMAND"});
+    write_register(IRQ_STATUS, 32'(ALL_EVENTS));
+    events_seen = '0;
+    configure();
+  endtask
+
+  // Second MOTION_START waiting at the end of a job. The job starts on a
+  // lite_clk edge, so its end falls in one clk phase. A write response
+  // latency of 9 as well as 8 puts the end in the other phase too.
+  task automatic lite_reset_at_job_end(int latency);
+    longint response;
+    longint reference_beats;
+    longint beats;
+    string  what;
+    u_memory.write_response_delay(latency);
+    start_motion();
+    finish_motion(0, "reference job of the lite_rst_n sweep");
+    response        = u_memory.last_transfer_cycle - job_start_cycle;
+    reference_beats = u_memory.read_beats - motion_beats_start;
+
+    for (int offset = -8; offset <= 3; offset++) begin
+      what = $sformatf("lite_rst_n %0d clk cycles from the last B response, B latency %0d", offset, latency);
+      start_motion();
+      wait_clk(COMMAND_LATENCY);
+      write_register(COMMAND, MOTION_START);
+      expect_register(COMMAND, MOTION_START, {what, ": second MOTION_START waiting"});
+      lite_reset_after(job_start_cycle + response + offset, 4);
+      wait_idle(2 * motion_timeout(), what);
+      beats = u_memory.read_beats - motion_beats_start;
+      checks++;
+      if (beats != reference_beats && beats != 2 * reference_beats)
+        fail($sformatf("%s: %0d read beats, %0d for one job", what, beats, reference_beats));
+      check_outputs(MOTION_OWNER, {what, ": vector field"});
+      clear_after_lite_reset(what);
+    end
+    u_memory.write_response_delay(8);
+  endtask
+
+  // FIELD_ARM waiting while idle, a strobe near the start of lite_rst_n
+  task automatic lite_reset_with_strobe();
+    logic [31:0] missed;
+    logic [31:0] now_missed;
+    longint beats;
+    longint start;
+    string  what;
+    for (int offset = 0; offset <= 6; offset++) begin
+      what = $sformatf("strobe %0d clk cycles into lite_rst_n", offset);
+      configure_field(0);
+      arm_field();
+      read_register(STROBES_MISSED, missed);
+      beats = u_memory.read_beats;
+      wait_lite_phase();
+      start = cycle;
+      fork
+        lite_reset_after(start, 4);
+        begin
+          wait_clk(offset);
+          #(DRIVE_DELAY);
+          field_strobe = 1;
+          wait_clk(4);
+          #(DRIVE_DELAY);
+          field_strobe = 0;
+        end
+      join
+      wait_idle(field_timeout(), what);
+      read_register(STROBES_MISSED, now_missed);
+      checks++;
+      if (now_missed == missed && u_memory.read_beats == beats)
+        fail($sformatf("%s: the strobe started a field job that read nothing", what));
+      if (now_missed != missed && now_missed != missed + 1)
+        fail($sformatf("%s: STROBES_MISSED went from %0d to %0d", what, missed, now_missed));
+      if (now_missed == missed + 1 && u_memory.read_beats != beats)
+        fail($sformatf("%s: a missed strobe started a field job", what));
+      check_outputs(0, {what, ": field buffer 0"});
+      clear_after_lite_reset(what);
+    end
+  endtask
 
   task automatic test_lite_reset();
     logic [31:0] missed;
@@ -1378,6 +1564,12 @@ module asw_tb;
     end else begin
       fail("lite reset: the case has no field job");
     end
+
+    // Waiting commands met by lite_rst_n as a job ends or a strobe comes
+    configure();
+    lite_reset_at_job_end(8);
+    lite_reset_at_job_end(9);
+    lite_reset_with_strobe();
 
     // Clean jobs afterwards
     configure();
@@ -1452,10 +1644,32 @@ module asw_tb;
     u_memory.clear_statistics();
   endtask
 
+  // Motion counters, which only a motion job start clears
+  task automatic read_motion_counters(output logic [31:0] values[6]);
+    read_register(CANDIDATE_COUNT, values[0]);
+    read_register(CANDIDATE_SIGNATURE, values[1]);
+    read_register(STALL_CYCLES, values[2]);
+    read_register(STALL_EVENTS, values[3]);
+    read_register(MOTION_CYCLES, values[4]);
+    read_register(READ_BEATS, values[5]);
+  endtask
+
+  task automatic expect_motion_counters(logic [31:0] values[6], string what);
+    expect_register(CANDIDATE_COUNT, values[0], {what, ": CANDIDATE_COUNT"});
+    expect_register(CANDIDATE_SIGNATURE, values[1], {what, ": CANDIDATE_SIGNATURE"});
+    expect_register(STALL_CYCLES, values[2], {what, ": STALL_CYCLES"});
+    expect_register(STALL_EVENTS, values[3], {what, ": STALL_EVENTS"});
+    expect_register(MOTION_CYCLES, values[4], {what, ": MOTION_CYCLES"});
+    expect_register(READ_BEATS, values[5], {what, ": READ_BEATS"});
+  endtask
+
   task automatic test_stop();
     longint deadline;
     longint bursts;
     logic [31:0] beats;
+    logic [31:0] counted;
+    logic [31:0] scored;
+    logic [31:0] kept[6];
     begin_test(pick_case("small"));
 
     // Stop while idle
@@ -1476,12 +1690,24 @@ module asw_tb;
     if (!u_memory.write_burst_open())
       fail("stop: no write burst opened during the motion job");
     note($sformatf("STOP with %0d read bursts outstanding and a write burst open", u_memory.reads_outstanding()));
+    read_register(CANDIDATE_COUNT, counted);
+    checks++;
+    if (counted == 0)
+      fail("stop: no candidate counted before the stop");
     stop_job();
     wait_clk(40);
     expect_register(STATUS, BUSY | STOPPING, "STATUS while the stop drains");
     u_memory.write_data_hold(-1, 0);
     finish_stopped(STOPPED, motion_timeout(), "stopped motion job");
+
+    // A stopped motion job keeps the count of what it scored
+    read_register(CANDIDATE_COUNT, scored);
+    checks++;
+    if (scored < counted)
+      fail($sformatf("stopped motion job: CANDIDATE_COUNT reads %0d after the stop, %0d before it", scored,
+                     counted));
     run_motion(0, "motion job after a stop");
+    read_motion_counters(kept);
 
     // Stop a field job with a write burst open
     if (field_count > 0) begin
@@ -1504,6 +1730,7 @@ module asw_tb;
       expect_register(STATUS, BUSY | FIELD_JOB | STOPPING, "STATUS while the stop drains");
       u_memory.write_data_hold(-1, 0);
       finish_stopped(STOPPED, field_timeout(), "stopped field job");
+      expect_motion_counters(kept, "motion counters after a stopped field job");
       run_field(0, "field job after a stop");
     end else begin
       fail("stop: the case has no field job");
@@ -1515,10 +1742,13 @@ module asw_tb;
     run_motion(0, "motion job after a read error");
     error_job(0, 1, DECERR, 0, "motion job with a write DECERR");
     run_motion(0, "motion job after a write error");
+    read_motion_counters(kept);
     if (field_count > 0) begin
       error_job(1, 0, DECERR, 40, "field job with a read DECERR");
+      expect_motion_counters(kept, "motion counters after a field job with a read error");
       run_field(0, "field job after a read error");
       error_job(1, 1, SLVERR, 2, "field job with a write SLVERR");
+      expect_motion_counters(kept, "motion counters after a field job with a write error");
       run_field(0, "field job after a write error");
     end
   endtask
@@ -1641,7 +1871,9 @@ module asw_tb;
     expect_register(STATUS, BUSY | STROBE_WAITING, "after the second strobe");
 
     // Job end with a strobe waiting starts the armed field job at once
+    watch_count_begin();
     wait_events(MOTION_DONE, motion_timeout(), "motion job");
+    watch_count_end("motion job");
     expect_events(MOTION_DONE, "motion job");
     expect_register(STATUS, BUSY | FIELD_JOB, "field job started by the waiting strobe");
     expect_register(COMMAND, 0, "FIELD_ARM taken");
@@ -1670,7 +1902,9 @@ module asw_tb;
     expect_register(COMMAND, 0, "MOTION_START taken");
     pulse_strobe();
     expect_register(STATUS, BUSY | STROBE_WAITING, "strobe with no field job armed");
+    watch_count_begin();
     wait_events(MOTION_DONE | STROBE_MISSED, motion_timeout(), "motion job with an unarmed strobe");
+    watch_count_end("motion job with an unarmed strobe");
     expect_events(MOTION_DONE | STROBE_MISSED, "motion job with an unarmed strobe");
     expect_register(STROBES_MISSED, 3, "unarmed waiting strobe");
     expect_register(STATUS, 0, "idle after the unarmed strobe");
@@ -1702,6 +1936,72 @@ module asw_tb;
       run_field(field, $sformatf("field job %0d", field));
     if (field_count == 0)
       fail("odd_height: the case has no field job");
+    frame_size_limits();
+  endtask
+
+  // ==========================================================================
+  // Frame sizes outside the range
+  // ==========================================================================
+
+  // Planes of up to 8,192 pixels a row at 16 MB, with a vector row that
+  // starts 256 bytes before a 4 KB page. Vectors are undefined at these
+  // sizes, so any address may be read or written, and only the job's end
+  // and the burst rules are checked.
+  localparam longint SCRATCH_BASE = 64'h0100_0000;
+
+  task automatic configure_scratch(logic [31:0] size);
+    write_register(FRAME_SIZE, size);
+    write_register(CUR_FULL_BASE, 32'(SCRATCH_BASE));
+    write_register(CUR_HALF_BASE, 32'(SCRATCH_BASE + 64'h2_0000));
+    write_register(CUR_QUARTER_BASE, 32'(SCRATCH_BASE + 64'h2_8000));
+    write_register(REF_FULL_BASE, 32'(SCRATCH_BASE + 64'h3_0000));
+    write_register(REF_HALF_BASE, 32'(SCRATCH_BASE + 64'h5_0000));
+    write_register(REF_QUARTER_BASE, 32'(SCRATCH_BASE + 64'h5_8000));
+    write_register(FULL_STRIDE, 32'd8192);
+    write_register(HALF_STRIDE, 32'd4096);
+    write_register(QUARTER_STRIDE, 32'd2048);
+    write_register(VECTOR_BASE, 32'(SCRATCH_BASE + 64'h6_0f00));
+    write_register(VECTOR_STRIDE, 32'd8192);
+  endtask
+
+  // Each job has its own deadline, so a hang ends the run early
+  task automatic out_of_range_job(logic [31:0] size);
+    logic [31:0] value;
+    longint across;
+    longint down;
+    string  what;
+    what   = $sformatf("motion job on a %0dx%0d frame", size[12:0], size[28:16]);
+    across = (size[12:0] < 16) ? 1 : longint'(size[12:0]) / 16;
+    down   = (size[28:16] < 16) ? 1 : (longint'(size[28:16]) + 15) / 16;
+    configure_scratch(size);
+    start_motion();
+    wait_idle(across * down * 400 + 8000, what);
+    read_register(IRQ_STATUS, value);
+    write_register(IRQ_STATUS, 32'(ALL_EVENTS));
+    checks += 2;
+    if ((value & ~32'(MOTION_DONE)) != 0)
+      fail($sformatf("%s: events %b", what, value[5:0]));
+    if (!u_memory.quiet())
+      fail($sformatf("%s: AXI4 transfers still outstanding when idle", what));
+    note($sformatf("%s ended, %0d read beats, %0d write bursts", what, u_memory.read_beats - motion_beats_start,
+                   u_memory.write_bursts));
+  endtask
+
+  task automatic frame_size_limits();
+    logic [31:0] sizes[$];
+    sizes = '{32'h0000_0000, 32'h0020_0000, 32'h0000_0040, 32'h0010_0010, 32'h0010_0070, 32'h0010_00f0,
+              32'h0010_1fe0, 32'h0010_0ff0};
+    u_memory.regions_clear();
+    u_memory.add_read_region(0, 0, 64'h1_0000_0000, 1);
+    u_memory.add_write_region(0, 0, 64'h1_0000_0000, 1);
+    write_register(IRQ_ENABLE, 32'h0);
+    foreach (sizes[i])
+      out_of_range_job(sizes[i]);
+
+    // The case again, bit-exact
+    derive();
+    configure();
+    run_motion(0, "motion job after the out-of-range sizes");
   endtask
 
   // ==========================================================================
