@@ -202,6 +202,13 @@ PROFILE_ARGS ?=
 field-profile:
 	python3 scripts/field_profile.py $(if $(FIELD_TEST),--test $(FIELD_TEST)) $(PROFILE_ARGS) --out build/field_profile
 
+# Bench on a copy of the design with another SAD_ELEMENTS default, and its
+# throughput runs. It builds for about three minutes, so it runs outside CI.
+ELEMENTS ?= 20
+.PHONY: bench-elements
+bench-elements:
+	python3 scripts/bench_elements.py --elements $(ELEMENTS) --jobs $(NUM_CORES) --out build/bench_elements_$(ELEMENTS)
+
 # Placed cells by RTL unit, for the specification's size table
 .PHONY: unit-cells
 unit-cells: $(PLACE)

@@ -309,6 +309,35 @@ The candidate line was seen to fail once, on a copy of the case whose
 ``counts.hex`` gives the signature c1e9cc96: the run printed the count and
 signature against those of the file and ended with ``BENCH FAIL``.
 
+3.4 Other element counts
+------------------------
+
+Sign-off builds the bench at the ``SAD_ELEMENTS`` default of ``rtl/asw.sv``
+only. ``make bench-elements ELEMENTS=N`` builds it in
+``build/bench_elements_N/`` on a copy of ``rtl/asw.sv`` whose default is N,
+and runs ``+test=throughput`` on the cases ``noise``, ``block_motion`` and
+``workload``. The run is not one of the twelve. Its motion job, with the
+memory model's defaults and no backpressure, must take at most 160 cycles a
+block scaled by 16 over N and rounded down (213 at 12, 160 at 16 and 128 at
+20), and its count, signature and vectors must equal the case files. In
+``noise`` the two frames are unrelated uniform noise, and in
+``block_motion`` each block of a noise texture moves by its own offset, so
+the winners and the windows fetched after them spread over the whole reach.
+The target builds for about three minutes with six cores and runs for a few
+seconds, so it is not part of ``make test``.
+
+The RTL at the commit that added the target gave the cycles a block in the
+following table, so the runs of ``noise`` and ``block_motion`` at 20 elements
+fail.
+
+========  =====  =========  ================  ============
+Elements  Bound  ``noise``  ``block_motion``  ``workload``
+========  =====  =========  ================  ============
+12        213    189.7      189.8             189.9
+16        160    134.1      134.3             132.0
+20        128    129.0      129.3             126.3
+========  =====  =========  ================  ============
+
 4 Memory model
 ==============
 

@@ -167,6 +167,7 @@ class Case:
     fields: list
     build: object
     pattern_fill: bool = False
+    texture: str = "smooth random textures"
     minimum_checked: int = 0
     required: list = field(default_factory=list)
 
@@ -271,6 +272,43 @@ def small_scene(random, width, height):
     return moving_background(random, width, height, motion, lines)
 
 
+def noise_texture(random, width, height):
+    return [[[random.integer(0, 255) for _ in range(width)] for _ in range(height)] for _ in CHANNELS]
+
+
+# Uniform noise in each frame, unrelated between the two, so that the
+# winners and the windows that follow them scatter over the whole reach
+def noise_scene(random, width, height):
+    layers = {"previous": noise_texture(random, width, height),
+              "latest": noise_texture(random, width, height)}
+
+    def locate(frame, x, y):
+        return ("previous", "latest")[frame], x, y
+
+    lines = ["Every pixel of each channel is drawn uniformly from 0 to 255, and the two",
+             "frames are drawn independently, so no block has a true motion."]
+    return Scene(layers, locate, lambda bx, by: (0, 0), lines)
+
+
+# Each block of a noise texture moves by its own offset. The offsets are
+# whole quarter-level pixels, so the quarter level matches exactly and the
+# search is expected to find every block that stays inside the frame.
+def block_motion_scene(random, width, height):
+    offsets = [[(4 * random.integer(-7, 7), 4 * random.integer(-7, 7)) for _ in range(width // BLOCK)]
+               for _ in range((height + BLOCK - 1) // BLOCK)]
+    layers = {"background": noise_texture(random, width + 2 * MARGIN, height + 2 * MARGIN)}
+
+    def locate(frame, x, y):
+        if frame == 0:
+            return "background", x + MARGIN, y + MARGIN
+        mx, my = offsets[y // BLOCK][x // BLOCK]
+        return "background", x - mx + MARGIN, y - my + MARGIN
+
+    lines = ["Each block of the latest frame shows the previous frame moved by its own",
+             "offset, a multiple of 4 pixels drawn uniformly from -28 to +28 in x and in y."]
+    return Scene(layers, locate, lambda bx, by: offsets[by][bx], lines)
+
+
 CASE_LIST = (
     Case("workload", 2, 256, 128, 0x000100A0,
          Strides(full=288, half=160, quarter=96, vector=160, channel=320),
@@ -294,6 +332,14 @@ CASE_LIST = (
          Strides(full=64, half=32, quarter=32, vector=32, channel=96),
          [("green", 24576)],
          small_scene, minimum_checked=6),
+    Case("noise", 21, 256, 128, 0x00010000,
+         Strides(full=256, half=128, quarter=64, vector=128, channel=256),
+         [("green", 16384)],
+         noise_scene, texture="uniform noise"),
+    Case("block_motion", 22, 256, 128, 0x00010000,
+         Strides(full=256, half=128, quarter=64, vector=128, channel=256),
+         [("green", 16384)],
+         block_motion_scene, texture="uniform noise", minimum_checked=90),
 )
 
 
@@ -523,7 +569,7 @@ def describe(case, scene, regions, result, checked, notes, jobs):
     lines = [f"Case {case.name}, {BANNER} (seed {case.seed}).", ""]
     lines += textwrap.wrap(
         f"Frame {case.width} x {case.height}, {len(result.blocks[0])} x {len(result.blocks)} "
-        "blocks. The red, green and blue planes are smooth random textures, and luma is "
+        f"blocks. The red, green and blue planes are {case.texture}, and luma is "
         "(77 R + 150 G + 29 B + 128) >> 8 of each frame. The half and quarter levels are "
         "2x2 box averages rounded half up.", 78) + [""]
     lines += scene.lines + [""]

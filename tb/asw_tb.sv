@@ -1146,6 +1146,36 @@ module asw_tb;
   endtask
 
   // ==========================================================================
+  // Throughput at the element count of the build
+  // ==========================================================================
+
+  // Run by make bench-elements on a copy of the design with another
+  // SAD_ELEMENTS, never by sign-off. The bound is 160 cycles a block at 16
+  // elements, scaled by 16 over the element count and rounded down.
+  task automatic test_throughput();
+    logic [31:0] cycles;
+    logic [31:0] build;
+    longint      bound;
+    begin_test(pick_case("noise"));
+    start_motion();
+    wait_events(MOTION_DONE, motion_timeout(), "motion job");
+    expect_events(MOTION_DONE, "motion job");
+    check_quiet("motion job");
+    check_candidates("motion job");
+    check_outputs(MOTION_OWNER, "motion job: vector field");
+
+    read_register(MOTION_CYCLES, cycles);
+    read_register(BUILD, build);
+    bound = BLOCK_CYCLES_AT_16 * 16 / longint'(build[7:0]);
+    $display("throughput: %0d cycles for %0d blocks, %.1f a block at %0d SAD elements, bound %0d", cycles,
+             blocks(), real'(cycles) / real'(blocks()), build[7:0], bound);
+    checks++;
+    if (longint'(cycles) > bound * blocks())
+      fail($sformatf("throughput: %.1f cycles a block at %0d SAD elements, over the bound of %0d",
+                     real'(cycles) / real'(blocks()), build[7:0], bound));
+  endtask
+
+  // ==========================================================================
   // Write backpressure
   // ==========================================================================
 
@@ -2535,7 +2565,8 @@ module asw_tb;
       test_name = "workload";
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "field_1080p", "backpressure", "write_backpressure", "stall_phases",
-                            "resets", "stop", "strobes", "odd_height", "shift", "diverging"})) begin
+                            "resets", "stop", "strobes", "odd_height", "shift", "diverging",
+                            "throughput"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -2604,6 +2635,12 @@ module asw_tb;
   initial
     if (selected("diverging")) begin
       test_diverging();
+      conclude();
+    end
+
+  initial
+    if (selected("throughput")) begin
+      test_throughput();
       conclude();
     end
 
