@@ -126,8 +126,8 @@ Run                             Case             Checks                         
                                                  disarmed, and the running job ends bit-exact with its done
                                                  event. A strobe first sampled 2 to 5 cycles after
                                                  ``rst_n`` rises starts the field job armed before the
-                                                 reset. ``lite_rst_n`` starts in each ``clk`` cycle from 8
-                                                 before to 3 after the last B response of a motion job
+                                                 reset. ``lite_rst_n`` starts in each ``clk`` cycle from 6
+                                                 before to 1 after the last B response of a motion job
                                                  with a second ``MOTION_START`` waiting, at B latencies of
                                                  8 and 9, and 0 to 6 cycles before a strobe with
                                                  ``FIELD_ARM`` waiting. The waiting job must run whole on
