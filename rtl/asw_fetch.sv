@@ -45,6 +45,7 @@ module asw_fetch #(
   input  logic [1:0]         phase_started_level,
   input  logic               reads_done,
   input  logic [1:0]         reads_done_level,
+  input  logic               final_phase_started,
 
   // Winners that centre the half and full windows
   input  logic               quarter_winner_valid,
@@ -1182,13 +1183,27 @@ module asw_fetch #(
   // Half window bursts alternate with current ones. Above 16 elements every
   // window burst goes first, because the shorter slot leaves the full window
   // no cycle to spare, and the deeper queue takes the current beats between
-  // windows.
+  // windows. A frame without blocks reads nothing, and the reads close once
+  // the full phase of the last block has started, so that no request of a
+  // sequence that runs past the frame (an odd block count) outlives the job.
+  logic reads_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_flush) begin
+      reads_closed <= 1'b0;
+    end else if (motion_start) begin
+      reads_closed <= (job_frame_width[12:4] == 9'd0) || (job_frame_height == 13'd0);
+    end else if (final_phase_started) begin
+      reads_closed <= 1'b1;
+    end
+  end
+
   always_comb begin
     request_load  = !fetch_rd_req_valid || fetch_rd_req_ready;
     grant_window  = 1'b0;
     grant_strip   = 1'b0;
     grant_current = 1'b0;
-    if (request_load && (tag_count < (TAG_BITS+1)'(TAG_DEPTH - 1))) begin
+    if (request_load && !reads_closed && (tag_count < (TAG_BITS+1)'(TAG_DEPTH - 1))) begin
       if (window_state == CONTEXT_RUN && (WINDOW_FIRST || window_full || window_second ||
                                           !(prefer_current && current_ready))) begin
         grant_window = 1'b1;

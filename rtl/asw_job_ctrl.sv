@@ -211,8 +211,10 @@ module asw_job_ctrl (
   logic start_job;
 
   assign failed          = read_error | write_error;
+  // A motion job also waits for its reads, so that a request made for a
+  // block past the frame never lands in the next job.
   assign motion_finished = busy_q & ~flush_q & ~job_field_q & ~failed
-                         & motion_done_seen_q & vectors_written_seen_q & write_idle;
+                         & motion_done_seen_q & vectors_written_seen_q & write_idle & read_idle;
   assign field_finished  = busy_q & ~flush_q & job_field_q & ~failed
                          & field_blocks_seen_q & write_idle;
   assign finished        = motion_finished | field_finished;

@@ -53,6 +53,7 @@ module asw_motion #(
   logic                      reads_done;
   logic [1:0]                reads_done_level;
   logic                      empty_frame;
+  logic                      final_phase_started;
 
   logic [7:0]                bank_read_enable;
   logic [55:0]               bank_read_address;
@@ -145,6 +146,7 @@ module asw_motion #(
     .phase_started_level  (phase_started_level),
     .reads_done           (reads_done),
     .reads_done_level     (reads_done_level),
+    .final_phase_started  (final_phase_started),
     .quarter_winner_valid (quarter_winner_valid),
     .quarter_winner_x     (quarter_winner_x),
     .quarter_winner_y     (quarter_winner_y),
@@ -192,7 +194,8 @@ module asw_motion #(
     .data_phase_last     (data_phase_last),
     .data_parity         (data_parity),
     .data_final          (data_final),
-    .empty_frame         (empty_frame)
+    .empty_frame         (empty_frame),
+    .final_phase_started (final_phase_started)
   );
 
   // ==========================================================================

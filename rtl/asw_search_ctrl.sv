@@ -40,8 +40,10 @@ module asw_search_ctrl #(
   output logic        data_parity,
   output logic        data_final,
 
-  // A frame without blocks ends at its start
-  output logic        empty_frame
+  // A frame without blocks ends at its start, and the full phase of the
+  // last block needs no further read
+  output logic        empty_frame,
+  output logic        final_phase_started
 );
 
   // ==========================================================================
@@ -486,7 +488,7 @@ module asw_search_ctrl #(
     if (!rst_n || job_flush) begin
       descriptor_valid <= 1'b0;
     end else if (!stall) begin
-      descriptor_valid <= active;
+      descriptor_valid <= active & ~drain_hold;
     end
   end
 
@@ -633,11 +635,13 @@ module asw_search_ctrl #(
     if (!rst_n || job_flush) begin
       phase_started       <= 1'b0;
       phase_started_level <= LEVEL_NONE;
+      final_phase_started <= 1'b0;
       reads_done          <= 1'b0;
       reads_done_level    <= LEVEL_NONE;
     end else begin
       phase_started       <= issue & pending;
       phase_started_level <= level;
+      final_phase_started <= issue & pending & (level == LEVEL_FULL) & full_final;
       reads_done          <= address_valid & ~stall & address_phase_last & address_last;
       reads_done_level    <= address_level;
     end
