@@ -79,6 +79,10 @@ if {$mode eq "func"} {
   read_constraints $mode
 }
 
+# The SDC asks the timer for the mean clock arrival while it is read, so the
+# parasitics are read again once it is in, as for the skew measurement
+read_spef -corner $corner $spef
+
 # ----------------------------------------------------------------------------
 # Clock arrival at the registers
 # ----------------------------------------------------------------------------
@@ -88,6 +92,7 @@ if {$mode eq "func"} {
 # half a period after the rising one. A pin that the active edge does not
 # reach in this mode is left out of the mean and counted.
 set register_latency {}
+set flop_latency {}
 set sram_latency {}
 set unreached 0
 foreach {type edge} {-edge_triggered rise -edge_triggered fall -level_sensitive rise -level_sensitive fall} {
@@ -104,10 +109,26 @@ foreach {type edge} {-edge_triggered rise -edge_triggered fall -level_sensitive 
       continue
     }
     set latency [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
-      dict lappend sram_latency [get_name $clocks] $latency
-    } else {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
       dict lappend register_latency [get_name $clocks] $latency
+      if {$type eq "-edge_triggered" && $edge eq "rise"} {
+        dict lappend flop_latency [get_name $clocks] $latency
+      }
+    }
+  }
+}
+
+# Every clock pin of the SRAMs, whose write clocks are no register clock
+# pins to the timer. The rising-edge flip-flops and the SRAMs together are
+# the sinks of the core skew.
+foreach master $macro_masters {
+  foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1} {
+        set latency [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+        dict lappend sram_latency [get_name $clocks] $latency
+      }
     }
   }
 }
@@ -143,17 +164,19 @@ puts "Clock pins that the active edge does not reach: $unreached"
 # ----------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-  set header [format "%-10s %-10s %6s %-6s %8s %8s %8s %8s" Clock Sinks Count Timing Least Mean Greatest Spread]
+  set header [format "%-10s %-12s %6s %-6s %8s %8s %8s %8s" Clock Sinks Count Timing Least Mean Greatest Spread]
   set rows [list $header [string repeat - [string length $header]]]
   foreach clock [dict keys $arrival] {
-    foreach {sinks latencies} [list registers [dict get $register_latency $clock] \
-                                 SRAMs [expr {[dict exists $sram_latency $clock] ? [dict get $sram_latency $clock] : {}}]] {
+    set srams [expr {[dict exists $sram_latency $clock] ? [dict get $sram_latency $clock] : {}}]
+    set flops [expr {[dict exists $flop_latency $clock] ? [dict get $flop_latency $clock] : {}}]
+    foreach {sinks latencies} [list registers [dict get $register_latency $clock] SRAMs $srams \
+                                 flops+SRAMs [concat $flops $srams]] {
       if {![llength $latencies]} {
         continue
       }
       foreach {timing column} {early 0 late 1} {
         lassign [spread $latencies $column] least mean greatest
-        lappend rows [format "%-10s %-10s %6d %-6s %8.1f %8.1f %8.1f %8.1f" $clock $sinks [llength $latencies] \
+        lappend rows [format "%-10s %-12s %6d %-6s %8.1f %8.1f %8.1f %8.1f" $clock $sinks [llength $latencies] \
                         $timing $least $mean $greatest [expr {$greatest - $least}]]
       }
     }

@@ -14,7 +14,7 @@ import tempfile
 # Targets
 # ----------------------------------------------------------------------------
 
-CORE_SKEW_PS = 80.0           # clk sinks, latest less earliest, each corner
+CORE_SKEW_PS = 80.0           # clk sinks, greater of the early and late spreads
 SLVT_SHARE = 0.25             # of cells, fill, taps and decap aside
 OUTLINE_UM = (195.48, 130.32) # die width and height frozen at RTL freeze
 OUTLINE_TOLERANCE_UM = 0.001
@@ -28,8 +28,11 @@ PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 # Measurement in OpenROAD
 # ----------------------------------------------------------------------------
 
-# Prints one line for each clk sink (late arrival at the clock pin, ps),
-# then the die, the core and every instance's master and area
+# Prints one line for each rising-edge clk register and SRAM clock pin (early
+# and late arrival with the SDC's derates, ps), the count of unannotated
+# drivers, then the die, the core and every instance's master and area.
+# The SDC asks the timer for the mean clock arrival while it is read, so the
+# parasitics are read again once it is in.
 MEASURE = r"""
 set timing_corners {%(corner)s}
 source flow/setup.tcl
@@ -37,8 +40,33 @@ read_db %(database)s
 read_spef -corner %(corner)s %(spef)s
 set ::clock_tree_built 1
 read_constraints func
-foreach pin [all_registers -clock clk -clock_pins] {
-  puts "SINK [get_full_name $pin] [get_property $pin arrival_max_rise]"
+read_spef -corner %(corner)s %(spef)s
+report_parasitic_annotation -report_unannotated
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        puts "CLOCK_DRIVER [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+# Write clocks of the register files are no register clock pins to the timer
+foreach master $macro_masters {
+  foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+dict for {name pin} $sinks {
+  puts "SINK $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
 }
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -71,13 +99,26 @@ def measure(corner, database, spef):
 def parse(lines):
     sinks = {}
     instances = []
+    clock_drivers = set()
+    unannotated = {}
+    section = None
     die = core = None
     for line in lines:
         fields = line.split()
         if not fields:
             continue
+        if line.startswith("Found ") and "unannotated drivers" in line:
+            section = "partial" if "partially" in line else "full"
+            unannotated[section] = set()
+        elif section and line.startswith(" ") and len(fields) == 1:
+            unannotated[section].add(fields[0])
+            continue
+        else:
+            section = None
         if fields[0] == "SINK":
-            sinks[fields[1]] = float(fields[2])
+            sinks[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == "CLOCK_DRIVER":
+            clock_drivers.add(fields[1])
         elif fields[0] == "DIE":
             die = (float(fields[1]), float(fields[2]))
         elif fields[0] == "CORE":
@@ -86,7 +127,13 @@ def parse(lines):
             instances.append((fields[1], fields[2] == "1", float(fields[3])))
     if not sinks or die is None or core is None or not instances:
         raise RuntimeError("the measurement lacks sinks, die, core or instances")
+    if set(unannotated) != {"full", "partial"} or not clock_drivers:
+        raise RuntimeError("the measurement lacks the parasitic annotation report or the clock nets")
+    missing = sorted(clock_drivers & (unannotated["full"] | unannotated["partial"]))
+    if missing:
+        raise RuntimeError(f"{len(missing)} clock net drivers lack parasitics, first {missing[0]}")
     return sinks, die, core, instances
+
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -100,14 +147,19 @@ def record(item, passed, detail):
 
 
 def check_skew(corner, sinks):
-    earliest = min(sinks, key=sinks.get)
-    latest = max(sinks, key=sinks.get)
-    skew = sinks[latest] - sinks[earliest]
-    flops = {pin: time for pin, time in sinks.items() if "u_macro" not in pin}
-    flop_skew = max(flops.values()) - min(flops.values())
+    spreads = {}
+    for column, timing in enumerate(("early", "late")):
+        arrivals = {pin: times[column] for pin, times in sinks.items()}
+        earliest = min(arrivals, key=arrivals.get)
+        latest = max(arrivals, key=arrivals.get)
+        spreads[timing] = (arrivals[latest] - arrivals[earliest], earliest, latest, arrivals)
+    timing = max(spreads, key=lambda key: spreads[key][0])
+    skew, earliest, latest, arrivals = spreads[timing]
+    srams = sum(1 for pin in sinks if "u_macro" in pin)
     record(f"skew_{corner}", skew <= CORE_SKEW_PS,
-           f"{skew:.1f} ps over {len(sinks)} clk sinks ({flop_skew:.1f} ps without SRAMs), "
-           f"earliest {earliest} {sinks[earliest]:.1f} ps, latest {latest} {sinks[latest]:.1f} ps, "
+           f"{skew:.1f} ps ({timing}; early {spreads['early'][0]:.1f}, late {spreads['late'][0]:.1f}) "
+           f"over {len(sinks)} clk sinks ({srams} SRAMs), "
+           f"earliest {earliest} {arrivals[earliest]:.1f} ps, latest {latest} {arrivals[latest]:.1f} ps, "
            f"limit {CORE_SKEW_PS:.0f} ps")
 
 
