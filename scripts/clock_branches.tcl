@@ -29,6 +29,10 @@ if {![file exists $spef]} {
 read_spef -corner $corner $spef
 set ::clock_tree_built 1
 read_constraints func
+
+# The SDC asks the timer for the mean clock arrival while it is read, so the
+# parasitics are read again once it is in
+read_spef -corner $corner $spef
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
