@@ -326,16 +326,17 @@ the winners and the windows fetched after them spread over the whole reach.
 The target builds for about three minutes with six cores and runs for a few
 seconds, so it is not part of ``make test``.
 
-The RTL at the commit that added the target gave the cycles a block in the
-following table, so the runs of ``noise`` and ``block_motion`` at 20 elements
-fail.
+At commit b1a839d the target gave the cycles a block in the following
+table, and every run passed. The same runs on the RTL before the window
+priority at 20 elements took 129.0 (``noise``) and 129.3
+(``block_motion``) cycles a block at 20 and failed.
 
 ========  =====  =========  ================  ============
 Elements  Bound  ``noise``  ``block_motion``  ``workload``
 ========  =====  =========  ================  ============
 12        213    189.7      189.8             189.9
 16        160    134.1      134.3             132.0
-20        128    129.0      129.3             126.3
+20        128    125.7      125.9             123.0
 ========  =====  =========  ================  ============
 
 4 Memory model
@@ -605,3 +606,35 @@ All twelve                    about 97                387.8
 The whole check took 420 s with two runs at a time. The final netlist was
 not simulated, and its runs are estimated to take about as long, because it
 holds the same logic with scan and buffers added.
+
+9 Known weaknesses
+==================
+
+The checks added for the lite reset, the strobe after a core reset, the
+counters across stops, the counter reads during a job and the frame sizes
+outside the ranges were run on the RTL only. No netlist has run them yet,
+because no sign-off run has been made on the RTL that they check. With them
+the twelve runs took 27.7 s of wall time together at commit b1a839d, eight
+runs at a time.
+
+The following gaps are known.
+
+- The read-back watch of ``CANDIDATE_COUNT`` samples the counter every
+  four ``lite_clk`` cycles, so it sees a given carry about one time in
+  eight. It failed on four of the five watched runs of the RTL without the
+  settled copies, but a change of timing could let a defect of that kind
+  pass. Reads of ``CANDIDATE_SIGNATURE`` during a job are not checked,
+  because there is no reference for a value in mid-job.
+- The ``lite_rst_n`` sweep at a job's end hit the failing cycle of that RTL
+  only at a write response latency of 9 and an offset of 3 cycles. The case
+  of a job that ends with a strobe waiting and ``FIELD_ARM`` set is not
+  swept.
+- The strobe after a core reset is checked from the second to the fifth
+  edge after ``rst_n`` rises, not at the first.
+- A stopped motion job is checked for its ``CANDIDATE_COUNT`` only, not its
+  other counters.
+- The frame sizes outside the ranges are run as motion jobs only. Frames of
+  6000x16 and 8176x1 and rows of 375 and 511 blocks ended in runs of a
+  probe outside the bench and are not in it.
+- ``make bench-elements`` runs three frame pairs, and neither sign-off nor
+  ``make test`` runs it. Its margin at 20 elements is 2.1 cycles a block.

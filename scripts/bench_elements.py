@@ -17,7 +17,7 @@ CASES = ["noise", "block_motion", "workload"]
 BUILD_SECONDS = 1800
 RUN_SECONDS = 300
 
-# Flags of the sign-off bench build
+# Verilator flags
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--timescale", "1ns/1ps",
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",

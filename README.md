@@ -16,7 +16,9 @@ in four facing pairs along the south edge, the two vector banks at the east
 edge, the AXI4 pins on the north edge and the AXI4-Lite pins on the west
 edge.
 
-**Release 1.1 is not signed off: only the mutant draw stays open.**
+**Release 1.1 is not signed off: the mutant draw and the core clock skew
+stay open. The RTL has changed since, and its new layout has not finished.**
+
 Release 1.1 is the design of commit c9b3710 (RTL as in release 1.0), built
 by `make signoff` with `SIGNOFF_ARGS=--record` in a fresh clone with an
 empty build folder (sign-off run R5, record `runs/t3_r5_release.rst`). The
@@ -29,21 +31,38 @@ parent holds no lock folder, and passes in this checkout
 (`signoff lock`). `signoff run signoff/asw.toml --release` on the same
 build folder gave `SIGNOFF FAIL` with 28 checks passed (the record check
 among them, 19 of 19 figures against `runs/signoff.csv`) and only the
-mutant draw failed, since the release bars leave nothing open. The
-project's own checks of the same run passed: the final check passed all five items (core skew 61.6 ps at SS and 39.5 ps
-at FF over the 15,387 `clk` sinks, outline, utilization 63.2%, SLVT share
-0.2%), every scan chain shifted its pattern through the final netlist, and
-no control output was unknown after reset, and the hand-off views passed
-their check and its self-test. `make signoff` ended with
-`make signoff: sign-off run and own checks passed`.
+mutant draw failed, since the release bars leave nothing open. Every scan
+chain of R5 shifted its pattern through the final netlist, no control
+output was unknown after reset, and the hand-off views passed their check
+and its self-test.
 
-One item stays open, in `signoff/pending` with its figure and cause:
+Two items stay open, in `signoff/pending` with their figures and causes:
 
 - Mutant draw: 24 of 30 caught against 26 (80%, bar 85%), the same six
   survivors as in release 1.0. They change no port by analysis of the RTL,
   and the sign-off command's proofs of them stop at fixed CPU limits that
   its `patience` setting does not raise (a `tool:` row). The analysis in
   the verification plan, section 7, stands in for the proofs.
+- Core clock skew: on R5, the spread of the `clk` arrivals at SS with the
+  sign-off derates is 98 ps late and 92 ps early over the registers
+  (hand-off clock report), against 80 ps, and the sign-off clock skew
+  figure is 95.2 ps. The measure is now defined once, in the specification,
+  section 2, and taken by the final check (`scripts/check_final.py`), which
+  reads the parasitics again after the constraints. R5 was not measured
+  again with it.
+
+Since release 1.1 the RTL has been changed (commits 882e76c, 79bbfd5 and
+b1a839d). A job no longer starts on a configuration that a lite reset
+cleared in the same cycle, a strobe in the first cycles after a core reset
+starts an armed field job, a stop keeps the motion counters, reads of
+`CANDIDATE_COUNT` and `CANDIDATE_SIGNATURE` during a job never see a pending
+carry, every frame size ends with well-formed bursts and no read left
+behind, and at 20 SAD elements every window burst goes ahead of the current
+blocks. The bench checks each of these, and `make bench-elements` runs the
+throughput at other element counts. The layout of this RTL (run R6, from
+b1a839d with the flow of release 1.1 and the reworked ECO stage) had reached
+the ECO stage when this was written; its sign-off run has not been made, so
+no figure below comes from it.
 
 The field projection time is listed as well. The vector field of bench run
 `field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
@@ -54,19 +73,16 @@ every row of two beats, and on the top window line of each block. The
 change that reaches 0.22 ms is planned in the Orangewood-ASW Field Rate Plan
 and not yet made.
 
-Since release 1.1 the flow has a reworked ECO stage and a larger slew margin
-at global route (runs E1 to E7 and G1), which no sign-off run has used yet.
-The ECO stage now routes the nets that its pass touched in a scratch session
-where every other routed net is held as a special net, so that no clock net
-that the pass did not touch changes. On R5's rebuilt routed database it
-ended clean in one pass and `make check-eco-wires` passed (run E7, record
-`runs/e7_eco_held_route.rst`); the sign-off checks were not run on that
-database.
+The flow has a reworked ECO stage since release 1.1. It routes the nets
+that its pass touched in a scratch session where every other routed net is
+held as a special net, so that no clock net that the pass did not touch
+changes. On R5's rebuilt routed database it ended clean in one pass and
+`make check-eco-wires` passed (run E7, record `runs/e7_eco_held_route.rst`).
 
 Release 1.0 (commit db786ad, sign-off run R3, record
 `runs/r3_release.rst`) was not signed off: 288 pins missed the slew limit at
 SS, the core clock skew was 105.8 ps at SS against 80 ps, and the mutant
-draw was open. Release 1.1 closes the first two with the same RTL. Its flow
+draw was open. Release 1.1 closes the slew misses with the same RTL. Its flow
 balances the clock tree by the Vt flavour of each clock buffer and gate,
 repairs slew at global route with the larger scan flops freed, and repairs
 slew, capacitance, setup and hold in an ECO stage on the extracted routed
@@ -88,14 +104,14 @@ sign-off run R5 (`make signoff`, commit c9b3710) and its own checks.
 
 | Target | Requirement | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure) | R5 | met |
+| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure); at b1a839d also 134.3 at 16 and 125.9 at 20 elements, worst of three cases (`make bench-elements`) | R5, bench-elements | met |
 | Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs (seeds 1 and 2, 189 and 184 stalls) match the model's count, signature, vectors and fields on the RTL and on the final netlist | R5 (`bench`, `gatesim`) | met |
 | Field projection | 0.22 ms for 1920x1080 | 0.2873 ms for the vector field of bench `field_1080p` (341,294 cycles, 41.8 a block, one field job of 8,160 blocks), about 0.34 ms (about 50 cycles a block) when every row spans two beats | F1, bench `field_1080p` | open |
 | Setup, 841.75 ps, both modes | no negative slack at SS, TT, FF | +13.9 ps (SS) | R5 | met |
 | Hold, both modes | no negative slack at SS, TT, FF | +6.6 ps (FF) | R5 | met |
 | Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over a limit at SS, TT or FF in either mode; worst slew 297.2 ps at SS, 244.4 at TT, 255.1 at FF against 320 | R5 | met |
 | Port budgets | AXI4 40%, AXI4-Lite 50%, strobe 35% | met; port registers within 20.9 ps of the mean clock arrival | R5 | met |
-| Core clock skew | at most 80 ps | 61.6 ps at SS, 39.5 ps at FF over the `clk` sinks, SRAM clock pins included | R5, `scripts/check_final.py` | met |
+| Core clock skew | at most 80 ps at SS with the sign-off derates | 98 ps late and 92 ps early over the `clk` registers (hand-off clock report); sign-off figure 95.2 ps | R5 | open |
 | Size | about 50,000 cells (ceiling 100,000), corrected to the measured count | 64,439 placed cells, 74,417 after routing | R5 (placement as in R3) | met |
 | Outline and utilization | 3:2 at 56% starting utilization, fixed at freeze | die 195.48 x 130.32 um (25,475.0 um2), 58.6% placed, 63.2% routed | R5 | met |
 | Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R5 | met |
@@ -213,13 +229,15 @@ checks beside sign-off are:
 | `make check-floorplan` | die ratio and area, outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make check-scan` | a shift simulation of the placed netlist through every chain (`scripts/check_scan_shift.py`, also run on the final database by `make signoff`) |
 | `make check-reset-x` | a four-state simulation in Icarus in which no control output may be unknown after reset |
-| `make check-final` | core clock skew at SS and FF (80 ps), the frozen outline and its 3:2 ratio, utilization and SLVT share (25%) of the final database |
+| `make check-final` | core clock skew at SS and FF (80 ps, measured as the specification, section 2, defines it, and failing when a clock net has no parasitics), the frozen outline and its 3:2 ratio, utilization and SLVT share (25%) of the final database |
+| `make bench-elements ELEMENTS=N` | the throughput run of the bench on three cases at N SAD elements, against the scaled bound (verification plan, section 3.4) |
 | `make check-views` | ports, directions and widths of the LEF, both Liberty files and the netlist, the LEF's size against the die, each Liberty file read by OpenSTA, and each SDC standing alone |
 
 The floorplan, scan and reset checks, and the SLVT and outline items of the
 final check, are each seen to fail on a damaged copy by a `[[fault]]` of the
 sign-off configuration (six faults, all caught in run R3). The skew item of
-the final check failed on R3's design (105.8 ps at SS) and passes on R5's
-(61.6 ps).
+the final check failed on R3's design (105.8 ps at SS, in its earlier form),
+and its parasitics check failed on a tree database read without parasitics
+(3,443 clock net drivers unannotated).
 `make check-views` runs the view check's own self-test, in which five
 damaged copies of the views fail.
