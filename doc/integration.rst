@@ -66,10 +66,16 @@ FF        SRAMs     10          242, 246, 255       273, 278, 287
 FF        lite_clk  455         222, 227, 234       253, 259, 265
 ========  ========  ==========  ==================  ==================
 
-The skew of the rising edges over every ``clk`` register and SRAM, without
-derates (``scripts/check_final.py``), is 61.6 ps at SS and 39.5 ps at FF
-(release run R5), against the requirement of 80 ps. The port budgets count
-from the mean arrival, which the handed-over SDC files give as numbers for
+The core skew, defined in the Orangewood-ASW Specification, section 2, is
+the larger of the early and late spreads of the rising ``clk`` edge over the
+flip-flops and every SRAM clock pin, at SS with these derates. On release
+1.1 the registers (lockup latches included) spread 98 ps late and 92 ps
+early at SS in the table, so the 80 ps of the requirement is not met there.
+The SRAM rows hold the read clocks only, because the views of R5 left the
+register files' write clocks out, and those views read the parasitics before
+the constraints only.
+
+The port budgets count from the mean arrival, which the handed-over SDC files give as numbers for
 each corner: ``clk`` 513.2 ps late and 448.3 ps early at SS, 274.9 and
 241.0 ps at FF; ``lite_clk`` 504.8 and 440.7 ps at SS, 259.0 and 227.3 ps at
 FF. The controller's clock tree must deliver ``clk`` and ``lite_clk`` to the
