@@ -204,10 +204,15 @@ DRC beyond stock markers          0                 0
 Mutants, all / control            24 of 30 / 85%    24 of 30 / 85%
 ================================  ================  ================
 
-``electrical`` passed all 13 items and ``clocks`` all 16. The sign-off
-clock skew figure (95.2 ps) counts the clock gates' own clock pins and the
-derates; the own check measures the 15,387 ``clk`` register and SRAM clock
-pins without derates. The worst setup path still runs from
+``electrical`` passed all 13 items and ``clocks`` all 16. The own check's
+core skew (61.6 ps at SS) took the late arrival with the SDC's 5% derates,
+not without them, at the 15,387 ``clk`` register and SRAM read clock pins,
+and its timer read the parasitics before the constraints and not again. It
+disagrees with the hand-off clock report of the same run (98 ps late and
+92 ps early over the registers at SS) and with the sign-off clock skew
+figure (95.2 ps), so it does not show the 80 ps met. The measure is now
+defined in the specification, section 2, and the final check takes it with
+the parasitics read again after the constraints; R5 was not measured again. The worst setup path still runs from
 ``u_motion.u_fetch.read_shift`` through its 100-load fan-out into the
 registered bank write data, now with +13.9 ps, and is in
 ``runs/r5_worst_paths.txt`` with the first hold path at FF. The scan shift
