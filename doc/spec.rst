@@ -64,13 +64,16 @@ clock.
 The skew of the core domain must be at most 80 ps. It is measured at SS in
 the ``func`` mode with the sign-off constraints, whose 5% early and late
 derates apply, and with the extracted parasitics read after the
-constraints. The sinks are the clock pins of every flip-flop on the rising
-edge of ``clk`` and every clock pin of the SRAMs, write clocks included. The
-spread (greatest less least) of the late arrivals and that of the early
-arrivals are taken separately, and the skew is the larger of the two. The
-clock gates' own clock pins and the lockup latches are not sinks. The final
-check (``scripts/check_final.py``) measures the skew, and the hand-off clock
-report gives the same spreads in its ``flops+SRAMs`` rows.
+constraints. The sinks are the clock pins of every ``clk`` register, the
+scan lockup latch included, and every clock pin of the SRAMs, write clocks
+included. Every sink is taken at the rising edge of ``clk``, because the
+falling edge that opens a lockup latch passes the tree's slower falling
+transitions and is no measure of the skew between sinks. The spread
+(greatest less least) of the late arrivals and that of the early arrivals
+are taken separately, and the skew is the larger of the two. The clock
+gates' own clock pins are not sinks. The final check
+(``scripts/check_final.py``) measures the skew, and the hand-off clock
+report gives the same spreads in its ``skew sinks`` rows.
 
 Both resets are synchronous and active low, because no scan flip-flop of the
 kit has an asynchronous reset. A reset must last at least four cycles of its

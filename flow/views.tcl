@@ -92,7 +92,7 @@ read_spef -corner $corner $spef
 # half a period after the rising one. A pin that the active edge does not
 # reach in this mode is left out of the mean and counted.
 set register_latency {}
-set flop_latency {}
+set sink_latency {}
 set sram_latency {}
 set unreached 0
 foreach {type edge} {-edge_triggered rise -edge_triggered fall -level_sensitive rise -level_sensitive fall} {
@@ -111,16 +111,22 @@ foreach {type edge} {-edge_triggered rise -edge_triggered fall -level_sensitive 
     set latency [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
     if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
       dict lappend register_latency [get_name $clocks] $latency
-      if {$type eq "-edge_triggered" && $edge eq "rise"} {
-        dict lappend flop_latency [get_name $clocks] $latency
-      }
     }
   }
 }
 
 # Every clock pin of the SRAMs, whose write clocks are no register clock
-# pins to the timer. The rising-edge flip-flops and the SRAMs together are
-# the sinks of the core skew.
+# pins to the timer. The registers and the SRAMs together are the sinks of
+# the core skew, each taken at the rising edge of its clock, so that a
+# lockup latch's falling edge is not compared with rising ones.
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+      dict lappend sink_latency [get_name $clock] \
+        [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
 foreach master $macro_masters {
   foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
@@ -168,9 +174,9 @@ if {$mode eq "func"} {
   set rows [list $header [string repeat - [string length $header]]]
   foreach clock [dict keys $arrival] {
     set srams [expr {[dict exists $sram_latency $clock] ? [dict get $sram_latency $clock] : {}}]
-    set flops [expr {[dict exists $flop_latency $clock] ? [dict get $flop_latency $clock] : {}}]
+    set rises [expr {[dict exists $sink_latency $clock] ? [dict get $sink_latency $clock] : {}}]
     foreach {sinks latencies} [list registers [dict get $register_latency $clock] SRAMs $srams \
-                                 flops+SRAMs [concat $flops $srams]] {
+                                 "skew sinks" [concat $rises $srams]] {
       if {![llength $latencies]} {
         continue
       }

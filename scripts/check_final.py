@@ -28,8 +28,8 @@ PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 # Measurement in OpenROAD
 # ----------------------------------------------------------------------------
 
-# Prints one line for each rising-edge clk register and SRAM clock pin (early
-# and late arrival with the SDC's derates, ps), the count of unannotated
+# Prints one line for each clk register and SRAM clock pin (early and late
+# arrival of the rising clk edge with the SDC's derates, ps), the count of unannotated
 # drivers, then the die, the core and every instance's master and area.
 # The SDC asks the timer for the mean clock arrival while it is read, so the
 # parasitics are read again once it is in.
@@ -52,7 +52,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set sinks [dict create]
-foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
 }
 # Write clocks of the register files are no register clock pins to the timer
