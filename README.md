@@ -43,13 +43,16 @@ Two items stay open, in `signoff/pending` with their figures and causes:
   and the sign-off command's proofs of them stop at fixed CPU limits that
   its `patience` setting does not raise (a `tool:` row). The analysis in
   the verification plan, section 7, stands in for the proofs.
-- Core clock skew: on R5, the spread of the `clk` arrivals at SS with the
-  sign-off derates is 98 ps late and 92 ps early over the registers
-  (hand-off clock report), against 80 ps, and the sign-off clock skew
-  figure is 95.2 ps. The measure is now defined once, in the specification,
-  section 2, and taken by the final check (`scripts/check_final.py`), which
-  reads the parasitics again after the constraints. R5 was not measured
-  again with it.
+- Core clock skew: the measure is defined in the specification, section 2
+  (every `clk` register and SRAM clock pin at the rising edge, at SS with
+  the sign-off derates, the larger of the early and late spreads), and the
+  final check takes it. It has not been taken on a final database. On the
+  routed database of run R6 it is 58.2 ps at SS (51.6 early) and 43.5 ps at
+  FF, within 80 ps. The hand-off report of R5 spread 98 ps over the
+  registers because it listed the scan lockup latch by the falling edge
+  that opens it, and R5's sign-off clock skew figure (95.2 ps) counts pins
+  and edges that the sign-off command does not document (record
+  `runs/r6_layout.rst`).
 
 Since release 1.1 the RTL has been changed (commits 882e76c, 79bbfd5 and
 b1a839d). A job no longer starts on a configuration that a lite reset
@@ -60,9 +63,12 @@ carry, every frame size ends with well-formed bursts and no read left
 behind, and at 20 SAD elements every window burst goes ahead of the current
 blocks. The bench checks each of these, and `make bench-elements` runs the
 throughput at other element counts. The layout of this RTL (run R6, from
-b1a839d with the flow of release 1.1 and the reworked ECO stage) had reached
-the ECO stage when this was written; its sign-off run has not been made, so
-no figure below comes from it.
+b1a839d with the flow of release 1.1 and the reworked ECO stage) was in the
+second pass of its ECO stage when this was written: the first pass left
+setup at -7.4 ps at SS on six endpoints, hold +5.6 ps at FF and no slew
+miss. Its final database and sign-off run have not been made, so no figure
+below comes from it except the skew on its routed database (record
+`runs/r6_layout.rst`).
 
 The field projection time is listed as well. The vector field of bench run
 `field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
@@ -111,7 +117,7 @@ sign-off run R5 (`make signoff`, commit c9b3710) and its own checks.
 | Hold, both modes | no negative slack at SS, TT, FF | +6.6 ps (FF) | R5 | met |
 | Slew, capacitance, fanout | within the Liberty and SDC limits | no pin over a limit at SS, TT or FF in either mode; worst slew 297.2 ps at SS, 244.4 at TT, 255.1 at FF against 320 | R5 | met |
 | Port budgets | AXI4 40%, AXI4-Lite 50%, strobe 35% | met; port registers within 20.9 ps of the mean clock arrival | R5 | met |
-| Core clock skew | at most 80 ps at SS with the sign-off derates | 98 ps late and 92 ps early over the `clk` registers (hand-off clock report); sign-off figure 95.2 ps | R5 | open |
+| Core clock skew | at most 80 ps at SS with the sign-off derates | 58.2 ps late and 51.6 ps early at SS over 15,479 sinks on the routed database of R6, not yet on a final one; R5 not measured on this definition (sign-off figure 95.2 ps) | R6 (routed) | open |
 | Size | about 50,000 cells (ceiling 100,000), corrected to the measured count | 64,439 placed cells, 74,417 after routing | R5 (placement as in R3) | met |
 | Outline and utilization | 3:2 at 56% starting utilization, fixed at freeze | die 195.48 x 130.32 um (25,475.0 um2), 58.6% placed, 63.2% routed | R5 | met |
 | Layers | signals on M1 to M7, power on M8 and M9 | as required (routing check) | R5 | met |
