@@ -282,6 +282,8 @@ Bit    Name               Set when
 
 ``MOTION_DONE`` and ``FIELD_DONE`` show in ``IRQ_STATUS`` from the fourth or
 fifth ``clk`` edge after the edge that takes the job's last write response.
+A motion job on a frame outside the ranges of section 4.1 can end later,
+once its last read has returned.
 A strobe that is missed on arrival shows as ``STROBE_MISSED`` from the fourth
 or fifth ``clk`` edge after the edge that first samples it high, and a
 waiting strobe that is missed when a job ends shows from the fifth or sixth
