@@ -50,9 +50,9 @@ Two items stay open, in `signoff/pending` with their figures and causes:
   routed database of run R6 it is 58.2 ps at SS (51.6 early) and 43.5 ps at
   FF, within 80 ps. The hand-off report of R5 spread 98 ps over the
   registers because it listed the scan lockup latch by the falling edge
-  that opens it, and R5's sign-off clock skew figure (95.2 ps) counts pins
-  and edges that the sign-off command does not document (record
-  `runs/r6_layout.rst`).
+  that opens it. R5's sign-off clock skew figure (95.2 ps) is not
+  reconciled, because the sign-off command does not document which pins
+  and edges it counts (record `runs/r6_layout.rst`).
 
 Since release 1.1 the RTL has been changed (commits 882e76c, 79bbfd5 and
 b1a839d). A job no longer starts on a configuration that a lite reset
