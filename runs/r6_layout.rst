@@ -64,8 +64,11 @@ Slew pins SS / FF     68 / 122         0 / 0
 
 Six setup misses remained (two of them new), on the AXI4 write control gate
 enable, three crossbar lane registers and two bank write data registers,
-and the second pass started 5,100 s into the stage. It had not ended when
-this record was written, so the final stage, the GDS, the sign-off run and
+and the second pass started 5,100 s into the stage. Its first held-route
+attempt (279 nets) ended with 8 violations and its second with violations
+against the held clock nets of ``u_axi_read.data_clk``, which stay held, so
+a third attempt was running. The pass had not ended when this record was
+written, so the final stage, the GDS, the sign-off run and
 the own checks of the final database have not been run on R6.
 
 4 Core clock skew
