@@ -72,7 +72,7 @@ SOURCES_place     := flow/place.tcl flow/scan.tcl flow/report.tcl constraints/as
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/skew.tcl flow/scan.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_eco       := flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_eco       := flow/eco.tcl flow/eco_flavour.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
 

@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/skew.tcl
 source flow/eco_wires.tcl
+source flow/eco_flavour.tcl
 open_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -944,6 +945,21 @@ for {set pass 1} {$pass <= 3 && [llength $misses] > 0} {incr pass} {
   report_electrical_misses "after pass $pass"
   log_step "extraction $pass"
   set left [open_misses]
+  # Setup misses alone are taken by data-path cell flavour, which moves no
+  # wire: in run R6 the second pass's reroute of 279 nets met violations
+  # against held clock nets and had not ended after three attempts (over an
+  # hour), for six endpoints at -7.4 ps
+  if {[llength $left] && [llength [lsearch -all -inline -not -glob $left "setup *"]] == 0} {
+    set swapped [setup_by_flavour 30]
+    puts "ECO pass $pass: [llength $swapped] data-path cells one flavour faster"
+    write_text [stage_report eco flavour_$pass.txt] \
+      "Cells that ECO pass $pass moved one or more flavours faster for setup\n\n[join $swapped \n]\n"
+    save_stage eco
+    report_corner_timing eco
+    report_electrical_misses "after flavour repair $pass"
+    log_step "flavour repair $pass"
+    set left [open_misses]
+  }
   set new 0
   foreach miss $left {
     if {[lsearch -sorted -exact $misses $miss] < 0} {
