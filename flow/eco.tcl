@@ -556,8 +556,9 @@ proc held_route {pass touched clock_nets eco_cells} {
         set scratch [odb::dbDatabase_create]
         odb::read_db $scratch $work/out.odb
         copy_wires [[$scratch getChip] getBlock] $names
+        set entries [check_copied_wires [[$scratch getChip] getBlock] $names]
         odb::dbDatabase_destroy $scratch
-        puts "ECO pass $pass, held route attempt $attempt: wires of [llength $names] nets copied"
+        puts "ECO pass $pass, held route attempt $attempt: wires of [llength $names] nets copied, $entries entries equal to the scratch session's"
         return [dict keys $freed]
       }
       foreach name $nets {

@@ -3,9 +3,20 @@
 # ============================================================================
 #
 # For the ECO stage's held route (flow/eco_route.tcl): the routed nets'
-# wires come back from the scratch session's database. First checked on a
-# small routed design of the platform, where ten nets routed in a scratch
-# session and copied back decoded to the same opcodes, points and patches.
+# wires come back from the scratch session's database. check_copied_wires
+# compares every copied wire with its source, entry by entry, and stops the
+# stage on any difference.
+
+# Opcodes of the wire encoding (OpenDB's dbWireCodec.h): the low five bits
+# name the entry, the others carry flags
+set wire_opcode_mask 0x1F
+set wire_op_rect 14
+set wire_op_operand 11
+# Entries whose data is a coordinate, offset, layer or junction, and so the
+# same in both databases: path, short, junction, x, y, colinear, operand,
+# virtual wire and patch. Via, term, rule and property entries hold object
+# numbers of their own database.
+set wire_same_data {0 1 2 4 5 6 11 13 14}
 
 # A via that the other session generated, made again here from its shapes
 proc copy_via {source_via block} {
@@ -42,7 +53,6 @@ proc copy_wires {source_block names} {
     set encoder [odb::new_dbWireEncoder]
     set source_wire [$from getWire]
     $decoder begin $source_wire
-    set last {0 0}
     $encoder begin $wire
     set ids {}
     while {1} {
@@ -85,11 +95,9 @@ proc copy_wires {source_block names} {
           }
         } \
         $::odb::dbWireDecoder_POINT {
-          set last [lrange [$decoder getPoint] 0 1]
           dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
         } \
         $::odb::dbWireDecoder_POINT_EXT {
-          set last [lrange [$decoder getPoint_ext] 0 1]
           dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
         } \
         $::odb::dbWireDecoder_VIA {
@@ -109,13 +117,23 @@ proc copy_wires {source_block names} {
           dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
         } \
         $::odb::dbWireDecoder_RECT {
-          # The decoder gives a patch's corners by reference, which Tcl
-          # cannot take, so they come from the wire's shape at that entry,
-          # less the last point
-          set box [$source_wire getShape [$decoder getJunctionId]]
-          lassign $last x y
-          $encoder addRect [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
-            [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]
+          # The decoder gives a patch's offsets from the last point by
+          # reference, which Tcl cannot take; the wire holds them as the
+          # data of the patch's entry and of the three operands after it.
+          # (The wire's getShape with one argument gives an empty shape in
+          # Tcl: copied from it, every patch became an empty box at the
+          # origin, which run R6's sign-off found as 12,966 shapes missing
+          # from the GDS.)
+          set id [$decoder getJunctionId]
+          set offsets {}
+          for {set entry $id} {$entry < $id + 4} {incr entry} {
+            set code [expr {[$source_wire getOpcode $entry] & $::wire_opcode_mask}]
+            if {$code != ($entry == $id ? $::wire_op_rect : $::wire_op_operand)} {
+              error "copy_wires: net $name: patch at entry $id has opcode $code at entry $entry"
+            }
+            lappend offsets [$source_wire getData $entry]
+          }
+          $encoder addRect {*}$offsets
         } \
         $::odb::dbWireDecoder_ITERM {
           set source_iterm [$decoder getITerm]
@@ -133,4 +151,39 @@ proc copy_wires {source_block names} {
     odb::delete_dbWireEncoder $encoder
     odb::delete_dbWireDecoder $decoder
   }
+}
+
+# Every copied wire against its source: the same number of entries, the
+# same opcode with its flags at each, and the same data wherever the data
+# is a coordinate, an offset, a layer or a junction. Stops on the first
+# difference; returns the number of entries compared.
+proc check_copied_wires {source_block names} {
+  set block [ord::get_db_block]
+  set compared 0
+  foreach name $names {
+    set from [[$source_block findNet $name] getWire]
+    set to [[$block findNet $name] getWire]
+    if {$from eq "NULL" && $to eq "NULL"} {
+      continue
+    }
+    if {$from eq "NULL" || $to eq "NULL"} {
+      error "check_copied_wires: net $name has a wire in only one database"
+    }
+    set count [$from length]
+    if {[$to length] != $count} {
+      error "check_copied_wires: net $name has [$to length] entries against $count"
+    }
+    for {set entry 0} {$entry < $count} {incr entry} {
+      set code [$from getOpcode $entry]
+      if {[$to getOpcode $entry] != $code} {
+        error "check_copied_wires: net $name, entry $entry: opcode [$to getOpcode $entry] against $code"
+      }
+      if {($code & $::wire_opcode_mask) in $::wire_same_data
+          && [$to getData $entry] != [$from getData $entry]} {
+        error "check_copied_wires: net $name, entry $entry (opcode $code): data [$to getData $entry] against [$from getData $entry]"
+      }
+    }
+    incr compared $count
+  }
+  return $compared
 }
