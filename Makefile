@@ -31,6 +31,7 @@ CTS       := $(BUILD)/cts/asw_cts.odb
 GRT       := $(BUILD)/grt/asw_grt.odb
 ROUTE     := $(BUILD)/route/asw_route.odb
 ECO       := $(BUILD)/eco/asw_eco.odb
+REPAIR    := $(BUILD)/repair/asw_repair.odb
 FINAL     := $(BUILD)/final/asw_final.odb
 GDS       := $(BUILD)/final/asw_final.gds
 
@@ -40,7 +41,7 @@ FLOW_SETUP := flow/config.tcl flow/setup.tcl
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan power place cts grt route eco final gds
+.PHONY: synth floorplan power place cts grt route eco repair final gds
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 power:     $(POWER)
@@ -49,6 +50,7 @@ cts:       $(CTS)
 grt:       $(GRT)
 route:     $(ROUTE)
 eco:       $(ECO)
+repair:    $(REPAIR)
 final:     $(FINAL)
 gds:       $(GDS)
 
@@ -73,6 +75,7 @@ SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/skew.tcl flow/scan.tcl flo
 SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_eco       := flow/eco.tcl flow/eco_flavour.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
+SOURCES_repair    := flow/route_repair.tcl flow/report.tcl $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
 
@@ -108,7 +111,10 @@ $(ROUTE): $(GRT) $(STAMPS)/route.sha
 $(ECO): $(ROUTE) $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(FINAL): $(ECO) $(STAMPS)/final.sha
+$(REPAIR): $(ECO) $(STAMPS)/repair.sha
+	$(call run_stage,repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(FINAL): $(REPAIR) $(STAMPS)/final.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 $(GDS): $(FINAL) $(STAMPS)/gds.sha
@@ -116,11 +122,11 @@ $(GDS): $(FINAL) $(STAMPS)/gds.sha
 
 # Placement, repair and routing results move with the thread count, so
 # these stages always run on eight, whatever the command line says
-$(PLACE) $(CTS) $(GRT) $(ROUTE) $(ECO) $(FINAL): override NUM_CORES = 8
-redo-place redo-cts redo-grt redo-route redo-eco redo-final: override NUM_CORES = 8
+$(PLACE) $(CTS) $(GRT) $(ROUTE) $(ECO) $(REPAIR) $(FINAL): override NUM_CORES = 8
+redo-place redo-cts redo-grt redo-route redo-eco redo-repair redo-final: override NUM_CORES = 8
 
 # Reruns one stage on the database it starts from, whatever the dependencies
-.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-eco redo-final
+.PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-eco redo-repair redo-final
 redo-synth:
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 redo-floorplan:
@@ -137,6 +143,8 @@ redo-route:
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
 redo-eco:
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+redo-repair:
+	$(call run_stage,repair,$(OPENROAD) flow/route_repair.tcl)
 redo-final:
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 

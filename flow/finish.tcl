@@ -5,7 +5,7 @@
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
-open_stage eco
+open_stage repair
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
