@@ -25,7 +25,8 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# A wire's entry count and bounding box, to tell which nets the router changed
+# A wire's entry count and the sum of its entries' data, to tell which nets
+# the router changed
 proc wire_keys {} {
   set keys {}
   foreach net [[ord::get_db_block] getNets] {
@@ -33,8 +34,12 @@ proc wire_keys {} {
       continue
     }
     set wire [$net getWire]
-    set box [$wire getBBox]
-    dict set keys [$net getName] [list [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set count [$wire length]
+    set sum 0
+    for {set entry 0} {$entry < $count} {incr entry} {
+      incr sum [$wire getData $entry]
+    }
+    dict set keys [$net getName] [list $count $sum]
   }
   return $keys
 }
