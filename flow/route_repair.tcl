@@ -13,7 +13,7 @@
 # the design's own session, on the complete routed design: every wire stays
 # as a starting point and the router works only around the violations that
 # it finds. A route that stops on a pin without an access point (DRT-1231)
-# frees the wires of the stopped pins' nets and runs again, three times at
+# frees the wires of the stopped pins' nets and runs again, five times at
 # most. The nets whose wires changed are listed in the stage's report, clock
 # nets apart.
 
@@ -44,15 +44,20 @@ proc wire_keys {} {
   return $keys
 }
 
+# A pin by the name that the router prints, whose instance part keeps its
+# escapes in the database
 proc find_iterm {pin_name} {
   set block [ord::get_db_block]
-  set name [string map {\\ ""} $pin_name]
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     return NULL
   }
-  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
 }
 
 set before [wire_keys]
@@ -79,7 +84,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "  stopped pin $pin_name: net [$net getName] freed"
     dict set stuck [$net getName] $net
   }
-  if {![dict size $stuck] || $attempt == 3} {
+  if {![dict size $stuck] || $attempt == 5} {
     error "route repair: detailed routing stopped: $message"
   }
   foreach net [dict values $stuck] {
