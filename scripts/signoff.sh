@@ -17,8 +17,9 @@ if ! make gds; then
 fi
 
 # The sign-off command, every check in both modes and at both corners
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
-signoff run signoff/asw.toml --out "$out" -j 8 ${SIGNOFF_ARGS:-} 2>&1 | tee "$log/signoff.txt"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run; SIGNOFF_JOBS sets
+# how many of its checks run side by side (8 unless set)
+signoff run signoff/asw.toml --out "$out" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log/signoff.txt"
 grep -q '^SIGNOFF \(PASS\|OPEN\)' "$log/signoff.txt" || failed="$failed signoff"
 
 # Own checks of what the sign-off command does not measure
