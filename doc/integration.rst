@@ -13,7 +13,7 @@ Orangewood-ASW Integration Notes
 ``asw`` is delivered as a hard macro, placed twice in the controller, once
 per eye. Its outline is 195.48 x 130.32 um (25,475.0 um2), with the origin at
 the south-west corner, and the LEF abstract has exactly that size. The pins
-are placed as the following table gives (release runs R3 and R5, whose
+are placed as the following table gives (release runs R3, R5 and R7, whose
 floorplans are the same).
 
 ================================================  ===============================  =====
@@ -50,34 +50,39 @@ must launch and capture them on that same divided clock.
 
 The insertion delays of both trees, from the clock pin to the register
 clock pins with the sign-off derates (5% early and late), are given in the
-following table. They come from the views of release run R5
+following table. They come from the views of release run R7
 (``asw_clocks_SS.rpt`` and ``asw_clocks_FF.rpt``), each corner with its own
-extraction. The SRAM clock pins hang on the ``clk`` register tree.
+extraction, read after the constraints. Each sink is taken at its active
+edge. The SRAM clock pins, write clocks of the register files included,
+hang on the ``clk`` register tree.
 
 ========  ========  ==========  ==================  ==================
-Corner    Clock     Registers   Early (ps)          Late (ps)
+Corner    Clock     Sinks       Early (ps)          Late (ps)
                                 least, mean, most   least, mean, most
 ========  ========  ==========  ==================  ==================
-SS        clk       15,377      422, 448, 514       482, 513, 580
-SS        SRAMs     10          447, 456, 471       506, 516, 532
-SS        lite_clk  455         431, 441, 453       492, 505, 519
-FF        clk       15,377      222, 241, 257       253, 275, 293
-FF        SRAMs     10          242, 246, 255       273, 278, 287
-FF        lite_clk  455         222, 227, 234       253, 259, 265
+SS        clk       15,461      454, 479, 545       519, 549, 617
+SS        SRAMs     18          475, 483, 500       538, 548, 563
+SS        lite_clk  455         466, 474, 483       532, 542, 553
+FF        clk       15,461      238, 256, 273       272, 291, 313
+FF        SRAMs     18          254, 261, 271       288, 295, 306
+FF        lite_clk  455         241, 245, 250       273, 278, 283
 ========  ========  ==========  ==================  ==================
 
 The core skew, defined in the Orangewood-ASW Specification, section 2, is
 the larger of the early and late spreads of the rising ``clk`` edge over the
-flip-flops and every SRAM clock pin, at SS with these derates. On release
-1.1 the registers (lockup latches included) spread 98 ps late and 92 ps
-early at SS in the table, so the 80 ps of the requirement is not met there.
-The SRAM rows hold the read clocks only, because the views of R5 left the
-register files' write clocks out, and those views read the parasitics before
-the constraints only.
+``clk`` registers and every SRAM clock pin, at SS with these derates. The
+views give it in their ``skew sinks`` rows: 57.2 ps late and 52.3 ps early
+at SS, 40.8 and 35.0 ps at FF, within the 80 ps of the requirement. The
+``clk`` register row at SS reaches 617 ps because it takes the scan lockup
+latch at the falling edge that opens it (616.5 ps late, against 576.4 ps
+at the latest flip-flop); the latch's rising edge lies within the skew
+sinks' range. The sign-off command's clock skew figure of the same run,
+93.9 ps, is of the same kind: it spreads the register clock pins without
+derates and takes the latch at its falling edge.
 
 The port budgets count from the mean arrival, which the handed-over SDC files give as numbers for
-each corner: ``clk`` 513.2 ps late and 448.3 ps early at SS, 274.9 and
-241.0 ps at FF; ``lite_clk`` 504.8 and 440.7 ps at SS, 259.0 and 227.3 ps at
+each corner: ``clk`` 548.5 ps late and 479.3 ps early at SS, 291.4 and
+255.6 ps at FF; ``lite_clk`` 542.3 and 474.4 ps at SS, 278.3 and 244.7 ps at
 FF. The controller's clock tree must deliver ``clk`` and ``lite_clk`` to the
 block's pins so that its own registers meet these budgets with the latency
 of the Liberty models.
@@ -123,13 +128,13 @@ implement it, and the stall of the search depends on it.
 =======
 
 The static drop inside the block, from its M9 supply pins at SS with each
-SRAM at 3 mW, is 1.08% (6.8 mV) in release run R5, against the 2.5% that the
+SRAM at 3 mW, is 1.51% (9.5 mV) in release run R7, against the 2.5% that the
 requirements allow on each rail. Drops add along the hierarchy, so the
-controller's grid may spend at most 1.4% of the supply up to the block's M9
+controller's grid may spend at most 0.99% of the supply up to the block's M9
 pins, and less if the block's drop grows in a later release.
 
-The sign-off power check gives 109.1 mW at SS for the sustained workload run
-of release run R5 (final netlist, extracted parasitics), 2.2 mW of it
+The sign-off power check gives 109.6 mW at SS for the sustained workload run
+of release run R7 (final netlist, extracted parasitics), 2.2 mW of it
 leakage. Its SRAM share of 88.9 mW has two sources. Each SRAM's own Liberty
 view (the kit's typical-only ``fakeram_256x64`` and ``fakeregfile_128x64``)
 gives internal power for the clock and pin events of the workload, 58.9 mW
@@ -137,8 +142,8 @@ for the ten macros, and the sign-off configuration then adds the 3 mW that
 the requirements give each SRAM to every instance (30 mW), as the command's
 power settings define ``macro_mw``. The SRAMs are therefore counted twice.
 Counted as the requirements count them, at 3 mW each and nothing from their
-views, the block draws 109.1 - 88.9 + 30 = 50.2 mW. The controller's power
-budget should use 50.2 mW, the requirements' own basis, and keep the 58.9 mW
+views, the block draws 109.6 - 88.9 + 30 = 50.7 mW. The controller's power
+budget should use 50.7 mW, the requirements' own basis, and keep the 58.9 mW
 of the SRAM views only as a sign that the real macros' power must be taken
 from their datasheet once they are chosen.
 
@@ -146,8 +151,8 @@ from their datasheet once they are chosen.
 ======
 
 Every flip-flop is in one of eight chains, from ``scan_in[n]`` to
-``scan_out[n]``. Seven chains hold 1,979 flip-flops and one holds 1,978
-(release runs R3 and R5). Chains 0 to 6 are inverting, because the kit's scan
+``scan_out[n]``. Three chains hold 1,990 flip-flops and five hold 1,989
+(release run R7). Chains 0 to 6 are inverting, because the kit's scan
 flip-flop has only an inverted output, and chain 7 is not. Chain 7 passes
 from ``clk`` to ``lite_clk`` registers through one lockup latch, which is open
 while ``clk`` is low. In shift, ``scan_en`` is 1, every clock gate is open,

@@ -73,7 +73,12 @@ transitions and is no measure of the skew between sinks. The spread
 are taken separately, and the skew is the larger of the two. The clock
 gates' own clock pins are not sinks. The final check
 (``scripts/check_final.py``) measures the skew, and the hand-off clock
-report gives the same spreads in its ``skew sinks`` rows.
+report gives the same spreads in its ``skew sinks`` rows. The sign-off
+command's clock skew figure is another measure: it spreads the latencies of
+the register clock pins without derates, leaves out the SRAM clock pins,
+and takes the lockup latch at its falling edge, so it exceeds this measure
+by about the latch's 41 ps of falling-edge lag over the latest flip-flop
+(sign-off run R7: 93.9 ps against 52.8 ps over the flip-flops alone).
 
 Both resets are synchronous and active low, because no scan flip-flop of the
 kit has an asynchronous reset. A reset must last at least four cycles of its
@@ -129,7 +134,7 @@ holds the alignment and rotation of every read beat, the current block's
 word queue and, since the freeze, the registered bank write ports (576
 flip-flops). The projector holds a 4,900-flip-flop buffer of source lines.
 The clock trees, hold buffers and the ECO add about 10,000 cells after
-placement (74,352 routed cells in sign-off run R3, 74,417 in R5). Neither
+placement (74,352 routed cells in sign-off run R3, 74,417 in R5, 75,512 in R7). Neither
 unit is cut to meet the first plan, and the ceiling of 100,000 cells holds.
 
 4 Motion search

@@ -3,9 +3,9 @@
    r6_layout.rst -- record of run R6, layout of the mended RTL
    ===========================================================================
 
-==========================================
-Run R6: layout of the mended RTL (not ended)
-==========================================
+==========================================================
+Run R6: layout of the mended RTL (ECO stage not ended)
+==========================================================
 
 1 Starting point
 ================
@@ -67,9 +67,14 @@ enable, three crossbar lane registers and two bank write data registers,
 and the second pass started 5,100 s into the stage. Its first held-route
 attempt (279 nets) ended with 8 violations and its second with violations
 against the held clock nets of ``u_axi_read.data_clk``, which stay held, so
-a third attempt was running. The pass had not ended when this record was
-written, so the final stage, the GDS, the sign-off run and
-the own checks of the final database have not been run on R6.
+a third attempt was running when the session ended and stopped the run.
+
+The ECO stage saves its database after each pass, so the stopped stage had
+left the first pass's database as its target, newer than its inputs, and
+``make`` took the stage as done. The final stage, the GDS and
+``make signoff`` were then run on that first-pass database (section 5). A
+stage that is stopped after an intermediate save is still taken as done by
+``make``; this weakness of the Makefile is not mended.
 
 4 Core clock skew
 =================
@@ -103,3 +108,66 @@ on R6 to read its script.
 The parasitics check of the measurement was seen to fail: on the tree
 database of this RTL read without parasitics it stopped with 3,443 clock
 net drivers unannotated.
+
+5 Final database and sign-off run on the first pass's database
+==============================================================
+
+``make gds NUM_CORES=8`` and then ``make signoff`` with
+``SIGNOFF_ARGS=--record`` ran in the same clone (moved to commit fadcac1,
+whose stage sources are those of b1a839d) on the first pass's database:
+final stage 315 s, GDS 23 s. The sign-off run ended ``SIGNOFF FAIL``: 24
+checks passed; ``slack``, ``routing``, ``drc`` and ``lvs`` failed, and the
+mutant draw was open (24 of 30, the pending tool row). The recorded figures
+of this run were not committed.
+
+==================  ==================================================
+Check               Result
+==================  ==================================================
+slack               setup -7.4 ps at SS in ``func`` on the six endpoints
+                    of section 3 (sign-off's figure equals the ECO
+                    stage's); hold +5.6 ps at FF
+routing             7,325 violations, every one on a net that the held
+                    route had routed: 5,732 minimum area, 1,463 corner
+                    spacing, 126 end-of-line, 4 spacing, 1 short
+drc                 the deck's rules V1.M2.EN.2 (905), M2.S.6 (93),
+                    M3.S.6 (176), M4.S.2, M5.S.2, V1.S.3 in the 56
+                    sampled windows
+lvs                 12,966 shapes of the database missing from the GDS,
+                    all empty boxes at the origin; one short between a
+                    rerouted and a held net
+==================  ==================================================
+
+Two causes were found:
+
+- The held route copied each router patch from ``dbWire getShape`` with
+  one argument, which in Tcl gives an empty shape, so every patch of a
+  rerouted net became an empty box at the origin. The minimum area and
+  enclosure misses and the LVS shapes follow from it. The copy now takes
+  the patch's offsets from the wire's own entries, and the ECO stage
+  compares every copied wire with the scratch session's, entry by entry
+  (1,017,387 entries equal on this run's scratch database; the comparison
+  failed on a copy with one patch made the old way).
+- The scratch session holds untouched nets as special wires, and the router
+  there does not apply corner spacing and end-of-line rules against them.
+  In a window of 1 x 1 um around one sign-off marker, the router's own
+  check found no violation in the scratch database and one corner spacing
+  violation (a rerouted net's M3 wire 18 nm from a held net's, corner to
+  corner) once the wires had been copied back with their patches. A new
+  route repair stage after the ECO stage runs the detailed router on the
+  whole routed design in its own session.
+
+Own checks on this database: core skew 57.2 ps late and 52.2 ps early at
+SS, 40.8 ps late at FF (``scripts/check_final.py``, every ``clk`` register
+and SRAM clock pin, 15,479 sinks); outline, utilization 63.7% and SLVT
+share 0.3% pass; all eight scan chains shift (1,989 or 1,990 flip-flops);
+no control output unknown after reset; the hand-off views and their
+self-test pass; ``make check-eco-wires`` passes.
+
+The sign-off command's clock skew figure of this run is 94.0 ps. It is
+the spread of the latencies that its timing report lists for the 15,461
+``clk`` register clock pins (SRAM clock pins are not among them), without
+derates: 487.0 ps at the earliest flip-flop to 581.0 ps at the scan lockup
+latch, which it lists by the falling edge that opens it. The latest
+flip-flop is at 539.9 ps, so the flip-flops alone spread 52.8 ps. R5's
+95.2 ps is the same figure of R5; its timing report was not kept, so the
+pins at its ends were not read.

@@ -97,8 +97,11 @@ E6   R5 routed database,    12   ECO, route    --        --          --    --   
 E7   R5 routed database     12   ECO pass 1    +1.1      0           +4.8  0         0    --      --          --
      rebuilt, held route,
      clock wires cleared
-R6   b1a839d, fresh clone   12   ECO pass 1    -7.4      -21.4       +5.6  0         0    --      --          --
-     (pass 2 not ended)
+R6   b1a839d, fresh clone   12   sign-off on   -7.4      -21.4       +5.6  0         --   --      --          --
+     (ECO not ended)             ECO pass 1
+R7   b1a839d, R6's routed   12   sign-off      +7.3      0           +5.6  0         0    75,512  11,773.3    63.7%
+     database, flow
+     456c7eb
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -125,8 +128,10 @@ stage's reroute, sign-off run of release 1.1) and E1 to E5, G1, H1 and H2
 at global route), and E6 (the touched nets routed with every other net
 held, record `runs/e6_eco_held_route.rst`), and E7 (the same held route
 with new cells moved off clock wires and the wires on their pins freed,
-record `runs/e7_eco_held_route.rst`), and R6 (layout of the mended RTL, not
-ended, record `runs/r6_layout.rst`).
+record `runs/e7_eco_held_route.rst`), R6 (layout of the mended RTL, ECO
+stage not ended, sign-off on its first pass, record `runs/r6_layout.rst`)
+and R7 (flavour repair, patch copy and route repair, sign-off run of
+release 1.2, record `runs/r7_layout.rst`).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not

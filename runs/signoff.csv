@@ -1,18 +1,19 @@
 name,figure,value
 asw,bench_block_cycles,190
-asw,bench_field_1080p_ms,0.2954
-asw,bench_field_block_cycles,43
+asw,bench_field_1080p_block_cycles,41.8
+asw,bench_field_1080p_cycles,341294
+asw,bench_field_1080p_ms,0.2873
 asw,bench_sad_elements,12
 asw,block_cycles_at_16,142.5
-asw,cell_area_um2,11642.9
+asw,cell_area_um2,11773.3
 asw,core_area_um2,24361.4
 asw,die_area_um2,25475
 asw,excepted_endpoints,0
 asw,exceptions,2
-asw,hold_slack_ns,0.006566
+asw,hold_slack_ns,0.005558
 asw,period_ns,0.84175
-asw,power_mw,109.074
-asw,setup_slack_ns,0.013949
-asw,synth_cells,61612
-asw,timed_endpoints,66116
-asw,wire_length_um,519162
+asw,power_mw,109.574
+asw,setup_slack_ns,0.007289
+asw,synth_cells,61872
+asw,timed_endpoints,66454
+asw,wire_length_um,531416
