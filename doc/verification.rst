@@ -315,14 +315,19 @@ signature against those of the file and ended with ``BENCH FAIL``.
 Sign-off builds the bench at the ``SAD_ELEMENTS`` default of ``rtl/asw.sv``
 only. ``make bench-elements ELEMENTS=N`` builds it in
 ``build/bench_elements_N/`` on a copy of ``rtl/asw.sv`` whose default is N,
-and runs ``+test=throughput`` on the cases ``noise``, ``block_motion`` and
-``workload``. The run is not one of the twelve. Its motion job, with the
-memory model's defaults and no backpressure, must take at most 160 cycles a
-block scaled by 16 over N and rounded down (213 at 12, 160 at 16 and 128 at
-20), and its count, signature and vectors must equal the case files. In
-``noise`` the two frames are unrelated uniform noise, and in
+and runs ``+test=throughput`` on the cases ``noise``, ``block_motion``,
+``workload`` and ``still``. The run is not one of the twelve. Its motion
+job, with the memory model's defaults and no backpressure, must take at most
+160 cycles a block scaled by 16 over N and rounded down (213 at 12, 160 at
+16 and 128 at 20), and its count, signature and vectors must equal the case
+files. In ``noise`` the two frames are unrelated uniform noise, and in
 ``block_motion`` each block of a noise texture moves by its own offset, so
 the winners and the windows fetched after them spread over the whole reach.
+In ``still`` both frames are one uniform noise frame, so nothing moves and
+every vector is zero. Every full window row at a block's own position then
+starts two pixels left of the block and, away from the left and right edges
+of the frame, spans two 32-byte beats, which is the largest full window
+fetch of the read traffic (Orangewood-ASW Block Specification, section 4.4).
 The target builds for about three minutes with six cores and runs for a few
 seconds, so it is not part of ``make test``.
 
@@ -338,6 +343,11 @@ Elements  Bound  ``noise``  ``block_motion``  ``workload``
 16        160    134.1      134.3             132.0
 20        128    125.7      125.9             123.0
 ========  =====  =========  ================  ============
+
+The case ``still`` came after those runs. On the same RTL its motion job
+took 24,302, 17,500 and 16,635 cycles (189.9, 136.7 and 130.0 cycles a
+block) at 12, 16 and 20 elements, with count, signature and vectors equal to
+the case files, so the target fails at 20 elements.
 
 4 Memory model
 ==============
@@ -636,5 +646,6 @@ The following gaps are known.
 - The frame sizes outside the ranges are run as motion jobs only. Frames of
   6000x16 and 8176x1 and rows of 375 and 511 blocks ended in runs of a
   probe outside the bench and are not in it.
-- ``make bench-elements`` runs three frame pairs, and neither sign-off nor
-  ``make test`` runs it. Its margin at 20 elements is 2.1 cycles a block.
+- ``make bench-elements`` runs four frame pairs, and neither sign-off nor
+  ``make test`` runs it. At 20 elements it fails on ``still``, whose 130.0
+  cycles a block exceed the bound of 128 (section 3.4).

@@ -309,6 +309,19 @@ def block_motion_scene(random, width, height):
     return Scene(layers, locate, lambda bx, by: offsets[by][bx], lines)
 
 
+# One noise texture as both frames. Every block matches in place, so each
+# full window row starts two pixels left of its block and spans two beats.
+def still_scene(random, width, height):
+    layers = {"frame": noise_texture(random, width, height)}
+
+    def locate(frame, x, y):
+        return "frame", x, y
+
+    lines = ["Every pixel of each channel is drawn uniformly from 0 to 255, and both",
+             "frames show that one texture, so every block's true motion is zero."]
+    return Scene(layers, locate, lambda bx, by: (0, 0), lines)
+
+
 CASE_LIST = (
     Case("workload", 2, 256, 128, 0x000100A0,
          Strides(full=288, half=160, quarter=96, vector=160, channel=320),
@@ -340,6 +353,10 @@ CASE_LIST = (
          Strides(full=256, half=128, quarter=64, vector=128, channel=256),
          [("green", 16384)],
          block_motion_scene, texture="uniform noise", minimum_checked=90),
+    Case("still", 23, 256, 128, 0x00010000,
+         Strides(full=256, half=128, quarter=64, vector=128, channel=256),
+         [("green", 16384)],
+         still_scene, texture="uniform noise", minimum_checked=128),
 )
 
 

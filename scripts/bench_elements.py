@@ -13,7 +13,7 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 TOP_FILE = "rtl/asw.sv"
 ICG_MODEL = "tests/reset_x/asw_icg_model.sv"
-CASES = ["noise", "block_motion", "workload"]
+CASES = ["noise", "block_motion", "workload", "still"]
 BUILD_SECONDS = 1800
 RUN_SECONDS = 300
 
