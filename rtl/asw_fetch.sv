@@ -46,6 +46,8 @@ module asw_fetch #(
   input  logic               reads_done,
   input  logic [1:0]         reads_done_level,
   input  logic               final_phase_started,
+  input  logic               full_row_check,
+  input  logic [4:0]         full_rows_needed,
 
   // Winners that centre the half and full windows
   input  logic               quarter_winner_valid,
@@ -108,6 +110,8 @@ module asw_fetch #(
   localparam int TAG_BITS     = $clog2(TAG_DEPTH);
   localparam int JOB_DEPTH    = 4;
   localparam bit WINDOW_FIRST = (SAD_ELEMENTS > 16);
+  localparam bit FULL_BY_ROW  = (SAD_ELEMENTS > 16);
+  localparam int ROWS_FIRST   = ((SAD_ELEMENTS / 5) < 3) ? (SAD_ELEMENTS / 5) : 3;
   localparam int QUEUE_WORDS  = WINDOW_FIRST ? 16 : 8;
   localparam int COUNT_BITS   = $clog2(QUEUE_WORDS + 3);
 
@@ -341,6 +345,9 @@ module asw_fetch #(
   logic       ready_quarter;
   logic       ready_half;
   logic       ready_full;
+  logic       full_window_ready;
+  logic       full_rows_short;
+  logic [4:0] full_rows;
   logic       stall_next;
 
   logic [3:0] stall_copy;
@@ -350,14 +357,37 @@ module asw_fetch #(
                          passed(current_quarter_landed, need_quarter_block[6:1]);
   assign ready_half    = passed(half_landed, need_half_block[5:0]) &&
                          passed(current_half_landed, need_half_block[6:1]);
-  assign ready_full    = passed(full_landed, need_full_block) &&
+  assign ready_full    = full_window_ready &&
                          passed(current_full_landed, need_full_block) && vec_space;
 
+  // Above 16 elements a full phase starts on the rows of its first three
+  // cycles, and each later cycle waits for the rows it reads. Rows land in
+  // order, and full_rows counts those of window full_landed. The block
+  // count of a phase moves two cycles after its first cycle issues, so the
+  // start covers the check made in that cycle, and the next check takes the
+  // block from phase_started.
+  if (FULL_BY_ROW) begin : g_full_rows
+    logic [5:0] phase_block;
+
+    assign phase_block       = (phase_started && (phase_started_level == LEVEL_FULL)) ? need_full_block
+                                                                                      : need_full_block - 6'd1;
+    assign full_window_ready = passed(full_landed, need_full_block) ||
+                               ((full_landed == need_full_block) && (full_rows >= 5'(ROWS_FIRST + 1)));
+    assign full_rows_short   = !passed(full_landed, phase_block) &&
+                               ((full_landed != phase_block) || (full_rows < full_rows_needed));
+  end else begin : g_full_window
+    assign full_window_ready = passed(full_landed, need_full_block);
+    assign full_rows_short   = 1'b0;
+  end
+
   // A phase is checked while the search waits at its start, or in the last
-  // cycle of the phase before it.
+  // cycle of the phase before it, and a full phase above 16 elements in
+  // each of its cycles.
   always_comb begin
     stall_next = 1'b0;
-    if (stall_copy[0] || phase_ending) begin
+    if (full_row_check) begin
+      stall_next = full_rows_short;
+    end else if (stall_copy[0] || phase_ending) begin
       case (upcoming_level)
         LEVEL_QUARTER: stall_next = ~ready_quarter;
         LEVEL_HALF:    stall_next = ~ready_half;
@@ -1633,6 +1663,7 @@ module asw_fetch #(
   logic [2:0]   read_rotation;
   logic [6:0]   read_words;
   logic [1:0]   read_landed;
+  logic         read_full;
   logic         read_push;
   logic         read_quarter;
   logic [6:0]   read_first_address;
@@ -1671,6 +1702,7 @@ module asw_fetch #(
       read_rotation   <= modulo7({3'd0, head_strip_ring} + {3'd0, strip_response_rotation});
       read_words      <= {head_strip_first, 6'b001111};
       read_landed     <= strip_response_end ? LEVEL_QUARTER : LEVEL_NONE;
+      read_full       <= 1'b0;
     end else if (response_window) begin
       read_shift      <= head_window_shift;
       read_left       <= head_window_left;
@@ -1683,6 +1715,7 @@ module asw_fetch #(
       read_rotation   <= window_response_rotation;
       read_words      <= head_window_full ? 7'b0000111 : 7'b0000011;
       read_landed     <= !window_response_end ? LEVEL_NONE : head_window_full ? LEVEL_FULL : LEVEL_HALF;
+      read_full       <= head_window_full;
     end else begin
       read_shift      <= {head_current_word, 3'd0};
     end
@@ -1975,6 +2008,27 @@ module asw_fetch #(
         current_full_landed <= current_full_landed + 6'd1;
       end
     end
+  end
+
+  // Landed rows of the next full window
+  if (FULL_BY_ROW) begin : g_full_landed
+    logic write_full_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || job_flush || motion_start) begin
+        write_full_row <= 1'b0;
+        full_rows      <= '0;
+      end else begin
+        write_full_row <= read_write & read_full;
+        if (write_landed == LEVEL_FULL) begin
+          full_rows <= '0;
+        end else if (write_full_row) begin
+          full_rows <= full_rows + 5'd1;
+        end
+      end
+    end
+  end else begin : g_full_unused
+    assign full_rows = '0;
   end
 
 endmodule

@@ -54,6 +54,8 @@ module asw_motion #(
   logic [1:0]                reads_done_level;
   logic                      empty_frame;
   logic                      final_phase_started;
+  logic                      full_row_check;
+  logic [4:0]                full_rows_needed;
 
   logic [7:0]                bank_read_enable;
   logic [55:0]               bank_read_address;
@@ -147,6 +149,8 @@ module asw_motion #(
     .reads_done           (reads_done),
     .reads_done_level     (reads_done_level),
     .final_phase_started  (final_phase_started),
+    .full_row_check       (full_row_check),
+    .full_rows_needed     (full_rows_needed),
     .quarter_winner_valid (quarter_winner_valid),
     .quarter_winner_x     (quarter_winner_x),
     .quarter_winner_y     (quarter_winner_y),
@@ -195,7 +199,9 @@ module asw_motion #(
     .data_parity         (data_parity),
     .data_final          (data_final),
     .empty_frame         (empty_frame),
-    .final_phase_started (final_phase_started)
+    .final_phase_started (final_phase_started),
+    .full_row_check      (full_row_check),
+    .full_rows_needed    (full_rows_needed)
   );
 
   // ==========================================================================

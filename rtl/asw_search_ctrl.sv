@@ -43,7 +43,11 @@ module asw_search_ctrl #(
   // A frame without blocks ends at its start, and the full phase of the
   // last block needs no further read
   output logic        empty_frame,
-  output logic        final_phase_started
+  output logic        final_phase_started,
+
+  // Full window rows that the next cycle of a full phase reads
+  output logic        full_row_check,
+  output logic [4:0]  full_rows_needed
 );
 
   // ==========================================================================
@@ -436,6 +440,40 @@ module asw_search_ctrl #(
       default: begin
       end
     endcase
+  end
+
+  // ==========================================================================
+  // Full window rows in use
+  // ==========================================================================
+
+  // Above 16 elements a full phase reads its window rows as they land, and
+  // the fetch unit checks each cycle against the rows it reads, because the
+  // window of a block has no cycle to spare between its half winner and its
+  // full phase. Cycle c of a round reads rows row_base + c / 2 to
+  // row_base + c / 2 + ROWS_PER_ROUND - 1.
+  localparam bit FULL_BY_ROW = (SAD_ELEMENTS > 16);
+
+  if (FULL_BY_ROW) begin : g_full_rows
+    logic [4:0] next_cycle;
+    logic [4:0] next_base;
+    logic [5:0] rows;
+
+    always_comb begin
+      if (stall) begin
+        next_cycle     = cycle;
+        next_base      = row_base;
+        full_row_check = active & (level == LEVEL_FULL) & ~pending & ~drain_hold;
+      end else begin
+        next_cycle     = last_cycle ? 5'd0 : cycle + 5'd1;
+        next_base      = last_cycle ? next_row_base : row_base;
+        full_row_check = active & (level == LEVEL_FULL) & ~(last_cycle & last_round) & ~drain_hold;
+      end
+      rows             = 6'(next_base) + 6'(next_cycle[4:1]) + 6'(ROWS_PER_ROUND);
+      full_rows_needed = (rows > 6'(FULL_SIZE)) ? 5'(FULL_SIZE) : rows[4:0];
+    end
+  end else begin : g_full_phase
+    assign full_row_check   = 1'b0;
+    assign full_rows_needed = '0;
   end
 
   // ==========================================================================
