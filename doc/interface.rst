@@ -280,9 +280,14 @@ Bit    Name               Set when
 5      ``STROBE_MISSED``  A strobe started no job (section 4.7)
 =====  =================  ==================================================
 
-``MOTION_DONE`` and ``FIELD_DONE`` show in ``IRQ_STATUS`` from the fourth or
-fifth ``clk`` edge after the edge that takes the job's last write response.
-A motion job on a frame outside the ranges of section 4.1 can end later,
+``MOTION_DONE`` shows in ``IRQ_STATUS`` from the fourth or fifth ``clk`` edge
+after the edge that takes the job's last write response. ``FIELD_DONE``
+shows from the fourth or fifth ``clk`` edge after the later of two edges,
+the edge that takes the job's last write response and the edge at which its
+last block leaves the datapath. The second is the later one where the last
+rows of the last block write nothing, because they lie below the frame or
+are displaced out of it, as in every field whose height is not a multiple
+of 16. A motion job on a frame outside the ranges of section 4.1 can end later,
 once its last read has returned.
 A strobe that is missed on arrival shows as ``STROBE_MISSED`` from the fourth
 or fifth ``clk`` edge after the edge that first samples it high, and a
@@ -291,9 +296,8 @@ waiting strobe that is missed when a job ends shows from the fifth or sixth
 whose address handshake is at the edge at which an event first shows
 returns it.
 
-A field job whose last blocks write nothing sets ``FIELD_DONE`` when its last
-block has left the datapath instead, and the event shows at most 90 ``clk``
-cycles after the later of the job's last R beat and its last write response.
+``FIELD_DONE`` shows at most 90 ``clk`` cycles after the later of the job's
+last R beat and its last write response.
 ``READ_ERROR`` and ``WRITE_ERROR`` are set together with ``STOPPED`` once the
 drain has ended (section 4.6), which can be hundreds of cycles after the
 error response when write responses are slow.
