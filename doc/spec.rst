@@ -248,13 +248,22 @@ Bank 7 takes one word a cycle and a current beat brings two, so current
 words wait in a queue. A current burst is issued only when the queue could
 take it with every burst in flight arriving back to back. At 12 and 16
 elements the queue holds 8 words, the full window goes first, and half
-window bursts alternate with current ones. At 20 elements the full window
-of a block has about 94 cycles from its half winner to the next full phase,
-which its 60-cycle latency and up to 40 beats nearly fill, so any current
-beat ahead of it costs a cycle of the slot. The queue then holds 16 words,
-every window burst goes first, and current bursts run back to back between
-the windows. Noise frames and frames whose blocks move by their own offsets
-take 123 to 126 cycles a block at 20 elements against the 128 required.
+window bursts alternate with current ones.
+
+At 20 elements the full window of a block has about 94 cycles from its half
+winner to the next full phase. A window row spans two beats when it starts
+past byte 12 of a beat, and where nothing moves every row of an interior
+block starts at byte 14 or 30, so the window takes 40 beats and its last
+row lands about 100 cycles after the winner. The full phase therefore starts
+once the rows of its first three cycles have landed, and each later cycle
+waits for the rows that it reads (section 4.7). The first round reads a new
+row every two cycles, as fast as two-beat rows arrive, so the latency is
+spent while the round runs. The queue holds 16 words, every window burst
+goes first, and current bursts run back to back between the windows. At 20
+elements the four throughput cases of the Orangewood-ASW Verification Plan,
+section 3.4, take 118.6 to 122.0 cycles a block against the 128 required,
+and 38 further frame pairs (pans, flat frames and offsets that make the
+half and full window rows span two beats) took up to 123.6 (run B4).
 
 4.5 Broadcast pipeline
 ----------------------
@@ -307,8 +316,13 @@ A level phase of a block starts only when every window row that it needs has
 been written into the banks and, before the full-level phase, when the
 vector bank that will take the block's vector has room. The vector store
 drops its room signal while any of the next three vectors would open a block
-row whose bank still holds a row not yet handed to the write master. The fetch unit
-compares these conditions with the next round's needs and registers the
+row whose bank still holds a row not yet handed to the write master. Above
+16 elements the full phase is the exception: it starts on the rows of its
+first three cycles, and the search controller gives the fetch unit, for
+each of its later cycles, the number of window rows that the next issued
+cycle reads, which the landed rows of the block's window must reach. The
+fetch unit compares these conditions with the next round's needs and
+registers the
 result as ``stall_q``, replicated in four copies, one for each quarter of the
 array. In the next cycle the copies freeze the whole search pipeline as one,
 from the round scheduler and the address registers through the bank read

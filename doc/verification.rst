@@ -331,23 +331,21 @@ fetch of the read traffic (Orangewood-ASW Block Specification, section 4.4).
 The target builds for about three minutes with six cores and runs for a few
 seconds, so it is not part of ``make test``.
 
-At commit b1a839d the target gave the cycles a block in the following
-table, and every run passed. The same runs on the RTL before the window
-priority at 20 elements took 129.0 (``noise``) and 129.3
-(``block_motion``) cycles a block at 20 and failed.
+At commit e04548f the target gave the cycles a block in the following
+table (run B2), and every run passed with count, signature and vectors equal to the
+case files.
 
-========  =====  =========  ================  ============
-Elements  Bound  ``noise``  ``block_motion``  ``workload``
-========  =====  =========  ================  ============
-12        213    189.7      189.8             189.9
-16        160    134.1      134.3             132.0
-20        128    125.7      125.9             123.0
-========  =====  =========  ================  ============
+========  =====  =========  ================  ============  =========
+Elements  Bound  ``noise``  ``block_motion``  ``workload``  ``still``
+========  =====  =========  ================  ============  =========
+12        213    189.7      189.8             189.9         189.9
+16        160    134.1      134.3             132.0         136.7
+20        128    121.2      121.3             118.6         122.0
+========  =====  =========  ================  ============  =========
 
-The case ``still`` came after those runs. On the same RTL its motion job
-took 24,302, 17,500 and 16,635 cycles (189.9, 136.7 and 130.0 cycles a
-block) at 12, 16 and 20 elements, with count, signature and vectors equal to
-the case files, so the target fails at 20 elements.
+The target was seen to fail on the RTL of commit 442b12d, whose full phase
+waited for its whole window, with 130.0 cycles a block on ``still`` at 20
+elements.
 
 4 Memory model
 ==============
@@ -647,5 +645,8 @@ The following gaps are known.
   6000x16 and 8176x1 and rows of 375 and 511 blocks ended in runs of a
   probe outside the bench and are not in it.
 - ``make bench-elements`` runs four frame pairs, and neither sign-off nor
-  ``make test`` runs it. At 20 elements it fails on ``still``, whose 130.0
-  cycles a block exceed the bound of 128 (section 3.4).
+  ``make test`` runs it. Its margin at 20 elements is 6.0 cycles a block
+  (``still``). Sign-off runs the twelve runs of section 3 at the default
+  count only. At 20 elements, where a full phase reads its rows as they
+  land, they passed at commit e04548f when run by hand on the bench that the
+  target builds, and nothing repeats them.

@@ -93,7 +93,8 @@ E5   as E3, global routes   12   ECO, route    --        --          --    --   
      restored with marks         stopped
 E6   R5 routed database,    12   ECO, route    --        --          --    --        --   --      --          --
      every untouched net         not ended
-     held in a scratch route
+     held in a scratch
+     route
 E7   R5 routed database     12   ECO pass 1    +1.1      0           +4.8  0         0    --      --          --
      rebuilt, held route,
      clock wires cleared
@@ -141,8 +142,9 @@ break.
 ============================
 
 Runs of the testbench and of the field profile that gave a figure of the
-documents are listed in the following table. Their RTL is that of
-release 1.1 (c9b3710), which these runs did not change.
+documents are listed in the following table. The RTL of F1 and F2 is that
+of release 1.1 (c9b3710), which these runs did not change. B1 to B4 have a
+record, ``runs/b1_b4_still_throughput.rst``.
 
 ===  ===========================================  ===========================================
 Run  What was run                                 Result
@@ -157,4 +159,14 @@ F2   ``make field-profile`` on the bench and      Every cycle of the job in one 
      case of 893cc50 (``runs/field_profile_       equal to ``FIELD_CYCLES``. 7.69 cycles a
      1080p.txt``) and on ``workload``             block on the write channel, 2.00 on the top
      (``runs/field_profile_workload.txt``)        window line
+B1   ``make bench-elements`` at 12, 16 and 20     ``still`` 130.0 cycles a block at 20
+     elements on 442b12d                          against 128, fails. The other cases pass
+B2   ``make bench-elements`` at 12, 16 and 20     At 20: 121.2 to 122.0 on ``noise``,
+     elements on e04548f, and the twelve runs     ``block_motion`` and ``still``, 118.6 on
+     by hand on its 20-element bench              ``workload``. 12 and 16 as B1. All pass
+B3   ``signoff run signoff/asw.toml --only        Lock, design, bench and coverage pass;
+     lock,design,bench,coverage,mutants`` at      mutants 24 of 30 with R7's six survivors;
+     e04548f                                      bench figures as R7
+B4   Probe of 38 frame pairs on B2's benches      All pass. At 20: 118.5 to 123.6 cycles a
+     (pans, flat, two-beat offsets, 4 KB rows)    block; at 16 at most 136.8, at 12 190.0
 ===  ===========================================  ===========================================
