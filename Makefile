@@ -238,6 +238,14 @@ ci-flow: check-floorplan early
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(BUILD)/reset_x
 
+# Sequential equivalence of the RTL with that of commit BASE, both at their
+# parameter defaults
+BASE ?= b1a839d
+
+.PHONY: check-rtl-equiv
+check-rtl-equiv:
+	python3 scripts/check_rtl_equiv.py --base $(BASE) --out $(BUILD)/rtl_equiv
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------

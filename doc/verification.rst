@@ -650,3 +650,9 @@ The following gaps are known.
   count only. At 20 elements, where a full phase reads its rows as they
   land, they passed at commit e04548f when run by hand on the bench that the
   target builds, and nothing repeats them.
+- The field job of case ``still`` expects the field buffer unchanged,
+  because every vector is zero and the preload is the channel itself, so it
+  would not catch a field job that writes nothing. No run uses it.
+- ``make check-rtl-equiv`` pairs registers by name, so a change that renames
+  a register at the default count fails it even when the logic is the same.
+  It takes about five minutes and runs outside ``make test``.

@@ -96,6 +96,17 @@ counted". The mutant draw gave 24 of 30 with the same six survivors (1, 7,
 
   figures: bench_block_cycles=190 bench_sad_elements=12 bench_field_1080p_cycles=3.4129e+05 bench_field_1080p_block_cycles=41.8 bench_field_1080p_ms=0.2873
 
+``make check-rtl-equiv`` (``scripts/check_rtl_equiv.py``, Yosys) then
+proved the RTL of e04548f at its defaults sequentially equivalent to that
+of b1a839d, with the SRAM macros cut out at their pins::
+
+  PASS  working tree equivalent to b1a839d at the parameter defaults: 22810 equivalence cells proven, none unproven
+
+The same check failed on a copy whose half-window check took ``reached``
+for ``passed``::
+
+  Unproven $equiv ... \u_motion.u_fetch.ready_half_gold \u_motion.u_fetch.ready_half_gate
+
 The layout of release 1.2 therefore stands for the RTL of e04548f, and no
 layout or ECO run followed. Gate-level simulation, synthesis and the
 layout checks were not rerun on e04548f.

@@ -66,8 +66,11 @@ Since release 1.2 the RTL has been changed once more (commit e04548f): above
 elements meet the throughput bound where nothing moves (runs B1 to B4,
 record `runs/b1_b4_still_throughput.rst`). Parameters switch that logic off
 at the default of 12 elements. The function check of the default build at
-e04548f (run B3) gave the verdicts, bench figures and mutant draw of R7, so
-the layout of release 1.2 stands for this RTL and no layout run followed.
+e04548f (run B3) gave the verdicts, bench figures and mutant draw of R7, and
+`make check-rtl-equiv` proved the RTL of e04548f at its defaults
+sequentially equivalent to that of b1a839d (22,810 equivalence cells, none
+unproven), so the layout of release 1.2 stands for this RTL and no layout
+run followed.
 
 The field projection time is listed as well. The vector field of bench run
 `field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
@@ -238,6 +241,7 @@ checks beside sign-off are:
 | `make check-floorplan` | die ratio and area, outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make check-scan` | a shift simulation of the placed netlist through every chain (`scripts/check_scan_shift.py`, also run on the final database by `make signoff`) |
 | `make check-reset-x` | a four-state simulation in Icarus in which no control output may be unknown after reset |
+| `make check-rtl-equiv BASE=C` | a sequential equivalence proof in Yosys of the RTL against that of commit C (release 1.2's b1a839d unless set), both at their parameter defaults, with the SRAM macros cut out at their pins (`scripts/check_rtl_equiv.py`) |
 | `make check-final` | core clock skew at SS and FF (80 ps, measured as the specification, section 2, defines it, and failing when a clock net has no parasitics), the frozen outline and its 3:2 ratio, utilization and SLVT share (25%) of the final database |
 | `make bench-elements ELEMENTS=N` | the throughput run of the bench on four cases at N SAD elements, against the scaled bound (verification plan, section 3.4) |
 | `make check-views` | ports, directions and widths of the LEF, both Liberty files and the netlist, the LEF's size against the die, each Liberty file read by OpenSTA, and each SDC standing alone |
@@ -249,4 +253,6 @@ the final check failed on R3's design (105.8 ps at SS, in its earlier form),
 and its parasitics check failed on a tree database read without parasitics
 (3,443 clock net drivers unannotated).
 `make check-views` runs the view check's own self-test, in which five
-damaged copies of the views fail.
+damaged copies of the views fail. `make check-rtl-equiv` failed on a copy of
+e04548f whose half-window check took `reached` for `passed`, with the one
+unproven cell at `u_motion.u_fetch.ready_half`.
