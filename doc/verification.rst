@@ -316,8 +316,9 @@ Sign-off builds the bench at the ``SAD_ELEMENTS`` default of ``rtl/asw.sv``
 only. ``make bench-elements ELEMENTS=N`` builds it in
 ``build/bench_elements_N/`` on a copy of ``rtl/asw.sv`` whose default is N,
 and runs ``+test=throughput`` on the cases ``noise``, ``block_motion``,
-``workload`` and ``still``. The run is not one of the twelve. Its motion
-job, with the memory model's defaults and no backpressure, must take at most
+``workload`` and ``still``, then the twelve runs of sign-off on the same
+bench, each of which must pass as it does at the default. The throughput
+run is not one of the twelve. Its motion job, with the memory model's defaults and no backpressure, must take at most
 160 cycles a block scaled by 16 over N and rounded down (213 at 12, 160 at
 16 and 128 at 20), and its count, signature and vectors must equal the case
 files. In ``noise`` the two frames are unrelated uniform noise, and in
@@ -328,8 +329,8 @@ every vector is zero. Every full window row at a block's own position then
 starts two pixels left of the block and, away from the left and right edges
 of the frame, spans two 32-byte beats, which is the largest full window
 fetch of the read traffic (Orangewood-ASW Block Specification, section 4.4).
-The target builds for about three minutes with six cores and runs for a few
-seconds, so it is not part of ``make test``.
+The target builds for about three minutes with six cores and runs for less
+than a minute, and it is not part of ``make test``.
 
 At commit e04548f the target gave the cycles a block in the following
 table (run B2), and every run passed with count, signature and vectors equal to the
@@ -647,9 +648,18 @@ The following gaps are known.
 - ``make bench-elements`` runs four frame pairs, and neither sign-off nor
   ``make test`` runs it. Its margin at 20 elements is 6.0 cycles a block
   (``still``). Sign-off runs the twelve runs of section 3 at the default
-  count only. At 20 elements, where a full phase reads its rows as they
-  land, they passed at commit e04548f when run by hand on the bench that the
-  target builds, and nothing repeats them.
+  count only, and at other counts only ``make bench-elements`` runs them.
+- Above 16 elements the first cycles of a full phase are guarded twice: the
+  phase starts on the rows of its first three cycles, and the check of its
+  second cycle already takes the phase's own block, whose stall also holds
+  the reads of the first cycle. A mutant that weakens either guard alone
+  (start on one row, or the check on the previous block) passes every run
+  of ``make bench-elements ELEMENTS=20`` and backpressure runs on ``still``,
+  and the two together fail ``still``, ``block_motion`` and both
+  ``backpressure`` runs (mutants made by hand at commit e04548f). A mutant
+  that never stalls within a full phase fails only the two
+  ``backpressure`` runs, because without backpressure every row lands
+  before it is read.
 - The field job of case ``still`` expects the field buffer unchanged,
   because every vector is zero and the preload is the channel itself, so it
   would not catch a field job that writes nothing. No run uses it.

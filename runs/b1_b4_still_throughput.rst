@@ -63,7 +63,11 @@ Elements  Bound  RTL         noise  block_motion      workload      still
 The twelve runs of sign-off (``backpressure`` with two seeds,
 ``write_backpressure``, ``stall_phases``, ``resets``, ``stop`` and the rest)
 were run by hand on the bench that B2 built at 20 elements, and all passed.
-Nothing in sign-off or ``make test`` repeats them at 20 elements.
+Without backpressure every full window row landed before it was read, so
+only the ``backpressure`` runs reach the stall within a full phase: a copy
+of e04548f that never stalls there passed the four throughput runs and
+failed both ``backpressure`` runs (29 and 27 of 40 vector words wrong).
+``make bench-elements`` was then given the twelve runs as well.
 
 4 Other content
 ===============

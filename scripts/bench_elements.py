@@ -76,11 +76,11 @@ def build(design, top, out, jobs):
     return binary
 
 
-def run(binary, design, case, out):
+def run(binary, design, name, arguments, out):
     period = design["clocks"][0]["period_ns"]
-    command = [str(binary.resolve()), "+test=throughput", f"+case={case}", f"+period_ns={period}"]
-    log = out / f"{case}.log"
-    (out / f"{case}.cmd").write_text(f"cd {REPOSITORY} && " + " ".join(command) + "\n")
+    command = [str(binary.resolve())] + arguments + [f"+period_ns={period}"]
+    log = out / f"{name}.log"
+    (out / f"{name}.cmd").write_text(f"cd {REPOSITORY} && " + " ".join(command) + "\n")
     with open(log, "w") as handle:
         try:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS,
@@ -109,16 +109,23 @@ def main():
     top = write_top(arguments.elements, out)
     binary = build(design, top, out, arguments.jobs)
 
+    # The throughput runs, then the bench's own runs at this count
+    runs = [(case, ["+test=throughput", f"+case={case}"]) for case in CASES]
+    for plusargs in design["bench"]["plusargs"]:
+        words = plusargs.split()
+        runs.append(("run_" + "_".join(word.lstrip("+").replace("=", "_") for word in words), words))
+
     failures = 0
-    for case in CASES:
-        passed, shown, log = run(binary, design, case, out)
-        print(f"{'PASS' if passed else 'FAIL'}  {case}  (log in {log})")
+    for name, words in runs:
+        passed, shown, log = run(binary, design, name, words, out)
+        print(f"{'PASS' if passed else 'FAIL'}  {' '.join(words)}  (log in {log})")
         for line in shown:
             print(f"  {line}")
         failures += not passed
     if failures:
-        fail(f"{failures} of {len(CASES)} throughput runs at {arguments.elements} SAD elements")
-    print(f"PASS  all {len(CASES)} throughput runs at {arguments.elements} SAD elements")
+        fail(f"{failures} of {len(runs)} runs at {arguments.elements} SAD elements")
+    print(f"PASS  all {len(CASES)} throughput runs and {len(runs) - len(CASES)} bench runs "
+          f"at {arguments.elements} SAD elements")
 
 
 if __name__ == "__main__":

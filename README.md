@@ -243,7 +243,7 @@ checks beside sign-off are:
 | `make check-reset-x` | a four-state simulation in Icarus in which no control output may be unknown after reset |
 | `make check-rtl-equiv BASE=C` | a sequential equivalence proof in Yosys of the RTL against that of commit C (release 1.2's b1a839d unless set), both at their parameter defaults, with the SRAM macros cut out at their pins (`scripts/check_rtl_equiv.py`) |
 | `make check-final` | core clock skew at SS and FF (80 ps, measured as the specification, section 2, defines it, and failing when a clock net has no parasitics), the frozen outline and its 3:2 ratio, utilization and SLVT share (25%) of the final database |
-| `make bench-elements ELEMENTS=N` | the throughput run of the bench on four cases at N SAD elements, against the scaled bound (verification plan, section 3.4) |
+| `make bench-elements ELEMENTS=N` | the throughput run of the bench on four cases at N SAD elements, against the scaled bound, and the twelve bench runs of sign-off at N (verification plan, section 3.4) |
 | `make check-views` | ports, directions and widths of the LEF, both Liberty files and the netlist, the LEF's size against the die, each Liberty file read by OpenSTA, and each SDC standing alone |
 
 The floorplan, scan and reset checks, and the SLVT and outline items of the
