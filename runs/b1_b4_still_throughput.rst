@@ -112,5 +112,7 @@ for ``passed``::
   Unproven $equiv ... \u_motion.u_fetch.ready_half_gold \u_motion.u_fetch.ready_half_gate
 
 The layout of release 1.2 therefore stands for the RTL of e04548f, and no
-layout or ECO run followed. Gate-level simulation, synthesis and the
-layout checks were not rerun on e04548f.
+layout or ECO run followed. ``make test`` synthesized and placed the RTL
+of e04548f in a clean clone, and the floorplan check and the early
+sign-off passed there. Gate-level simulation and the stages after
+placement were not rerun on it.
