@@ -292,7 +292,8 @@ once its last read has returned.
 A strobe that is missed on arrival shows as ``STROBE_MISSED`` from the fourth
 or fifth ``clk`` edge after the edge that first samples it high, and a
 waiting strobe that is missed when a job ends shows from the fifth or sixth
-``clk`` edge after the edge that takes the job's last write response. A read
+``clk`` edge after the edge from which that job's ``MOTION_DONE`` or
+``FIELD_DONE`` counts. A read
 whose address handshake is at the edge at which an event first shows
 returns it.
 
