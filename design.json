@@ -66,7 +66,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=write_backpressure",
-      "+test=stall_phases",
+      "+test=stall_phases +read_hold",
       "+test=resets",
       "+test=stop",
       "+test=strobes",

@@ -83,6 +83,11 @@ module asw_axi_memory (
   longint data_hold_length;
   longint address_hold_start;
   longint address_hold_length;
+  longint hold_after_burst;
+  longint hold_after_length;
+  int     arready_high_spell;
+  int     arready_low_spell;
+  bit     arready_spell_low;
   int     read_error_countdown;
   logic [1:0] read_error_code;
   int     write_error_countdown;
@@ -132,6 +137,7 @@ module asw_axi_memory (
   longint responses;
   longint read_errors_sent;
   longint write_errors_sent;
+  longint address_wait_cycles;
   longint last_transfer_cycle;
 
   // The NoC side of both masters resets with rst_n, so its VALID and READY
@@ -191,6 +197,11 @@ module asw_axi_memory (
     data_hold_length      = 0;
     address_hold_start    = -1;
     address_hold_length   = 0;
+    hold_after_burst      = -1;
+    hold_after_length     = 0;
+    arready_high_spell    = 0;
+    arready_low_spell     = 0;
+    arready_spell_low     = 0;
     read_error_countdown  = -1;
     read_error_code       = 2'b00;
     write_error_countdown = -1;
@@ -218,6 +229,7 @@ module asw_axi_memory (
     responses         = 0;
     read_errors_sent  = 0;
     write_errors_sent = 0;
+    address_wait_cycles = 0;
     last_transfer_cycle = -1;
   endfunction
 
@@ -258,6 +270,21 @@ module asw_axi_memory (
   function automatic void read_address_hold(longint start, longint length);
     address_hold_start  = start;
     address_hold_length = length;
+  endfunction
+
+  // ARREADY is held low for the given cycles from the edge after the AR
+  // handshake that brings read_bursts to the given count
+  function automatic void read_address_hold_after(longint burst, longint length);
+    hold_after_burst  = burst;
+    hold_after_length = length;
+  endfunction
+
+  // ARREADY alternates between high and low spells of random length with
+  // the given means in cycles, and stays high when either mean is zero
+  function automatic void read_address_spells(int high, int low);
+    arready_high_spell = high;
+    arready_low_spell  = low;
+    arready_spell_low  = 0;
   endfunction
 
   // WREADY alone is held low in the given cycles
@@ -478,10 +505,13 @@ module asw_axi_memory (
         read_queue.push_back(burst);
         read_bursts++;
         ar_waiting = 0;
+        if (read_bursts == hold_after_burst)
+          read_address_hold(cycle + 1, hold_after_length);
       end else begin
         ar_waiting      = 1;
         ar_held_address = araddr;
         ar_held_length  = arlen;
+        address_wait_cycles++;
       end
     end else if (ar_waiting) begin
       fail("ARVALID dropped before ARREADY");
@@ -660,7 +690,13 @@ module asw_axi_memory (
                 && cycle + 1 < data_hold_start + data_hold_length;
     address_hold = address_hold_start >= 0 && cycle + 1 >= address_hold_start
                 && cycle + 1 < address_hold_start + address_hold_length;
-    arready_q <= !address_hold && !chance(arready_low_percent);
+    if (arready_high_spell > 0 && arready_low_spell > 0) begin
+      if (arready_spell_low)
+        arready_spell_low = (draw() % arready_low_spell) != 0;
+      else
+        arready_spell_low = (draw() % arready_high_spell) == 0;
+    end
+    arready_q <= !address_hold && !arready_spell_low && !chance(arready_low_percent);
     awready_q <= !hold && !chance(awready_low_percent);
     wready_q  <= !hold && !data_hold && !chance(wready_low_percent);
   endfunction

@@ -2428,21 +2428,26 @@ module asw_tb;
     return sum * 32'(blocks());
   endfunction
 
+  // Every plane of both luma frames set to one value
+  function automatic void fill_luma(logic [7:0] value);
+    u_memory.fill(config_register(CUR_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, value);
+    u_memory.fill(config_register(CUR_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
+                  (frame_height + 1) / 2, value);
+    u_memory.fill(config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
+                  (frame_height + 3) / 4, value);
+    u_memory.fill(config_register(REF_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, value);
+    u_memory.fill(config_register(REF_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
+                  (frame_height + 1) / 2, value);
+    u_memory.fill(config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
+                  (frame_height + 3) / 4, value);
+  endfunction
+
   // Both luma frames of the diverging case made flat, so every candidate
   // ties and the distance and raster tie-breaks decide every level
   task automatic flat_frame();
     logic [63:0] entry;
     int wrong;
-    u_memory.fill(config_register(CUR_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, 8'h80);
-    u_memory.fill(config_register(CUR_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
-                  (frame_height + 1) / 2, 8'h80);
-    u_memory.fill(config_register(CUR_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
-                  (frame_height + 3) / 4, 8'h80);
-    u_memory.fill(config_register(REF_FULL_BASE), config_register(FULL_STRIDE), frame_width, frame_height, 8'h80);
-    u_memory.fill(config_register(REF_HALF_BASE), config_register(HALF_STRIDE), frame_width / 2,
-                  (frame_height + 1) / 2, 8'h80);
-    u_memory.fill(config_register(REF_QUARTER_BASE), config_register(QUARTER_STRIDE), frame_width / 4,
-                  (frame_height + 3) / 4, 8'h80);
+    fill_luma(8'h80);
     compare_outputs = 0;
     run_motion(0, "flat frame: motion job");
     compare_outputs = 1;
@@ -2549,6 +2554,236 @@ module asw_tb;
   endtask
 
   // ==========================================================================
+  // ARREADY held late in a job
+  // ==========================================================================
+
+  logic [63:0] unheld_vectors[$];
+  logic [31:0] unheld_count;
+  logic [31:0] unheld_signature;
+  longint      unheld_bursts;
+  longint      job_bursts_start;
+  longint      job_waits_start;
+
+  // Vector entries never have bits 63:48 set, so a row that a job fails to
+  // write keeps this filling and shows as a mismatch
+  function automatic void spoil_vectors();
+    u_memory.fill(config_register(VECTOR_BASE), config_register(VECTOR_STRIDE), 8 * blocks_x, blocks_y, 8'ha5);
+  endfunction
+
+  function automatic void save_vectors();
+    unheld_vectors.delete();
+    for (int by = 0; by < blocks_y; by++)
+      for (int bx = 0; bx < blocks_x; bx++)
+        unheld_vectors.push_back(vector_at(bx, by));
+  endfunction
+
+  function automatic void compare_vectors(string what);
+    logic [63:0] entry;
+    int wrong;
+    wrong = 0;
+    for (int by = 0; by < blocks_y; by++)
+      for (int bx = 0; bx < blocks_x; bx++) begin
+        entry = vector_at(bx, by);
+        if (entry !== unheld_vectors[by * blocks_x + bx]) begin
+          wrong++;
+          if (wrong <= 6) begin
+            $display("  block (%0d, %0d): %s", bx, by, vector_text(entry));
+            $display("  unheld job: %s", vector_text(unheld_vectors[by * blocks_x + bx]));
+          end
+        end
+      end
+    checks += blocks();
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d vectors differ from the unheld job", what, wrong, blocks()));
+  endfunction
+
+  task automatic start_counted_motion();
+    job_bursts_start = u_memory.read_bursts;
+    job_waits_start  = u_memory.address_wait_cycles;
+    start_motion();
+  endtask
+
+  // A job still busy at the bound fails and is stopped, and the run ends
+  // 200 cycles after the failure as every failing run does
+  task automatic await_idle(longint bound, string what, output bit ended);
+    logic [31:0] status;
+    logic [31:0] stalled;
+    wait_until_cycle(job_start_cycle + COMMAND_LATENCY);
+    do
+      read_register(STATUS, status);
+    while ((status & BUSY) != 0 && cycle < job_start_cycle + bound);
+    ended = (status & BUSY) == 0;
+    checks++;
+    if (ended)
+      return;
+    read_register(STALL_CYCLES, stalled);
+    fail($sformatf("%s: still busy %0d cycles after MOTION_START, STATUS %h, STALL_CYCLES %0d, %0d AR handshakes",
+                   what, cycle - job_start_cycle, status, stalled, u_memory.read_bursts - job_bursts_start));
+    stop_job();
+    finish_stopped(STOPPED, bound, {what, ": STOP"});
+  endtask
+
+  // The job just ended with MOTION_DONE alone and nothing outstanding
+  task automatic check_motion_end(string what);
+    wait_lite(4);
+    if (irq)
+      collect_events();
+    expect_events(MOTION_DONE, what);
+    check_quiet(what);
+    expect_register(READ_BEATS, 32'(u_memory.read_beats - motion_beats_start), {what, ": READ_BEATS"});
+  endtask
+
+  // The unheld job gives the AR handshake count that places the holds, and
+  // the vectors, count and signature that every held job must repeat
+  task automatic unheld_job(string what, output bit ended);
+    spoil_vectors();
+    start_counted_motion();
+    await_idle(motion_timeout(), what, ended);
+    if (!ended)
+      return;
+    check_motion_end(what);
+    unheld_bursts = u_memory.read_bursts - job_bursts_start;
+    read_register(CANDIDATE_COUNT, unheld_count);
+    read_register(CANDIDATE_SIGNATURE, unheld_signature);
+    checks++;
+    if (unheld_count != CANDIDATES_PER_BLOCK * blocks())
+      fail($sformatf("%s: CANDIDATE_COUNT %0d, expected %0d", what, unheld_count, CANDIDATES_PER_BLOCK * blocks()));
+    save_vectors();
+    $display("%s: %0d AR handshakes, count %0d, signature %h", what, unheld_bursts, unheld_count, unheld_signature);
+  endtask
+
+  task automatic held_job(int handshake, int length, string name, output bit ended);
+    string what;
+    logic [31:0] cycles;
+    longint waited;
+    what = $sformatf("%s, ARREADY low %0d cycles after AR handshake %0d of %0d", name, length, handshake,
+                     unheld_bursts);
+    spoil_vectors();
+    u_memory.read_address_hold_after(u_memory.read_bursts + handshake, length);
+    start_counted_motion();
+    await_idle(motion_timeout(), what, ended);
+    u_memory.read_address_hold_after(-1, 0);
+    u_memory.read_address_hold(-1, 0);
+    if (!ended)
+      return;
+    check_motion_end(what);
+    expect_register(CANDIDATE_COUNT, unheld_count, {what, ": CANDIDATE_COUNT"});
+    expect_register(CANDIDATE_SIGNATURE, unheld_signature, {what, ": CANDIDATE_SIGNATURE"});
+    compare_vectors(what);
+    waited = u_memory.address_wait_cycles - job_waits_start;
+    checks++;
+    if (waited == 0)
+      fail($sformatf("%s: ARVALID never waited, so the hold tested nothing", what));
+    read_register(MOTION_CYCLES, cycles);
+    $display("%s: ended in %0d cycles, ARVALID waited %0d", what, cycles, waited);
+  endtask
+
+  // A hold starts after each of the unheld job's last handshakes, which
+  // request the last block's full window
+  task automatic held_jobs(string name, int last, int length);
+    bit ended;
+    ended = 1;
+    for (int remaining = last; remaining >= 1 && ended; remaining--)
+      held_job(int'(unheld_bursts) - remaining, length, name, ended);
+  endtask
+
+  // Frames of one block lie outside the frame ranges, so only the end of
+  // each job is checked, under long ARREADY spells and latencies of 20 to
+  // 200 cycles
+  task automatic bursty_one_block(logic [31:0] size, int high, int low, int unsigned seed, longint bound);
+    string what;
+    bit    ended;
+    logic [31:0] cycles;
+    what = $sformatf("%0dx%0d frame, ARREADY spells of %0d high and %0d low", size[12:0], size[28:16], high, low);
+    configure_scratch(size);
+    u_memory.seed(seed * 32'h9e37_79b9);
+    u_memory.read_backpressure(20, 181, 0, 0);
+    u_memory.read_address_spells(high, low);
+    start_counted_motion();
+    await_idle(bound, what, ended);
+    u_memory.read_backpressure(60, 0, 0, 0);
+    u_memory.read_address_spells(0, 0);
+    if (!ended)
+      return;
+    wait_lite(4);
+    if (irq)
+      collect_events();
+    checks += 2;
+    if ((events_seen & ~MOTION_DONE) != 0)
+      fail($sformatf("%s: events %b", what, events_seen));
+    if (u_memory.read_bursts == job_bursts_start)
+      fail($sformatf("%s: the job read nothing", what));
+    events_seen = '0;
+    check_quiet(what);
+    read_register(MOTION_CYCLES, cycles);
+    $display("%s: ended in %0d cycles, %0d AR handshakes, ARVALID waited %0d", what, cycles,
+             u_memory.read_bursts - job_bursts_start, u_memory.address_wait_cycles - job_waits_start);
+  endtask
+
+  task automatic test_read_hold();
+    bit ended;
+    int wrong;
+    begin_test(pick_case("small"));
+    u_memory.defaults();
+    slow            = 1;
+    compare_outputs = 0;
+
+    // Flat 64x32 pair, whose vectors and signature are known
+    fill_luma(8'h80);
+    unheld_job("flat frame, unheld", ended);
+    if (ended) begin
+      wrong = 0;
+      foreach (unheld_vectors[i])
+        wrong += int'(unheld_vectors[i] != '0);
+      checks += 2;
+      if (wrong > 0)
+        fail($sformatf("flat frame: %0d of %0d vectors are not zero", wrong, blocks()));
+      if (unheld_signature != flat_signature())
+        fail($sformatf("flat frame: CANDIDATE_SIGNATURE %h, expected %h", unheld_signature, flat_signature()));
+      held_jobs("flat frame", 24, 100);
+    end
+    if (total_errors() > 0)
+      return;
+
+    // Noise pair cut to 128x48
+    load_case("noise", 0);
+    config_words[1] = 32'h0030_0080;
+    derive();
+    configure();
+    unheld_job("noise 128x48, unheld", ended);
+    if (ended)
+      held_jobs("noise 128x48", 24, 100);
+    if (total_errors() > 0)
+      return;
+
+    // One-block frames
+    u_memory.regions_clear();
+    u_memory.add_read_region(0, 0, 64'h1_0000_0000, 1);
+    u_memory.add_write_region(0, 0, 64'h1_0000_0000, 1);
+    for (int pass = 0; pass < 2 && total_errors() == 0; pass++) begin
+      bursty_one_block(32'h0010_0010, 2, 40, 4 * pass + 1, 50000);
+      bursty_one_block(32'h0010_0010, 5, 200, 4 * pass + 2, 50000);
+      bursty_one_block(32'h0001_0010, 2, 40, 4 * pass + 3, 50000);
+      bursty_one_block(32'h0001_0010, 5, 200, 4 * pass + 4, 50000);
+    end
+  endtask
+
+  // Sign-off allows twelve runs, so +read_hold adds the holds to the
+  // stall_phases run. Both resets are asserted between the two sequences,
+  // as in the resets run.
+  task automatic test_read_stalls();
+    test_stall_phases();
+    if (!$test$plusargs("read_hold") || total_errors() > 0)
+      return;
+    note("rst_n and lite_rst_n together before the ARREADY holds");
+    wait_lite_phase();
+    #(DRIVE_DELAY);
+    rst_n      = 0;
+    lite_rst_n = 0;
+    test_read_hold();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2572,7 +2807,7 @@ module asw_tb;
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "field_1080p", "backpressure", "write_backpressure", "stall_phases",
                             "resets", "stop", "strobes", "odd_height", "shift", "diverging",
-                            "throughput"})) begin
+                            "read_hold", "throughput"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -2604,7 +2839,7 @@ module asw_tb;
 
   initial
     if (selected("stall_phases")) begin
-      test_stall_phases();
+      test_read_stalls();
       conclude();
     end
 
@@ -2641,6 +2876,12 @@ module asw_tb;
   initial
     if (selected("diverging")) begin
       test_diverging();
+      conclude();
+    end
+
+  initial
+    if (selected("read_hold")) begin
+      test_read_hold();
       conclude();
     end
 
