@@ -1217,13 +1217,34 @@ module asw_fetch #(
   // the full phase of the last block has started, so that no request of a
   // sequence that runs past the frame (an odd block count) outlives the job.
   logic reads_closed;
+  logic reads_close;
+
+  // Above 16 elements that phase can start before the later rows of its
+  // window are requested, so the reads close only once the window context
+  // has no row left to request.
+  if (FULL_BY_ROW) begin : g_close_by_row
+    logic final_started;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || job_flush || motion_start) begin
+        final_started <= 1'b0;
+      end else if (final_phase_started) begin
+        final_started <= 1'b1;
+      end
+    end
+
+    assign reads_close = (final_started || final_phase_started) &&
+                         (window_state == CONTEXT_IDLE) && !window_start;
+  end else begin : g_close_on_start
+    assign reads_close = final_phase_started;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_flush) begin
       reads_closed <= 1'b0;
     end else if (motion_start) begin
       reads_closed <= (job_frame_width[12:4] == 9'd0) || (job_frame_height == 13'd0);
-    end else if (final_phase_started) begin
+    end else if (reads_close) begin
       reads_closed <= 1'b1;
     end
   end
