@@ -79,8 +79,9 @@ in one line escape with a probability of about 2^-32.
 The bench runs are listed in the following table. Each is selected by
 ``+test=NAME``, and a run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
 run also makes the checks of section 6. Sign-off allows twelve runs, so the
-error responses share the ``stop`` run, and the register map checks and both
-reset sequences share the ``resets`` run. The last column names the review
+error responses share the ``stop`` run, the register map checks and both
+reset sequences share the ``resets`` run, and the ``ARREADY`` holds share
+the ``stall_phases`` run. The last column names the review
 finding that the run covers (Orangewood-ASW Design Review).
 
 ==============================  ===============  ==========================================================  ============
@@ -104,12 +105,15 @@ Run                             Case             Checks                         
                                                  its start for three block rows of 160 cycles a block and
                                                  500 cycles more, then released. Vectors are bit-exact.
 ``+test=stall_phases``          ``small``        A reference motion job, then 136 motion jobs with one       DR-05
-                                                 R-channel gap each, of 150 to 270 cycles at 16 elements,
+``+read_hold``                                   R-channel gap each, of 150 to 270 cycles at 16 elements,
                                                  scaled by 16 over the element count. Each gap starts
                                                  one cycle later than the last, from a third of the
                                                  reference job on, so the gaps start across more than one
                                                  slot. Each gap must raise ``STALL_CYCLES``. Count,
                                                  signature and vectors are checked after every job.
+                                                 Then, after a reset of both domains, the ``ARREADY``
+                                                 holds of section 3.5 (``+test=read_hold`` runs them
+                                                 alone).
 ``+test=resets``                ``small``        Two sequences, each from a reset of both domains. First     DR-04,
                                                  ``rst_n`` alone for 8 to 12 cycles: in a motion job with    DR-06,
                                                  ``ARVALID`` waiting and read bursts owed, in a stall, in a  DR-07, SR-3
@@ -184,7 +188,10 @@ design,bench,coverage,mutants -j 2`` at commit 893cc50. The machine was
 shared with two place-and-route runs, so the times vary with its load.
 ``field_1080p`` took 10.9 s and 8.8 s in these two checks, and 8.9 s when it
 was run alone from its ``.cmd`` file with ``+corrupt_pixel`` added (section
-3.2). The netlist times are given in section 8.
+3.2). The time at commit a3b7b59 comes from ``signoff run signoff/asw.toml
+--only lock,design,bench,coverage,mutants -j 6`` (run H4), and the wall time
+of ``stall_phases +read_hold`` alone from the log of run H2 at 12 elements.
+The netlist times are given in section 8.
 
 ====================================  ==========  ==========================
 Runs                                  Time (s)    Commit
@@ -194,6 +201,8 @@ All twelve                            29.7        893cc50
 All twelve, second time               24.6        893cc50
 ``field_1080p`` alone                 10.9        893cc50
 ``stall_phases`` alone                6.7         893cc50
+All twelve, with ``read_hold``        16.4        a3b7b59
+``stall_phases +read_hold`` alone     4.8         a3b7b59
 ====================================  ==========  ==========================
 
 3.1 Throughput figures
@@ -332,9 +341,9 @@ fetch of the read traffic (Orangewood-ASW Block Specification, section 4.4).
 The target builds for about three minutes with six cores and runs for less
 than a minute, and it is not part of ``make test``.
 
-At commit e04548f the target gave the cycles a block in the following
-table (run B2), and every run passed with count, signature and vectors equal to the
-case files.
+At commits e04548f and a3b7b59 the target gave the cycles a block in the
+following table (runs B2 and H2), and every run passed with count,
+signature and vectors equal to the case files.
 
 ========  =====  =========  ================  ============  =========
 Elements  Bound  ``noise``  ``block_motion``  ``workload``  ``still``
@@ -347,6 +356,45 @@ Elements  Bound  ``noise``  ``block_motion``  ``workload``  ``still``
 The target was seen to fail on the RTL of commit 442b12d, whose full phase
 waited for its whole window, with 130.0 cycles a block on ``still`` at 20
 elements.
+
+3.5 Address holds late in a motion job
+--------------------------------------
+
+The ``read_hold`` part of the ``stall_phases`` run holds ``ARREADY`` low
+for 100 cycles from the edge after one AR handshake of a motion job. The
+memory model otherwise keeps its defaults, with the first R beat 60 cycles
+after the address handshake and ``BVALID`` 8 cycles after the last W beat.
+An unheld job first gives the handshake count N and the vectors,
+``CANDIDATE_COUNT`` and ``CANDIDATE_SIGNATURE`` that every held job must
+repeat. The held jobs start the hold after each of the handshakes N-24 to
+N-1, which request the last block's full window at 12, 16 and 20 elements.
+The jobs are listed in the following table.
+
+====================================  ==========================  =============================================
+Frames                                Jobs                        Checks
+====================================  ==========================  =============================================
+Flat 64x32 pair (case ``small``,      One unheld, 24 held         Unheld: every vector zero and the signature
+luma 80h)                                                         of a flat pair. Held: as the unheld job
+Noise 128x48 (case ``noise`` cut to   One unheld, 24 held         Held: as the unheld job
+that size)
+16x16 and 16x1, outside the frame     Eight, under ``ARREADY``    The job ends with ``MOTION_DONE`` alone
+ranges                                spells of 2 high and 40
+                                      low or 5 high and 200 low
+                                      cycles on average, read
+                                      latency 20 to 200 cycles
+====================================  ==========================  =============================================
+
+A job must end within 500 cycles a block plus 20,000, or 50,000 cycles for
+a frame of one block. A held job must end with ``MOTION_DONE`` alone, no
+transfer outstanding and the right ``READ_BEATS``. The vector field is
+filled with a pattern that no vector entry can hold before every job, so a
+vector row that a job fails to write shows as a mismatch, and a hold that
+no ``ARVALID`` meets fails the run.
+
+At 20 elements on the RTL of commit e04548f, whose reads closed as soon as
+the last block's full phase started, the flat job held after handshake 456
+of 472 did not end (run H1). From commit a3b7b59 every job ends at 12, 16
+and 20 elements with the vectors of the unheld job (run H2).
 
 4 Memory model
 ==============
@@ -580,51 +628,44 @@ more time than the check allows.
 8 Netlist runs
 ==============
 
-Sign-off run R5, the run of release 1.1, ran all twelve bench runs on the
-synthesized netlist and on the final netlist, each from three random start
-states and from all ones, with cells from Liberty and no delays. All 24
-items passed, and both ``backpressure`` runs printed the same stalls (189
+Sign-off run R7, the run of release 1.2, ran all twelve bench runs of
+commit b1a839d on the synthesized netlist and on the final netlist, each
+from three random start states and from all ones, with cells from Liberty
+and no delays, and every item passed. The scan shift simulation of the
+final netlist shifted its pattern through all eight chains (1,990 or 1,989
+flip-flops each), and the four-state reset simulation found no unknown
+control output after reset. The comparison of the RTL with the final
+netlist, register by register, passed all seven items, with 547 of 50,442
+points resting on the random runs because synthesis ties three registers to
+1 (the sign-off configuration lists them under ``[[retimed]]``). Sign-off
+runs R5 and R3, of releases 1.1 and 1.0, gave the same results on their own
+netlists, and in R5 both ``backpressure`` runs printed the same stalls (189
 and 184), count, signature and bit-exact words on the final netlist as on
-the RTL (section 3.3). The scan shift simulation of the final netlist
-shifted its pattern through all eight chains (1,979 or 1,978 flip-flops
-each), and the four-state reset simulation found no unknown control output
-after reset. The comparison of the RTL with the final netlist, register by register,
-passed all seven items, with 547 of 50,190 points resting on the random
-runs because synthesis ties three registers to 1 (the sign-off
-configuration lists them under ``[[retimed]]``).
-Sign-off run R3, the run of release 1.0, gave the same results on its own
-netlists.
+the RTL (section 3.3).
 
-The ``field_1080p`` run and the merged ``resets`` run came after R5. On the
-synthesized netlist of the current RTL (``build/asw/synth/asw_synth.v``),
-``signoff run signoff/asw.toml --only gatesim -j 2`` at commit 893cc50
-passed all twelve runs from all four starts. Its part on the final netlist
-failed because that build folder held no final database. ``field_1080p``
-gave the same ``FIELD_CYCLES`` (341,294) and line signatures on the netlist
-as on the RTL. The wall times of the synthesized netlist are given in the
-following table, from the logs of that check.
+The ``ARREADY`` holds of the ``stall_phases`` run came after R7. On the
+synthesized netlist of commit a3b7b59 (``build/asw/synth/asw_synth.v``),
+``signoff run signoff/asw.toml --only gatesim -j 4`` (run H6) passed all twelve runs from
+all four starts. Its part on the final netlist failed because that build
+folder held no final database, so the holds have not been simulated on a
+final netlist. ``field_1080p`` gave the same ``FIELD_CYCLES`` (341,294) and
+line signatures on the netlist as on the RTL. The wall times of the
+synthesized netlist are given in the following table, from the logs of that
+check, which ran four simulations at a time.
 
-============================  ======================  ======================
-Runs                          Time a start (s)        Four starts (s)
-============================  ======================  ======================
-``field_1080p``               27.5 to 33.1            118.5
-``stall_phases``              26.4 to 29.8            111.6
-All twelve                    about 97                387.8
-============================  ======================  ======================
+====================================  ======================  ======================
+Runs                                  Time a start (s)        Four starts (s)
+====================================  ======================  ======================
+``field_1080p``                       11.5 to 12.8            47.8
+``stall_phases +read_hold``           21.2 to 23.4            87.7
+All twelve                            about 63                251.1
+====================================  ======================  ======================
 
-The whole check took 420 s with two runs at a time. The final netlist was
-not simulated, and its runs are estimated to take about as long, because it
-holds the same logic with scan and buffers added.
+The final netlist holds the same logic with scan and buffers added, so its
+runs are estimated to take about as long. That estimate was not measured.
 
 9 Known weaknesses
 ==================
-
-The checks added for the lite reset, the strobe after a core reset, the
-counters across stops, the counter reads during a job and the frame sizes
-outside the ranges were run on the RTL only. No netlist has run them yet,
-because no sign-off run has been made on the RTL that they check. With them
-the twelve runs took 27.7 s of wall time together at commit b1a839d, eight
-runs at a time.
 
 The following gaps are known.
 
@@ -663,6 +704,15 @@ The following gaps are known.
 - The field job of case ``still`` expects the field buffer unchanged,
   because every vector is zero and the preload is the channel itself, so it
   would not catch a field job that writes nothing. No run uses it.
+- The ``read_hold`` jobs hold ``ARREADY`` for 100 cycles only, after the
+  last 24 handshakes of two frames. A probe at 20 elements on the RTL of
+  e04548f found no hang from a 100-cycle hold after any of the last 200
+  handshakes of the whole ``noise`` case, so the run rests on the two
+  frames in which the holds reach the hang. A change that moved the last
+  block's full window out of the last 24 handshakes would make the run
+  test less without failing it. The one-block frames run eight draws.
+  Holds of 56 to 5,000 cycles and the whole ``noise`` case ran in probe H3
+  only, outside the bench.
 - ``make check-rtl-equiv`` pairs registers by name, so a change that renames
   a register at the default count fails it even when the logic is the same.
   It takes about five minutes and runs outside ``make test``.

@@ -144,7 +144,8 @@ break.
 Runs of the testbench and of the field profile that gave a figure of the
 documents are listed in the following table. The RTL of F1 and F2 is that
 of release 1.1 (c9b3710), which these runs did not change. B1 to B4 have a
-record, ``runs/b1_b4_still_throughput.rst``.
+record, ``runs/b1_b4_still_throughput.rst``, and H1 to H6 have one,
+``runs/h1_h6_read_hold.rst``.
 
 ===  ===========================================  ===========================================
 Run  What was run                                 Result
@@ -169,4 +170,20 @@ B3   ``signoff run signoff/asw.toml --only        Lock, design, bench and covera
      e04548f                                      bench figures as R7
 B4   Probe of 38 frame pairs on B2's benches      All pass. At 20: 118.5 to 123.6 cycles a
      (pans, flat, two-beat offsets, 4 KB rows)    block; at 16 at most 136.8, at 12 190.0
+H1   ``make bench-elements`` at 20 elements on    ``stall_phases +read_hold`` fails: the
+     c18cc7d (``read_hold`` added)                flat job held after handshake 456 of 472
+                                                  never ends. Every other run passes
+H2   ``make bench-elements`` at 12, 16 and 20     All pass, cycles a block as B2, all 58
+     elements on a3b7b59                          ``read_hold`` jobs end
+H3   Probe of 748 held jobs at 20 elements on     All end and repeat the unheld jobs
+     H2's bench (holds of 56 to 5,000 cycles,
+     whole ``noise`` case, one-block spells)
+H4   ``signoff run signoff/asw.toml --only        Lock, design, bench and coverage pass;
+     lock,design,bench,coverage,mutants`` at      mutants 24 of 30 with R7's six survivors
+     a3b7b59
+H5   ``make check-rtl-equiv`` at a3b7b59 against  Equivalent, 22,810 and 22,870 cells, none
+     b1a839d and against 0d5937e                  unproven
+H6   ``make synth`` and ``signoff run ...         Twelve runs pass on the synthesized
+     --only gatesim`` at a3b7b59                  netlist from four starts; no final
+                                                  database to simulate
 ===  ===========================================  ===========================================

@@ -61,16 +61,21 @@ behind, and at 20 SAD elements every window burst goes ahead of the current
 blocks. The bench checks each of these, and `make bench-elements` runs the
 throughput at other element counts.
 
-Since release 1.2 the RTL has been changed once more (commit e04548f): above
-16 SAD elements a full phase reads its window rows as they land, so that 20
-elements meet the throughput bound where nothing moves (runs B1 to B4,
-record `runs/b1_b4_still_throughput.rst`). Parameters switch that logic off
-at the default of 12 elements. The function check of the default build at
-e04548f (run B3) gave the verdicts, bench figures and mutant draw of R7, and
-`make check-rtl-equiv` proved the RTL of e04548f at its defaults
+Since release 1.2 the RTL has been changed twice (commits e04548f and
+a3b7b59). Above 16 SAD elements a full phase reads its window rows as they
+land, so that 20 elements meet the throughput bound where nothing moves
+(runs B1 to B4, record `runs/b1_b4_still_throughput.rst`), and the reads of
+a motion job close only once the last block's full window has been
+requested, so that an `ARREADY` hold late in the job cannot stop it (runs H1
+to H6, record `runs/h1_h6_read_hold.rst`). Parameters switch both off at the
+default of 12 elements. The function check of the default build at a3b7b59
+(run H4) gave the verdicts, bench figures and mutant draw of R7, and
+`make check-rtl-equiv` proved the RTL of a3b7b59 at its defaults
 sequentially equivalent to that of b1a839d (22,810 equivalence cells, none
 unproven), so the layout of release 1.2 stands for this RTL and no layout
-run followed.
+run followed. The `ARREADY` holds that the bench gained after R7 have run on
+the RTL and on the synthesized netlist of a3b7b59 (run H6), and not on the
+final netlist.
 
 The field projection time is listed as well. The vector field of bench run
 `field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
@@ -106,8 +111,8 @@ own checks.
 
 | Target | Requirement | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure); at e04548f also 136.7 at 16 and 122.0 at 20 elements, worst of four cases, among them frames in which nothing moves (`make bench-elements`), and at most 123.6 at 20 on 38 probe frame pairs | R7, B2, B4 | met |
-| Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs match the model's count, signature, vectors and fields on the RTL and on the final netlist | R7 (`bench`, `gatesim`) | met |
+| Throughput | 160 cycles a block at 16 elements, scaled by the count | 190 at 12 elements, 142.5 scaled to 16 (bench `workload`, no backpressure); at a3b7b59 also 136.7 at 16 and 122.0 at 20 elements, worst of four cases, among them frames in which nothing moves (`make bench-elements`), and at e04548f at most 123.6 at 20 on 38 probe frame pairs | R7, H2, B4 | met |
+| Sustained workload under read backpressure | every stall resumes, no lost or repeated candidate, vectors and fields bit-exact | both `backpressure` runs match the model's count, signature, vectors and fields on the RTL and on the final netlist; at a3b7b59 motion jobs with `ARREADY` held low for 100 cycles late in the job end with the unheld job's count, signature and vectors at 12, 16 and 20 elements | R7 (`bench`, `gatesim`), H2 | met |
 | Field projection | 0.22 ms for 1920x1080 | 0.2873 ms for the vector field of bench `field_1080p` (341,294 cycles, 41.8 a block, one field job of 8,160 blocks), about 0.34 ms (about 50 cycles a block) when every row spans two beats | F1, bench `field_1080p` | open |
 | Setup, 841.75 ps, both modes | no negative slack at SS, TT, FF | +7.3 ps (SS) | R7 | met |
 | Hold, both modes | no negative slack at SS, TT, FF | +5.6 ps (FF) | R7 | met |
