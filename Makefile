@@ -56,10 +56,12 @@ gds:       $(GDS)
 
 # One stage, with its log and its wall time in $(BUILD)/logs
 define run_stage
-	@mkdir -p $(BUILD)/$(1) $(BUILD)/logs
+	@mkdir -p $(BUILD)/$(1) $(BUILD)/logs $(STAMPS)
+	@touch $(STAMPS)/$(1).running
 	@echo "$(1): $(BUILD)/logs/$(1).log"
 	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(BUILD)/logs/$(1).time \
 	  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
+	@rm -f $(STAMPS)/$(1).running
 	@cat $(BUILD)/logs/$(1).time
 endef
 
@@ -84,40 +86,47 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(SOURCES_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A stage whose last run did not end leaves its marker, and is redone even
+# where it saved its database midway, as the ECO stage does after each pass.
+# A missing state file is dated 1970 so that a kept build folder stands.
+$(STAMPS)/%.state: FORCE
+	@mkdir -p $(@D)
+	@if [ -e $(STAMPS)/$*.running ]; then touch $@; elif [ ! -e $@ ]; then touch -d @0 $@; fi
+
 .PHONY: FORCE
 FORCE:
 
-$(NETLIST): $(STAMPS)/synth.sha
+$(NETLIST): $(STAMPS)/synth.sha $(STAMPS)/synth.state
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
-$(FLOORPLAN): $(NETLIST) $(STAMPS)/floorplan.sha
+$(FLOORPLAN): $(NETLIST) $(STAMPS)/floorplan.sha $(STAMPS)/floorplan.state
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(POWER): $(FLOORPLAN) $(STAMPS)/power.sha
+$(POWER): $(FLOORPLAN) $(STAMPS)/power.sha $(STAMPS)/power.state
 	$(call run_stage,power,$(OPENROAD) flow/power.tcl)
 
-$(PLACE): $(POWER) $(STAMPS)/place.sha
+$(PLACE): $(POWER) $(STAMPS)/place.sha $(STAMPS)/place.state
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
-$(CTS): $(PLACE) $(STAMPS)/cts.sha
+$(CTS): $(PLACE) $(STAMPS)/cts.sha $(STAMPS)/cts.state
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(GRT): $(CTS) $(STAMPS)/grt.sha
+$(GRT): $(CTS) $(STAMPS)/grt.sha $(STAMPS)/grt.state
 	$(call run_stage,grt,bash -c "$(OPENROAD) flow/clock_route.tcl && $(OPENROAD) flow/route.tcl")
 
-$(ROUTE): $(GRT) $(STAMPS)/route.sha
+$(ROUTE): $(GRT) $(STAMPS)/route.sha $(STAMPS)/route.state
 	$(call run_stage,route,$(OPENROAD) flow/droute.tcl)
 
-$(ECO): $(ROUTE) $(STAMPS)/eco.sha
+$(ECO): $(ROUTE) $(STAMPS)/eco.sha $(STAMPS)/eco.state
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(REPAIR): $(ECO) $(STAMPS)/repair.sha
+$(REPAIR): $(ECO) $(STAMPS)/repair.sha $(STAMPS)/repair.state
 	$(call run_stage,repair,$(OPENROAD) flow/route_repair.tcl)
 
-$(FINAL): $(REPAIR) $(STAMPS)/final.sha
+$(FINAL): $(REPAIR) $(STAMPS)/final.sha $(STAMPS)/final.state
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
-$(GDS): $(FINAL) $(STAMPS)/gds.sha
+$(GDS): $(FINAL) $(STAMPS)/gds.sha $(STAMPS)/gds.state
 	$(call run_stage,gds,bash scripts/write_gds.sh $(BUILD))
 
 # Placement, repair and routing results move with the thread count, so

@@ -72,9 +72,10 @@ a third attempt was running when the session ended and stopped the run.
 The ECO stage saves its database after each pass, so the stopped stage had
 left the first pass's database as its target, newer than its inputs, and
 ``make`` took the stage as done. The final stage, the GDS and
-``make signoff`` were then run on that first-pass database (section 5). A
-stage that is stopped after an intermediate save is still taken as done by
-``make``; this weakness of the Makefile is not mended.
+``make signoff`` were then run on that first-pass database (section 5). The
+Makefile of that run took a stage stopped after an intermediate save as
+done. Later Makefiles leave a marker for each stage run that has not ended
+and redo such a stage.
 
 4 Core clock skew
 =================

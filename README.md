@@ -195,7 +195,9 @@ on the placed database (`make early`). It ends with a line of the form
 The flow stages are `make synth`, `make floorplan`, `make power`,
 `make place`, `make cts`, `make grt`, `make route`, `make eco`,
 `make repair`, `make final` and `make gds`, each saving its database under `build/asw/`. A stage is
-rebuilt when the content of its sources changes. The stages from placement
+rebuilt when the content of its sources changes, and when its last run did
+not end, even where that run saved its database midway (the stage's marker
+`build/asw/stamps/STAGE.running` is then left behind). The stages from placement
 on run on eight threads whatever `NUM_CORES` says, because their results
 depend on the thread count. The ECO stage balances the clock tree by cell
 flavour on the extracted parasitics of the routed design and repairs slew,
