@@ -711,8 +711,8 @@ The following gaps are known.
   frames in which the holds reach the hang. A change that moved the last
   block's full window out of the last 24 handshakes would make the run
   test less without failing it. The one-block frames run eight draws.
-  Holds of 56 to 5,000 cycles and the whole ``noise`` case ran in probe H3
-  only, outside the bench.
+  Holds of 56 to 5,000 cycles, the whole ``noise`` case and flat frames of
+  128x48 and 256x128 ran in probe H3 only, outside the bench.
 - ``make check-rtl-equiv`` pairs registers by name, so a change that renames
   a register at the default count fails it even when the logic is the same.
   It takes about five minutes and runs outside ``make test``.

@@ -83,7 +83,12 @@ widened and the check that ``ARVALID`` met the hold left out. It held
 cycles after each of the last 300 of the 7,403 handshakes of the whole
 ``noise`` case, and ran 48 one-block jobs under ``ARREADY`` spells. All 748
 jobs ended, and every held job repeated its unheld job (``BENCH PASS``,
-47,103 checks, 6.28 million cycles).
+47,103 checks, 6.28 million cycles). A second build of the probe held
+``ARREADY`` for 100 cycles after each of the last 40 handshakes of a flat
+128x48 job and the last 300 of a flat 256x128 job, and all 340 jobs ended
+as their unheld jobs. The same probe built on the RTL of c18cc7d stopped at
+the flat 128x48 job held after handshake 1400 of 1416, still busy 32,016
+cycles after its start.
 
 Run H4 was ``signoff run signoff/asw.toml --only
 lock,design,bench,coverage,mutants -j 6`` at a3b7b59, the function check of

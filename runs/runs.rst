@@ -175,9 +175,10 @@ H1   ``make bench-elements`` at 20 elements on    ``stall_phases +read_hold`` fa
                                                   never ends. Every other run passes
 H2   ``make bench-elements`` at 12, 16 and 20     All pass, cycles a block as B2, all 58
      elements on a3b7b59                          ``read_hold`` jobs end
-H3   Probe of 748 held jobs at 20 elements on     All end and repeat the unheld jobs
-     H2's bench (holds of 56 to 5,000 cycles,
-     whole ``noise`` case, one-block spells)
+H3   Probe of 1,088 held and one-block jobs at    All end, and the held jobs repeat the
+     20 elements on H2's RTL (holds of 56 to      unheld jobs; on c18cc7d a flat 128x48
+     5,000 cycles, whole ``noise`` case, flat     job never ends
+     128x48 and 256x128, one-block spells)
 H4   ``signoff run signoff/asw.toml --only        Lock, design, bench and coverage pass;
      lock,design,bench,coverage,mutants`` at      mutants 24 of 30 with R7's six survivors
      a3b7b59
