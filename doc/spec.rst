@@ -527,8 +527,11 @@ and back north to the write master, and the floorplan follows it:
 - The register file and the job controller sit at the west edge beside the
   ``s_axil_*`` pins. The scan ports are on the south edge.
 
-Macros keep a 2 um halo. Their obstructions cover M1 to M4 and leave M5 to M7
-free above them.
+Macros keep a 2 um halo. While the cells are spread, a further 1.5 um strip
+along each window bank's pin edge is kept empty, so that the channels keep
+room for the hold buffers of the bank inputs, which the clock tree stage
+adds there, and for the repairs at global route. The macro obstructions cover M1
+to M4 and leave M5 to M7 free above them.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails, M5 to M7 straps over
 the SRAMs, whose supply pins are M4 straps, and M8 and M9 straps, and the

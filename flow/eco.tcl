@@ -781,7 +781,8 @@ proc repair_pass {pass spef} {
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
-    detailed_placement
+    # Upright reach to the ends of the pin channels, as at global route
+    detailed_placement -max_displacement {27 40}
   }
   dict for {name was} $status {
     [$block findInst $name] setPlacementStatus $was

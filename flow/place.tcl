@@ -12,7 +12,38 @@ read_constraints func
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The pin channels between facing window banks must later take the tree's
+# hold buffers for the bank inputs (about 700 a channel) and the repairs at
+# global route. Placed at the full density they were left 93 to 99% full
+# after the tree, and legalization at global route then found no site for
+# some cells. A strip along each pin edge is kept empty while the cells are
+# spread, so that the bank output registers settle in the band above the row.
+set pin_edge_reserve 1.5
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reserve [expr {round(($macro_halo + $pin_edge_reserve) * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set reserve_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {[$box xMax] + $reserve}]
+  } else {
+    set x0 [expr {[$box xMin] - $reserve}]
+    set x1 [expr {[$box xMin] - $halo}]
+  }
+  lappend reserve_blockages [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+}
+puts "Pin edge strips kept empty in global placement: [llength $reserve_blockages]"
+
 global_placement -density $place_density -timing_driven
+foreach blockage $reserve_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 log_step global_placement
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,13 @@ repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 log_step repair_hold
 
-detailed_placement
+# Should a cell find no site within the legalizer's reach (27 um), the
+# reach is raised to 40 um upright, where the pin channels end
+if {[catch {detailed_placement} message]} {
+  puts "Legalization within the default reach: $message"
+  detailed_placement -max_displacement {27 40}
+}
+check_placement -verbose
 global_route -end_incremental -congestion_report_file [stage_report grt congestion_repaired.rpt]
 connect_supplies
 check_supplies grt

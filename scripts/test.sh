@@ -50,6 +50,7 @@ step flow-place make place NUM_CORES=8
 step signoff-function wait_for_function
 step floorplan-check make check-floorplan
 step signoff-early make early
+step flow-grt make grt NUM_CORES=8
 
 echo "test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

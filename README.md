@@ -189,7 +189,8 @@ It checks the generated cases against the model, runs the model's own
 checks, runs `signoff run signoff/asw.toml --only lock,design,bench,coverage,mutants`
 while the flow builds the design through placement (`make place`), then runs
 the floorplan and scan check (`make check-floorplan`) and the early sign-off
-on the placed database (`make early`). It ends with a line of the form
+on the placed database (`make early`), and then builds the clock tree and
+the global route with their repairs and legalizations (`make grt`). It ends with a line of the form
 `test: N passed, N failed`.
 
 The flow stages are `make synth`, `make floorplan`, `make power`,
