@@ -81,6 +81,7 @@ module asw_tb;
   logic [7:0] counter_registers[$];
   logic [7:0] read_only_registers[$];
   int         block_size;
+  int         register_bytes;
   int         word_bytes;
   int         word_entries;
   int         search_range;
@@ -100,11 +101,12 @@ module asw_tb;
     read_only_registers.push_back(STATUS);
     for (int offset = int'(CANDIDATE_COUNT); offset <= int'(BUILD); offset += 4)
       read_only_registers.push_back(8'(offset));
-    block_size   = 16;
-    word_bytes   = 32;
-    word_entries = 4;
-    search_range = 8;
-    refine_range = 2;
+    block_size     = 16;
+    register_bytes = 4;
+    word_bytes     = 32;
+    word_entries   = 4;
+    search_range   = 8;
+    refine_range   = 2;
   end
 
   // A command written over AXI4-Lite is taken by the core well within this
@@ -1796,6 +1798,8 @@ module asw_tb;
   task automatic check_register_file();
     logic [31:0] value;
     logic [31:0] original;
+    logic [31:0] expected;
+    logic [31:0] lane_bits;
     longint write_cycle;
     longint read_cycle;
 
@@ -1815,6 +1819,24 @@ module asw_tb;
     expect_register(CUR_FULL_BASE, 32'h5aa5_0040, "byte strobes");
     write_register(FRAME_SIZE + 8'h3, 32'h0040_0080);
     expect_register(FRAME_SIZE + 8'h2, 32'h0040_0080, "address bits 1:0");
+
+    // Each byte strobe of every configuration register alone
+    foreach (configuration_registers[i]) begin
+      write_register(configuration_registers[i], 32'h0);
+      expected = '0;
+      for (int lane = 0; lane < register_bytes; lane++) begin
+        lane_bits = 32'hff << (8 * lane);
+        write_register_response(configuration_registers[i], 32'hffff_ffff, 4'(1 << lane), OKAY);
+        expected |= register_mask(configuration_registers[i]) & lane_bits;
+        expect_register(configuration_registers[i], expected, $sformatf("byte strobe %0d setting", lane));
+      end
+      for (int lane = 0; lane < register_bytes; lane++) begin
+        lane_bits = 32'hff << (8 * lane);
+        write_register_response(configuration_registers[i], 32'h0, 4'(1 << lane), OKAY);
+        expected &= ~lane_bits;
+        expect_register(configuration_registers[i], expected, $sformatf("byte strobe %0d clearing", lane));
+      end
+    end
 
     // Read-only registers answer SLVERR and keep their values
     foreach (read_only_registers[i]) begin
@@ -1859,17 +1881,46 @@ module asw_tb;
     if (irq)
       fail("irq high with IRQ_ENABLE clear");
     expect_register(IRQ_STATUS, 32'(STROBE_MISSED), "event with its enable clear");
-    write_register(IRQ_ENABLE, 32'(STROBE_MISSED));
+
+    // Every event bit lies in byte 0, so a write with that strobe low
+    // changes neither IRQ_ENABLE nor IRQ_STATUS, whatever the other strobes
+    write_register_response(IRQ_ENABLE, 32'hffff_ffff, 4'b1110, OKAY);
+    wait_lite(3);
+    checks++;
+    if (irq)
+      fail("irq high after an IRQ_ENABLE write with byte strobe 0 low");
+    expect_register(IRQ_ENABLE, 0, "IRQ_ENABLE write with byte strobe 0 low");
+    write_register_response(IRQ_ENABLE, 32'(STROBE_MISSED), 4'b0001, OKAY);
     wait_lite(3);
     checks++;
     if (!irq)
-      fail("irq low with STROBE_MISSED set and enabled");
+      fail("irq low with STROBE_MISSED set and enabled by byte strobe 0 alone");
+    expect_register(IRQ_ENABLE, 32'(STROBE_MISSED), "IRQ_ENABLE write with byte strobe 0 alone");
+    write_register_response(IRQ_ENABLE, 32'h0, 4'b1110, OKAY);
+    wait_lite(3);
+    checks++;
+    if (!irq)
+      fail("irq low after an IRQ_ENABLE clear with byte strobe 0 low");
+    expect_register(IRQ_ENABLE, 32'(STROBE_MISSED), "IRQ_ENABLE clear with byte strobe 0 low");
+    write_register_response(IRQ_STATUS, 32'hffff_ffff, 4'b1110, OKAY);
+    wait_lite(3);
+    checks++;
+    if (!irq)
+      fail("irq low after an IRQ_STATUS write with byte strobe 0 low");
+    expect_register(IRQ_STATUS, 32'(STROBE_MISSED), "IRQ_STATUS write with byte strobe 0 low");
+
     write_register(IRQ_STATUS, 32'(STROBE_MISSED));
     wait_lite(3);
     checks++;
     if (irq)
       fail("irq high after STROBE_MISSED was cleared");
     expect_register(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+
+    // A COMMAND write with byte strobe 0 low starts and arms nothing
+    write_register_response(COMMAND, 32'(MOTION_START | FIELD_ARM), 4'b1110, OKAY);
+    wait_lite(8);
+    expect_register(COMMAND, 0, "COMMAND write with byte strobe 0 low");
+    expect_register(STATUS, 0, "STATUS after a COMMAND write with byte strobe 0 low");
 
     configure();
   endtask
