@@ -81,6 +81,8 @@ module asw_axi_memory (
   longint hold_length;
   longint data_hold_start;
   longint data_hold_length;
+  longint aw_hold_start;
+  longint aw_hold_length;
   longint address_hold_start;
   longint address_hold_length;
   longint hold_after_burst;
@@ -138,6 +140,7 @@ module asw_axi_memory (
   longint read_errors_sent;
   longint write_errors_sent;
   longint address_wait_cycles;
+  longint data_ahead_cycles;
   longint last_transfer_cycle;
 
   // The NoC side of both masters resets with rst_n, so its VALID and READY
@@ -195,6 +198,8 @@ module asw_axi_memory (
     hold_length           = 0;
     data_hold_start       = -1;
     data_hold_length      = 0;
+    aw_hold_start         = -1;
+    aw_hold_length        = 0;
     address_hold_start    = -1;
     address_hold_length   = 0;
     hold_after_burst      = -1;
@@ -230,6 +235,7 @@ module asw_axi_memory (
     read_errors_sent  = 0;
     write_errors_sent = 0;
     address_wait_cycles = 0;
+    data_ahead_cycles   = 0;
     last_transfer_cycle = -1;
   endfunction
 
@@ -291,6 +297,12 @@ module asw_axi_memory (
   function automatic void write_data_hold(longint start, longint length);
     data_hold_start  = start;
     data_hold_length = length;
+  endfunction
+
+  // AWREADY alone is held low in the given cycles
+  function automatic void write_address_hold(longint start, longint length);
+    aw_hold_start  = start;
+    aw_hold_length = length;
   endfunction
 
   // The beat (or response) offered after the given number of others fails
@@ -584,6 +596,9 @@ module asw_axi_memory (
         aw_waiting      = 1;
         aw_held_address = awaddr;
         aw_held_length  = awlen;
+        // The burst's data went ahead of its address
+        if (write_queue[$].data_taken)
+          data_ahead_cycles++;
       end
     end else if (aw_waiting) begin
       fail("AWVALID dropped before AWREADY");
@@ -685,11 +700,13 @@ module asw_axi_memory (
     bit hold;
     bit data_hold;
     bit address_hold;
+    bit aw_hold;
     hold         = hold_start >= 0 && cycle + 1 >= hold_start && cycle + 1 < hold_start + hold_length;
     data_hold    = data_hold_start >= 0 && cycle + 1 >= data_hold_start
                 && cycle + 1 < data_hold_start + data_hold_length;
     address_hold = address_hold_start >= 0 && cycle + 1 >= address_hold_start
                 && cycle + 1 < address_hold_start + address_hold_length;
+    aw_hold      = aw_hold_start >= 0 && cycle + 1 >= aw_hold_start && cycle + 1 < aw_hold_start + aw_hold_length;
     if (arready_high_spell > 0 && arready_low_spell > 0) begin
       if (arready_spell_low)
         arready_spell_low = (draw() % arready_low_spell) != 0;
@@ -697,7 +714,7 @@ module asw_axi_memory (
         arready_spell_low = (draw() % arready_high_spell) == 0;
     end
     arready_q <= !address_hold && !arready_spell_low && !chance(arready_low_percent);
-    awready_q <= !hold && !chance(awready_low_percent);
+    awready_q <= !hold && !aw_hold && !chance(awready_low_percent);
     wready_q  <= !hold && !data_hold && !chance(wready_low_percent);
   endfunction
 

@@ -1189,14 +1189,22 @@ module asw_tb;
 
   // AWREADY and WREADY stay low from the job start until two block rows
   // beyond the first have been searched, so the search must wait for the
-  // vector bank that still holds a row not yet written out.
+  // vector bank that still holds a row not yet written out. With AWREADY
+  // alone held as long, a vector row's beats are all taken while its address
+  // waits, and the next row's burst waits inside the write master with its
+  // own length. In the field jobs both READYs are drawn low at random, so
+  // bursts of one and two beats queue behind each other, and the last job's
+  // responses come 400 cycles late, so many responses are owed at once.
   task automatic test_write_backpressure();
     longint hold;
+    longint ahead;
     logic [31:0] value;
     begin_test(pick_case("workload"));
     hold = longint'(blocks_x) * 160 * 3 + 500;
     if (hold < 2500)
       hold = 2500;
+
+    // Both READYs held
     u_memory.write_hold(cycle + 20, hold);
     slow = 2;
     run_motion(0, "motion job with writes held");
@@ -1204,6 +1212,36 @@ module asw_tb;
     checks++;
     if (longint'(value) < hold - 100)
       fail($sformatf("write hold: the job took %0d cycles, under the %0d-cycle hold", value, hold));
+
+    // AWREADY alone held
+    ahead = u_memory.data_ahead_cycles;
+    u_memory.write_address_hold(cycle + 20, hold);
+    run_motion(0, "motion job with write addresses held");
+    u_memory.write_address_hold(-1, 0);
+    checks++;
+    if (u_memory.data_ahead_cycles == ahead)
+      fail("write address hold: no burst's data was taken ahead of its address");
+    note($sformatf("AWVALID waited %0d cycles with its burst's data taken", u_memory.data_ahead_cycles - ahead));
+
+    // Random READYs in the field jobs
+    ahead = u_memory.data_ahead_cycles;
+    u_memory.seed(32'h5bd1_e995);
+    u_memory.write_backpressure(50, 20);
+    slow = 4;
+    for (int field = 0; field < field_count; field++) begin
+      if (field == field_count - 1)
+        u_memory.write_response_delay(400);
+      run_field(field, $sformatf("field job %0d under write backpressure", field));
+    end
+    u_memory.write_response_delay(8);
+    u_memory.write_backpressure(0, 0);
+    checks++;
+    if (field_count == 0)
+      fail("write backpressure: the case has no field job");
+    if (u_memory.data_ahead_cycles == ahead)
+      fail("write backpressure: no field burst's data was taken ahead of its address");
+    note($sformatf("AWVALID waited %0d cycles with its burst's data taken in the field jobs",
+                   u_memory.data_ahead_cycles - ahead));
   endtask
 
   // ==========================================================================
