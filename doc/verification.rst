@@ -103,7 +103,14 @@ Run                             Case             Checks                         
 ``+test=backpressure +seed=2``  ``workload``     The same with another draw.                                 DR-05
 ``+test=write_backpressure``    ``workload``     Motion job with ``AWREADY`` and ``WREADY`` held low from    SR-2
                                                  its start for three block rows of 160 cycles a block and
-                                                 500 cycles more, then released. Vectors are bit-exact.
+                                                 500 cycles more, then released. A second motion job with
+                                                 ``AWREADY`` alone held as long, so that the beats of a
+                                                 vector row are taken while its address waits. The three
+                                                 field jobs under random ``AWREADY`` and ``WREADY``, the
+                                                 last with slow write responses (section 3.6). Vectors and
+                                                 fields are bit-exact, and each of the last two parts
+                                                 fails unless ``AWVALID`` waited with its burst's data
+                                                 already taken.
 ``+test=stall_phases``          ``small``        A reference motion job, then 136 motion jobs with one       DR-05
 ``+read_hold``                                   R-channel gap each, of 150 to 270 cycles at 16 elements,
                                                  scaled by 16 over the element count. Each gap starts
@@ -122,18 +129,18 @@ Run                             Case             Checks                         
                                                  reset and a read in the first cycle after it. ``STATUS``,
                                                  the counters and the events clear, a waiting strobe is
                                                  lost, and a ``MOTION_START`` written during the reset runs
-                                                 after it. Then the register map (section 6.3), and
-                                                 ``lite_rst_n`` alone in a motion job and in a field job,
-                                                 with a write and a read offered across its first edge and
-                                                 a read in the first cycle after it. The registers read
-                                                 their reset values, ``irq`` falls, an armed field job is
-                                                 disarmed, and the running job ends bit-exact with its done
-                                                 event. A strobe first sampled 2 to 5 cycles after
-                                                 ``rst_n`` rises starts the field job armed before the
-                                                 reset. ``lite_rst_n`` starts in each ``clk`` cycle from 6
-                                                 before to 1 after the last B response of a motion job
-                                                 with a second ``MOTION_START`` waiting, at B latencies of
-                                                 8 and 9, and 0 to 6 cycles before a strobe with
+                                                 after it. Then the register map, byte strobes included
+                                                 (section 6.3), and ``lite_rst_n`` alone in a motion job
+                                                 and in a field job, with a write and a read offered across
+                                                 its first edge and a read in the first cycle after it. The
+                                                 registers read their reset values, ``irq`` falls, an armed
+                                                 field job is disarmed, and the running job ends bit-exact
+                                                 with its done event. A strobe first sampled 2 to 5 cycles
+                                                 after ``rst_n`` rises starts the field job armed before
+                                                 the reset. ``lite_rst_n`` starts in each ``clk`` cycle
+                                                 from 6 before to 1 after the last B response of a motion
+                                                 job with a second ``MOTION_START`` waiting, at B latencies
+                                                 of 8 and 9, and 0 to 6 cycles before a strobe with
                                                  ``FIELD_ARM`` waiting. The waiting job must run whole on
                                                  its configuration or not at all. Every other job is
                                                  bit-exact.
@@ -191,6 +198,12 @@ was run alone from its ``.cmd`` file with ``+corrupt_pixel`` added (section
 3.2). The time at commit a3b7b59 comes from ``signoff run signoff/asw.toml
 --only lock,design,bench,coverage,mutants -j 6`` (run H4), and the wall time
 of ``stall_phases +read_hold`` alone from the log of run H2 at 12 elements.
+The times at commits 587faf4 and 31cfbaa, before and after the byte strobe
+checks of ``resets`` and the address holds of ``write_backpressure``, come
+from ``signoff run signoff/asw.toml --only bench -j 4``, and the time of
+each of those two runs alone is the middle of three wall times of its
+``.cmd`` file. Over these commits ``resets`` grew from 73,934 to 76,788
+``clk`` cycles and ``write_backpressure`` from 27,246 to 77,214.
 The netlist times are given in section 8.
 
 ====================================  ==========  ==========================
@@ -203,6 +216,12 @@ All twelve, second time               24.6        893cc50
 ``stall_phases`` alone                6.7         893cc50
 All twelve, with ``read_hold``        16.4        a3b7b59
 ``stall_phases +read_hold`` alone     4.8         a3b7b59
+All twelve                            20.9        587faf4
+``resets`` alone                      0.95        587faf4
+``write_backpressure`` alone          0.42        587faf4
+All twelve                            21.1        31cfbaa
+``resets`` alone                      1.00        31cfbaa
+``write_backpressure`` alone          1.62        31cfbaa
 ====================================  ==========  ==========================
 
 3.1 Throughput figures
@@ -353,6 +372,10 @@ Elements  Bound  ``noise``  ``block_motion``  ``workload``  ``still``
 20        128    121.2      121.3             118.6         122.0
 ========  =====  =========  ================  ============  =========
 
+At commit 31cfbaa, whose bench adds the byte strobe checks and the address
+holds of the ``write_backpressure`` run, the target gave the same cycles a
+block at 16 and 20 elements, and all twelve runs passed at both counts.
+
 The target was seen to fail on the RTL of commit 442b12d, whose full phase
 waited for its whole window, with 130.0 cycles a block on ``still`` at 20
 elements.
@@ -396,6 +419,32 @@ the last block's full phase started, the flat job held after handshake 456
 of 472 did not end (run H1). From commit a3b7b59 every job ends at 12, 16
 and 20 elements with the vectors of the unheld job (run H2).
 
+3.6 Write data ahead of its address
+-----------------------------------
+
+A write burst's beats can be taken before its address, as AXI4 allows
+(Orangewood-ASW Interface, section 2.3). The ``write_backpressure`` run
+makes this happen in three parts, given in the following table, each on
+the ``workload`` case. The second and third parts fail unless the memory
+model counted a cycle in which ``AWVALID`` waited with its burst's beats all
+taken (section 4). A burst whose ``AWLEN`` differs from its beats fails the
+burst end check of section 6.1.
+
+====================  ==========================================  ==========================================
+Part                  Stimulus                                    Effect
+====================  ==========================================  ==========================================
+Both READYs held      ``AWREADY`` and ``WREADY`` low for 8,180    The search waits for a vector bank
+                      cycles from the motion job's start
+``AWREADY`` held      ``AWREADY`` alone low for 8,180 cycles      Each vector row of four beats is taken
+                      from the second motion job's start          while its address waits, and the next
+                                                                  row's address waits behind it
+Field jobs            ``AWREADY`` low in 50% and ``WREADY`` in    Bursts of one and two beats wait behind
+                      20% of cycles, responses of the last job    each other, and with slow responses many
+                      400 cycles after its last beat              bursts are owed a response at once
+====================  ==========================================  ==========================================
+
+Vectors and fields are compared with ``expected.hex`` after every job.
+
 4 Memory model
 ==============
 
@@ -406,7 +455,8 @@ the first beat of a read burst 60 ``clk`` cycles after the address
 handshake, then one beat a cycle, bursts in order. Writes are taken every
 cycle and each response follows the last beat by 8 cycles. A read of any
 32-byte word outside the readable regions (Orangewood-ASW Interface, section
-4.3) fails the run.
+4.3) fails the run. The model also counts the cycles in which ``AWVALID``
+waits while every beat of its burst has already been taken.
 
 5 Stimulus
 ==========
@@ -416,8 +466,8 @@ cycle and each response follows the last beat by 8 cycles. A read of any
 
 The memory model can hold back its READY outputs and its read data, and can
 return error responses. The settings that the runs use are given in the
-following table. Random draws come from a generator seeded by ``+seed``, so a
-run repeats exactly.
+following table. Random draws come from a generator seeded by ``+seed`` or
+by a fixed value of the run, so a run repeats exactly.
 
 ==================  ========================  ======================================================
 Setting             Runs                      Value
@@ -431,6 +481,11 @@ One R gap           ``resets``                3,000 cycles, ended by the reset
                                               bursts owed, then until the reset
 Write READYs low    ``write_backpressure``    ``AWREADY`` and ``WREADY``, 8,180 cycles from the job
                                               start
+``AWREADY`` low     ``write_backpressure``    8,180 cycles from the start of the second motion job,
+                                              with ``WREADY`` high
+Write READYs low    ``write_backpressure``    In the field jobs, ``AWREADY`` in 50% and ``WREADY``
+                                              in 20% of cycles
+Write response      ``write_backpressure``    400 cycles after the last beat, in the last field job
 Write READYs low    ``resets``                From a write burst in a field job until the reset
 ``WREADY`` low      ``stop``                  From the job start, or a few write bursts into a field
                                               job, until 40 cycles after ``STOP``
@@ -467,7 +522,8 @@ Burst shape     An address not 32-byte aligned, a burst over 16 beats or  Interf
 Handshake       ``ARVALID``, ``AWVALID`` or ``WVALID`` low before its     AXI4
                 READY, or its payload changed while it waits
 Write order     ``WVALID`` of a burst before its ``AWVALID``              Interface, section 2.3
-Burst end       ``WLAST`` on another beat than the last of its burst      AXI4
+Burst end       ``WLAST`` on another beat than the one that ``AWLEN``     AXI4
+                makes the last of its burst
 Read region     A read of a word that holds no pixel of a plane row or    Interface, section 4.3
                 vector row of a job of the case
 Write region    A byte written, with its strobe high, outside the used    Interface, section 4.4
@@ -502,6 +558,28 @@ effect on every read-only register, DECERR with data 0 at unmapped offsets,
 that a read meeting a write on one register returns the old value,
 ``COMMAND`` and ``IRQ_STATUS`` writes of zeros and of ones to clear bits, and
 ``irq`` following ``IRQ_ENABLE``.
+
+A write with a byte strobe low must leave that byte unchanged
+(Orangewood-ASW Interface, section 2.4). Every event and command bit lies
+in byte 0. The byte strobe checks of the ``resets`` run are given in the
+following table, in their order. ``STROBE_MISSED`` is pending and
+``IRQ_ENABLE`` is zero when the ``IRQ_ENABLE`` writes begin, and ``irq`` is
+sampled three ``lite_clk`` cycles after each write has completed.
+
+=====================  ====================================  ================================================
+Register               Write                                 Expected
+=====================  ====================================  ================================================
+Each configuration     From zero, all ones with each strobe  The read-back mask's bits of that lane set, the
+register               alone in turn                         lanes written before kept
+Each configuration     Then zeros with each strobe alone in  That lane cleared, the lanes not yet written
+register               turn                                  kept
+``IRQ_ENABLE``         All ones, strobes 1110                Reads 0, ``irq`` low
+``IRQ_ENABLE``         ``STROBE_MISSED``, strobes 0001       Reads ``STROBE_MISSED``, ``irq`` high
+``IRQ_ENABLE``         Zeros, strobes 1110                   Reads ``STROBE_MISSED``, ``irq`` high
+``IRQ_STATUS``         All ones, strobes 1110                Reads ``STROBE_MISSED``, ``irq`` high
+``COMMAND``            ``MOTION_START`` and ``FIELD_ARM``    ``COMMAND`` and ``STATUS`` read 0 eight
+                       set, strobes 1110                     ``lite_clk`` cycles later
+=====================  ====================================  ================================================
 
 6.4 Jobs
 --------
@@ -664,6 +742,20 @@ All twelve                            about 63                251.1
 The final netlist holds the same logic with scan and buffers added, so its
 runs are estimated to take about as long. That estimate was not measured.
 
+At commit 31cfbaa, with the byte strobe checks and the address holds of
+the ``write_backpressure`` run, ``make synth`` and the same gatesim check
+passed all twelve runs on the synthesized netlist from all four starts.
+The part on the final netlist failed again for want of a final database.
+The wall times of that check are given in the following table.
+
+====================================  ======================  ======================
+Runs                                  Time a start (s)        Four starts (s)
+====================================  ======================  ======================
+``resets``                            3.4 to 3.7              14.5
+``write_backpressure``                4.8 to 6.9              24.0
+All twelve                            84.8 to 90.6            351.1
+====================================  ======================  ======================
+
 9 Known weaknesses
 ==================
 
@@ -716,3 +808,26 @@ The following gaps are known.
 - ``make check-rtl-equiv`` pairs registers by name, so a change that renames
   a register at the default count fails it even when the logic is the same.
   It takes about five minutes and runs outside ``make test``.
+- The bench sees only the ports, so it cannot tell whether a burst's
+  address waited inside the write master. The count of section 3.6 shows
+  only that the conditions for it arose. A count taken outside the bench,
+  on a copy of the RTL of commit 31cfbaa, found one burst of four beats
+  waiting there in the second motion job of ``write_backpressure`` and
+  1,935 in its field jobs (1,411 of one beat and 524 of two), 585 of them
+  held back for the responses and bursts already owed. No other run leaves
+  such a burst to be sent.
+- A wrong ``AWLEN`` shows only on a burst of more than one beat, and a
+  length left over from the burst before only where the two lengths differ.
+  The second motion job puts one vector row through that path, and the
+  field jobs put the rest. The field jobs draw their READYs from one fixed
+  seed, at write response latencies of 8 and 400 cycles only.
+- A stop, an error or ``rst_n`` while a burst waits behind its address
+  with its beats taken is not run.
+- ``COMMAND`` and ``IRQ_STATUS`` are written with strobe 0 low and with all
+  strobes high, not with strobe 0 alone. The lane checks of the
+  configuration registers write all ones or zeros, so a byte taken from
+  another lane of ``WDATA`` is seen only through the configuration values of
+  the cases.
+- The byte strobe checks and the address holds of ``write_backpressure``
+  have run on the RTL and on the synthesized netlist, not on a final
+  netlist.
