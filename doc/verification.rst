@@ -198,7 +198,7 @@ was run alone from its ``.cmd`` file with ``+corrupt_pixel`` added (section
 3.2). The time at commit a3b7b59 comes from ``signoff run signoff/asw.toml
 --only lock,design,bench,coverage,mutants -j 6`` (run H4), and the wall time
 of ``stall_phases +read_hold`` alone from the log of run H2 at 12 elements.
-The times at commits 587faf4 and 31cfbaa, before and after the byte strobe
+The times at commits 587faf4 and 4dd6e30, before and after the byte strobe
 checks of ``resets`` and the address holds of ``write_backpressure``, come
 from ``signoff run signoff/asw.toml --only bench -j 4``, and the time of
 each of those two runs alone is the middle of three wall times of its
@@ -219,9 +219,9 @@ All twelve, with ``read_hold``        16.4        a3b7b59
 All twelve                            20.9        587faf4
 ``resets`` alone                      0.95        587faf4
 ``write_backpressure`` alone          0.42        587faf4
-All twelve                            21.1        31cfbaa
-``resets`` alone                      1.00        31cfbaa
-``write_backpressure`` alone          1.62        31cfbaa
+All twelve                            21.1        4dd6e30
+``resets`` alone                      1.00        4dd6e30
+``write_backpressure`` alone          1.62        4dd6e30
 ====================================  ==========  ==========================
 
 3.1 Throughput figures
@@ -372,7 +372,7 @@ Elements  Bound  ``noise``  ``block_motion``  ``workload``  ``still``
 20        128    121.2      121.3             118.6         122.0
 ========  =====  =========  ================  ============  =========
 
-At commit 31cfbaa, whose bench adds the byte strobe checks and the address
+At commit 4dd6e30, whose bench adds the byte strobe checks and the address
 holds of the ``write_backpressure`` run, the target gave the same cycles a
 block at 16 and 20 elements, and all twelve runs passed at both counts.
 
@@ -742,7 +742,7 @@ All twelve                            about 63                251.1
 The final netlist holds the same logic with scan and buffers added, so its
 runs are estimated to take about as long. That estimate was not measured.
 
-At commit 31cfbaa, with the byte strobe checks and the address holds of
+At commit 4dd6e30, with the byte strobe checks and the address holds of
 the ``write_backpressure`` run, ``make synth`` and the same gatesim check
 passed all twelve runs on the synthesized netlist from all four starts.
 The part on the final netlist failed again for want of a final database.
@@ -811,7 +811,7 @@ The following gaps are known.
 - The bench sees only the ports, so it cannot tell whether a burst's
   address waited inside the write master. The count of section 3.6 shows
   only that the conditions for it arose. A count taken outside the bench,
-  on a copy of the RTL of commit 31cfbaa, found one burst of four beats
+  on a copy of the RTL of commit 4dd6e30, found one burst of four beats
   waiting there in the second motion job of ``write_backpressure`` and
   1,935 in its field jobs (1,411 of one beat and 524 of two), 585 of them
   held back for the responses and bursts already owed. No other run leaves
