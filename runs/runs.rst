@@ -131,8 +131,10 @@ held, record `runs/e6_eco_held_route.rst`), and E7 (the same held route
 with new cells moved off clock wires and the wires on their pins freed,
 record `runs/e7_eco_held_route.rst`), R6 (layout of the mended RTL, ECO
 stage not ended, sign-off on its first pass, record `runs/r6_layout.rst`)
-and R7 (flavour repair, patch copy and route repair, sign-off run of
-release 1.2, record `runs/r7_layout.rst`).
+R7 (flavour repair, patch copy and route repair, sign-off run of
+release 1.2, record `runs/r7_layout.rst`) and R8 (pin channels kept free in
+global placement, layout of the RTL of a3b7b59, record
+`runs/r8_layout.rst`).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
 counts the markers of the kit's deck in rules that stock blocks do not
@@ -145,7 +147,8 @@ Runs of the testbench and of the field profile that gave a figure of the
 documents are listed in the following table. The RTL of F1 and F2 is that
 of release 1.1 (c9b3710), which these runs did not change. B1 to B4 have a
 record, ``runs/b1_b4_still_throughput.rst``, and H1 to H6 have one,
-``runs/h1_h6_read_hold.rst``.
+``runs/h1_h6_read_hold.rst``. W1 and W2 ran the bench of 0a70cfb, whose RTL is
+that of a3b7b59, and the two faulty copies of W1 were never committed.
 
 ===  ===========================================  ===========================================
 Run  What was run                                 Result
@@ -187,4 +190,13 @@ H5   ``make check-rtl-equiv`` at a3b7b59 against  Equivalent, 22,810 and 22,870 
 H6   ``make synth`` and ``signoff run ...         Twelve runs pass on the synthesized
      --only gatesim`` at a3b7b59                  netlist from four starts; no final
                                                   database to simulate
+W1   ``signoff run ... --only bench`` at 0a70cfb  ``resets`` fails with the first ("irq
+     on two copies of the RTL, one with            high after an IRQ_ENABLE write with byte
+     ``IRQ_ENABLE`` written on byte strobe 1 and   strobe 0 low"), ``write_backpressure``
+     one with the AW skid entry's length never     with the second ("WLAST 0 on beat 0 of a
+     loaded                                        burst of 1"); the other fifteen items pass
+W2   ``signoff run signoff/asw.toml --only        Lock, design, bench and coverage pass
+     lock,design,bench,coverage,mutants`` at      (99.1% of lines, 97.9% of branches);
+     0a70cfb                                      mutants 24 of 30 with R7's six survivors,
+                                                  control 80%
 ===  ===========================================  ===========================================
