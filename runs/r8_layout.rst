@@ -100,3 +100,42 @@ route        1,627     0 violations
 
 A clean clone of c4878bc passed ``.ci/run`` (7 of 7, the new global route
 step 864 s beside other runs) and its global route gave the same figures.
+
+4 ECO stage
+===========
+
+Before repair, the extracted routed design had setup -19.5 ps (TNS
+-151.2 ps) and hold -15.5 ps at SS and hold -11.9 ps at FF, 159 misses in
+all, close to R6's start (-26.4, -12.6 and -10.8 ps). The first pass
+inserted 12 slew, 5 setup and 300 hold buffers and resized 9 cells (553
+cells added, 1,111 nets touched, no clock net touched), moved 133 of 137
+cells off clock wires, and its legalization held every unchanged cell. Its
+held route needed four attempts, given in the following table, and its
+copied wires equalled the scratch session's in all 787,700 entries.
+
+=======  ======  ========  ==========  ===================================
+Attempt  Nets    Time (s)  Violations  Freed for the next attempt
+=======  ======  ========  ==========  ===================================
+1        2,033   886       20          368 held nets
+2        2,401   1,440     4           100 (3 against a held clock net)
+3        2,501   1,564     1           20 (against a held clock net)
+4        2,521   1,546     0           --
+=======  ======  ========  ==========  ===================================
+
+After the pass, 31 misses were left, all new: setup -11.9 ps at SS (TNS
+-49.4 ps) and 23 slew pins at FF, the scan enable pins of the fetch unit's
+bank write data registers, with hold +8.1 ps at SS and +4.5 ps at FF. The
+pass took 5,720 s. The second pass added 21 cells and touched 54 nets, and
+its held route did not converge: 51 violations after the first attempt
+(152 nets, 685 s) and 56 after the second (543 nets, 1,226 s), several of
+them against held clock nets of the read master's data clock, which are
+never freed.
+
+5 Not run
+=========
+
+R8 was stopped in the ECO stage's second pass, when the work had to land.
+The route repair, final and GDS stages and the sign-off run did not run on
+it, so this RTL has no sign-off figures, and ``runs/signoff.csv`` is still
+R7's. Why the second pass's held route diverges was not read beyond the
+counts above.

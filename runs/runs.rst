@@ -103,6 +103,9 @@ R6   b1a839d, fresh clone   12   sign-off on   -7.4      -21.4       +5.6  0    
 R7   b1a839d, R6's routed   12   sign-off      +7.3      0           +5.6  0         0    75,512  11,773.3    63.7%
      database, flow
      456c7eb
+R8   a3b7b59, empty build,  12   ECO pass 1    -11.9     -49.4       +4.5  0         --   --      --          --
+     flow c4878bc (ECO
+     not ended)
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of

@@ -72,10 +72,22 @@ default of 12 elements. The function check of the default build at a3b7b59
 (run H4) gave the verdicts, bench figures and mutant draw of R7, and
 `make check-rtl-equiv` proved the RTL of a3b7b59 at its defaults
 sequentially equivalent to that of b1a839d (22,810 equivalence cells, none
-unproven), so the layout of release 1.2 stands for this RTL and no layout
-run followed. The `ARREADY` holds that the bench gained after R7 have run on
+unproven). The layout of release 1.2 is of b1a839d's netlist, however, and
+this RTL synthesizes to another one. Laid out from an empty build folder
+(run R8, record `runs/r8_layout.rst`), it first stopped at global route,
+where legalization after repair found no site for three bank output
+registers in a full pin channel. Since c4878bc a 1.5 um strip along each
+window bank's pin edge stays empty during global placement. R8 then passed
+global route (setup -0.6 ps at SS on routed estimates) and detailed
+routing with no violation, and the ECO stage's first pass left 31 misses.
+R8 was stopped in the ECO stage's second pass, so its route repair, final
+stage, GDS and sign-off did not run, and this RTL has no sign-off on
+record. The `ARREADY` holds that the bench gained after R7 have run on
 the RTL and on the synthesized netlist of a3b7b59 (run H6), and not on the
-final netlist.
+final netlist. The same holds for the byte strobe checks of every writable
+register and the write data taken ahead of its address that the bench
+gained since (Orangewood-ASW Verification Plan, sections 3.6 and 6.3, runs
+W1 and W2).
 
 The field projection time is listed as well. The vector field of bench run
 `field_1080p` takes 0.2873 ms for a whole 1920x1080 field against 0.22 ms
@@ -200,7 +212,10 @@ rebuilt when the content of its sources changes, and when its last run did
 not end, even where that run saved its database midway (the stage's marker
 `build/asw/stamps/STAGE.running` is then left behind). The stages from placement
 on run on eight threads whatever `NUM_CORES` says, because their results
-depend on the thread count. The ECO stage balances the clock tree by cell
+depend on the thread count. Global placement keeps a 1.5 um strip along each
+window bank's pin edge empty, for the tree's hold buffers and later repairs,
+and the legalization at global route, like the ECO stage's fallback,
+retries with an upright reach of 40 um where a cell finds no site. The ECO stage balances the clock tree by cell
 flavour on the extracted parasitics of the routed design and repairs slew,
 capacitance, setup and hold. Its legalization holds every clock tree cell
 and, where the new cells find sites, every unchanged cell. New, reshaped or moved cells whose
