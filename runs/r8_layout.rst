@@ -84,6 +84,10 @@ Hold buffers               --              --              29.0 (398)      38.9 
 Total                      71.1 (35%)      70.9 (35%)      106.2 (53%)     116.7 (58%)
 =========================  ==============  ==============  ==============  ==============
 
+The picture of the placed design, ``runs/asw_place.png``, is R8's. Each
+pin channel holds only a narrow column of cells in its middle after
+placement, and the bank output registers lie in the band above the row.
+
 The stages of the second start are given in the following table.
 
 ===========  ========  =================================================
