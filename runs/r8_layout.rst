@@ -69,9 +69,9 @@ Global placement sees the halos but fills the channels to the placement
 density, and the tree's hold buffers for the bank inputs, which must sit
 near the pins, come on top. In c4878bc a strip of 1.5 um along each window
 bank's pin edge, beyond its halo, is a placement blockage while the cells
-are spread and is removed before legalization, so the bank output registers
-settle partly in the band above the row, as the specification's floorplan
-places them. Legalization at global route and the ECO stage's fallback
+are spread and is removed before legalization, so a part of the bank
+output registers settles in the band above the row, where the
+specification's floorplan places them. Legalization at global route and the ECO stage's fallback
 keep the default reach and retry with an upright reach of 40 um only if a
 cell still finds no site.
 
@@ -86,7 +86,8 @@ Total                      71.1 (35%)      70.9 (35%)      106.2 (53%)     116.7
 
 The picture of the placed design, ``runs/asw_place.png``, is R8's. Each
 pin channel holds only a narrow column of cells in its middle after
-placement, and the bank output registers lie in the band above the row.
+placement. Of the 128 bank output registers of each of the two channels
+counted, 97 and 81 stayed in the channel.
 
 The stages of the second start are given in the following table.
 
