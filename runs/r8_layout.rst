@@ -131,10 +131,11 @@ After the pass, 31 misses were left, all new: setup -11.9 ps at SS (TNS
 -49.4 ps) and 23 slew pins at FF, the scan enable pins of the fetch unit's
 bank write data registers, with hold +8.1 ps at SS and +4.5 ps at FF. The
 pass took 5,720 s. The second pass added 21 cells and touched 54 nets, and
-its held route did not converge: 51 violations after the first attempt
-(152 nets, 685 s) and 56 after the second (543 nets, 1,226 s), several of
-them against held clock nets of the read master's data clock, which are
-never freed.
+its held route had not ended when R8 was stopped: 51 violations after the
+first attempt (152 nets, 685 s), 56 after the second (543 nets, 1,226 s) and
+11 after the third (1,016 nets, 2,519 s), some of them against held clock
+nets of the read master's data clock, which are never freed. The fourth
+attempt was running.
 
 5 Not run
 =========
@@ -144,3 +145,6 @@ The route repair, final and GDS stages and the sign-off run did not run on
 it, so this RTL has no sign-off figures, and ``runs/signoff.csv`` is still
 R7's. Why the second pass's held route diverges was not read beyond the
 counts above.
+
+From a clean clone of d745cde, ``.ci/run`` passed 7 of 7 beside R8, its
+global route step taking 1,038 s.
