@@ -133,9 +133,10 @@ bank write data registers, with hold +8.1 ps at SS and +4.5 ps at FF. The
 pass took 5,720 s. The second pass added 21 cells and touched 54 nets, and
 its held route had not ended when R8 was stopped: 51 violations after the
 first attempt (152 nets, 685 s), 56 after the second (543 nets, 1,226 s) and
-11 after the third (1,016 nets, 2,519 s), some of them against held clock
-nets of the read master's data clock, which are never freed. The fourth
-attempt was running.
+11 after the third (1,016 nets, 2,519 s) and 2 after the fourth (1,214
+nets, 1,796 s), some of them against held clock nets of the read master's
+data clock, which are never freed. The fifth and last held attempt was
+running.
 
 5 Not run
 =========
