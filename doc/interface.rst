@@ -441,9 +441,10 @@ One job runs at a time. At its start the core copies every configuration
 register into a shadow, and configuration written during a job is used by
 the next job. A job started from idle uses every configuration write whose
 handshake comes before that of its ``COMMAND`` write. A job that waits
-behind another copies the configuration in the cycle after the edge that
-takes the other job's last write response, so it uses a write whose
-handshake is before that edge and not one at or after it.
+behind another copies the configuration in the cycle after the edge from
+which the other job's ``MOTION_DONE`` or ``FIELD_DONE`` counts (section 3.4),
+so it uses a write whose handshake is before that edge and not one at or
+after it.
 
 A motion job reads both frames and writes the whole vector field, then sets
 ``MOTION_DONE``. A field job reads the vector field, projects every block
@@ -476,10 +477,10 @@ When a job ends with a strobe waiting, the armed field job starts at once.
 If no field job is armed by then, the waiting strobe counts as missed. A
 waiting strobe takes precedence over a waiting ``MOTION_START``.
 
-When a job's done event follows its last write response, a strobe first
-sampled high at or before the edge that takes that response counts as
-arriving during the job, and one first sampled at the next edge finds the
-block idle.
+For a job that ends with ``MOTION_DONE`` or ``FIELD_DONE``, a strobe first
+sampled high at or before the edge from which that event counts (section
+3.4) counts as arriving during the job, and one first sampled at the next
+edge finds the block idle.
 
 4.8 Resets of one domain
 ------------------------
