@@ -129,10 +129,19 @@ $(FINAL): $(REPAIR) $(STAMPS)/final.sha $(STAMPS)/final.state
 $(GDS): $(FINAL) $(STAMPS)/gds.sha $(STAMPS)/gds.state
 	$(call run_stage,gds,bash scripts/write_gds.sh $(BUILD))
 
+# Continues an ECO stage that stopped after the save and extraction of pass
+# PASS (read from its log, kept as eco_stopped.log) from that save
+.PHONY: resume-eco
+resume-eco: $(STAMPS)/eco.sha
+	@test -n "$(PASS)" || { echo "resume-eco: give PASS=N, the last pass whose extraction the stopped run's log shows"; exit 1; }
+	@test -e $(STAMPS)/eco.running || { echo "resume-eco: the last ECO run ended, so there is nothing to continue"; exit 1; }
+	@cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_stopped.log
+	$(call run_stage,eco,env ECO_RESUME_PASS=$(PASS) $(OPENROAD) flow/eco.tcl)
+
 # Placement, repair and routing results move with the thread count, so
 # these stages always run on eight, whatever the command line says
 $(PLACE) $(CTS) $(GRT) $(ROUTE) $(ECO) $(REPAIR) $(FINAL): override NUM_CORES = 8
-redo-place redo-cts redo-grt redo-route redo-eco redo-repair redo-final: override NUM_CORES = 8
+redo-place redo-cts redo-grt redo-route redo-eco redo-repair redo-final resume-eco: override NUM_CORES = 8
 
 # Reruns one stage on the database it starts from, whatever the dependencies
 .PHONY: redo-synth redo-floorplan redo-power redo-place redo-cts redo-grt redo-route redo-eco redo-repair redo-final

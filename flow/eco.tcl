@@ -8,7 +8,31 @@ source flow/report.tcl
 source flow/skew.tcl
 source flow/eco_wires.tcl
 source flow/eco_flavour.tcl
-open_stage route
+
+# A run that stopped after the save and extraction of pass N can go on from
+# that save (asw_eco.odb and asw_eco.spef in the stage folder) with
+# `make resume-eco PASS=N`, N read from the stopped run's log; the clock
+# flavours and the passes up to N are then in the save and are not run again
+set resume_pass [expr {[info exists ::env(ECO_RESUME_PASS)] ? $::env(ECO_RESUME_PASS) : 0}]
+if {![string is integer -strict $resume_pass] || $resume_pass < 0 || $resume_pass > 2} {
+  error "ECO_RESUME_PASS must be 1 or 2, not $resume_pass"
+}
+if {$resume_pass} {
+  set saved_db [stage_db eco]
+  set saved_spef [file join [file dirname $saved_db] asw_eco.spef]
+  foreach path [list $saved_db $saved_spef] {
+    if {![file exists $path]} {
+      error "ECO_RESUME_PASS=$resume_pass: $path is missing"
+    }
+  }
+  if {[file mtime $saved_spef] < [file mtime $saved_db]} {
+    error "ECO_RESUME_PASS=$resume_pass: $saved_spef is older than $saved_db, so the pass's extraction did not end"
+  }
+  puts "ECO: continued after pass $resume_pass from $saved_db and $saved_spef"
+  open_stage eco
+} else {
+  open_stage route
+}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set eco_dir [file dirname [stage_db eco]]
@@ -110,9 +134,13 @@ proc open_misses {} {
   return [lsort -unique $misses]
 }
 
-set spef $eco_dir/asw_route.spef
-extract_saved route $spef
-log_step extraction
+if {$resume_pass} {
+  set spef $eco_dir/asw_eco.spef
+} else {
+  set spef $eco_dir/asw_route.spef
+  extract_saved route $spef
+  log_step extraction
+}
 
 # The SDC places its port delays at the mean clock arrival, which it asks
 # the timer for, so the SPEF is read again once the SDC is in
@@ -131,9 +159,11 @@ log_step timing_before
 # A flavour swap keeps every footprint and wire, and the extracted
 # parasitics stay with the nets, so the tree is balanced on them before any
 # other change
-balance_clock_skew clk {SS FF} 72 6
-log_step clock_flavours
-report_corner_timing eco
+if {!$resume_pass} {
+  balance_clock_skew clk {SS FF} 72 6
+  log_step clock_flavours
+  report_corner_timing eco
+}
 
 # ----------------------------------------------------------------------------
 # Repair passes
@@ -934,8 +964,8 @@ proc repair_pass {pass spef} {
 # Repair, reroute and extraction, until nothing fails or nothing new
 # fails, three passes at most
 set misses [open_misses]
-set passes 0
-for {set pass 1} {$pass <= 3 && [llength $misses] > 0} {incr pass} {
+set passes $resume_pass
+for {set pass [expr {$resume_pass + 1}]} {$pass <= 3 && [llength $misses] > 0} {incr pass} {
   puts "ECO pass $pass: [llength $misses] misses at the start"
   repair_pass $pass $spef
   incr passes

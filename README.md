@@ -232,7 +232,14 @@ scratch session's entry by entry, and the stage stops on any difference.
 When a pass leaves only setup misses, cells on the failing paths move to a
 faster flavour of the same footprint, which changes no wire, before any
 further pass. Up to three passes run and stop when nothing new fails (run
-records K1 to K4, T1, T2 and R4, T3 and R5, E1 to E7, R6 and R7). The
+records K1 to K4, T1, T2 and R4, T3 and R5, E1 to E7, R6 and R7). An ECO
+run that stopped after the save and extraction of pass N goes on from that
+save with `make resume-eco PASS=N` (N read from its log, which is kept as
+`build/asw/logs/eco_stopped.log`); the clock flavours and passes up to N
+are then not run again. The resumed pass starts from the saved database and
+SPEF rather than from the stopped session's memory, so its repair need not
+match that of an unbroken run (run R8's second pass repaired 65 setup
+endpoints where the stopped run had found 68). The
 scratch session's router does not apply corner spacing and end-of-line
 rules against the held nets, so the route repair stage (`flow/route_repair.tcl`)
 then runs the detailed router on the whole routed design in its own
