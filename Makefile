@@ -77,7 +77,7 @@ SOURCES_cts       := flow/cts.tcl flow/clock.tcl flow/skew.tcl flow/scan.tcl flo
 SOURCES_grt       := flow/route.tcl flow/clock_route.tcl flow/clock.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_route     := flow/droute.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_eco       := flow/eco.tcl flow/eco_flavour.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/skew.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
-SOURCES_repair    := flow/route_repair.tcl flow/report.tcl $(FLOW_SETUP)
+SOURCES_repair    := flow/route_repair.tcl flow/slew_split.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_final     := flow/finish.tcl flow/report.tcl constraints/asw_func.sdc $(FLOW_SETUP)
 SOURCES_gds       := scripts/write_gds.sh
 

@@ -15,15 +15,31 @@
 # it finds. A route that stops on a pin without an access point (DRT-1231)
 # frees the wires of the stopped pins' nets and runs again, five times at
 # most. The nets whose wires changed are listed in the stage's report, clock
-# nets apart.
+# nets apart. Before the route, nets whose extracted wires break the slew
+# limit have their loads split (flow/slew_split.tcl).
 
 set timing_corners {SS FF}
 source flow/setup.tcl
 source flow/report.tcl
+source flow/slew_split.tcl
 open_stage eco
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+read_constraints func
+foreach corner $timing_corners {
+  read_spef -corner $corner [file join [file dirname [stage_db eco]] asw_eco.spef]
+}
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set split [split_slew_nets $fill_cells]
+puts "Slew split: [llength $split] nets lose their wires: [lsort $split]"
+log_step slew_split
 
 # A wire's entry count and the sum of its entries' data, to tell which nets
 # the router changed

@@ -244,7 +244,15 @@ scratch session's router does not apply corner spacing and end-of-line
 rules against the held nets, so the route repair stage (`flow/route_repair.tcl`)
 then runs the detailed router on the whole routed design in its own
 session, where it keeps every wire as a start and works around the
-violations it finds; on run R7 it did not converge (201 violations left). `make check-eco-wires` compares the wires of the ECO database with the
+violations it finds; on run R7 it did not converge (201 violations left).
+Before that route, the stage reads the ECO stage's extracted parasitics with
+`scan_en` free, and each buffered net with a pin over the slew limit keeps
+the half of its loads nearest its driver and gives the other half to a new
+buffer of the same cell at their centre, fed from the driver's input
+(`flow/slew_split.tcl`); only the new buffers are legalized, and the
+changed nets get new global routes. In run R8 this took one scan-enable
+net of 58 loads whose routed wires gave 337.2 ps at FF against 320 ps
+after both ECO passes. `make check-eco-wires` compares the wires of the ECO database with the
 routed one and fails when a clock net that no pass touched has changed; it
 failed on runs E1 and E2 and passed on run E7. `make unit-cells` counts
 the placed cells by RTL unit, `make rc-correlation` compares the routed
