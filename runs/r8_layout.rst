@@ -130,22 +130,132 @@ Attempt  Nets    Time (s)  Violations  Freed for the next attempt
 After the pass, 31 misses were left, all new: setup -11.9 ps at SS (TNS
 -49.4 ps) and 23 slew pins at FF, the scan enable pins of the fetch unit's
 bank write data registers, with hold +8.1 ps at SS and +4.5 ps at FF. The
-pass took 5,720 s. The second pass added 21 cells and touched 54 nets, and
-its held route had not ended when R8 was stopped: 51 violations after the
-first attempt (152 nets, 685 s), 56 after the second (543 nets, 1,226 s) and
-11 after the third (1,016 nets, 2,519 s) and 2 after the fourth (1,214
-nets, 1,796 s), some of them against held clock nets of the read master's
-data clock, which are never freed. The fifth and last held attempt was
-running.
+pass took 5,720 s. The second pass was first run in the same session and
+was stopped after its fourth held-route attempt (51, 56, 11 and 2
+violations, 6,226 s in all) when the work had to land.
 
-5 Not run
-=========
+In the next session, ``make resume-eco PASS=1`` (94644c1) ran the second
+pass again from the first pass's saved database and SPEF, with the flow of
+c4878bc otherwise. Its repair found 65 setup endpoints where the stopped
+session had found 68, resized 12 cells to a faster flavour, inserted 4
+slew and 17 hold buffers (21 cells added, 44 nets touched, no clock net
+touched) and moved 5 cells off clock wires. Its held route did not end
+clean in five attempts, given in the following table; the violations lay
+among the freed nets of the read master's data inputs and near held clock
+nets of its data clock, which are never freed.
 
-R8 was stopped in the ECO stage's second pass, when the work had to land.
-The route repair, final and GDS stages and the sign-off run did not run on
-it, so this RTL has no sign-off figures, and ``runs/signoff.csv`` is still
-R7's. Why the second pass's held route diverges was not read beyond the
-counts above.
+=======  ======  ========  ==========  ===================================
+Attempt  Nets    Time (s)  Violations  Freed for the next attempt
+=======  ======  ========  ==========  ===================================
+1        141     622       23          307 held nets
+2        448     1,093     13          115 (1 against a held clock net)
+3        563     1,926     21          335 (2 against held clock nets)
+4        898     2,118     17          257 (1 against a held clock net)
+5        1,155   2,187     7           --
+=======  ======  ========  ==========  ===================================
 
-From a clean clone of d745cde, ``.ci/run`` passed 7 of 7 beside R8, its
-global route step taking 1,038 s.
+The stage therefore routed the touched nets in its own session, which
+took 7 min 21 s and ended with 0 violations. After the pass, setup was
++7.6 ps at SS and hold +10.0 ps at SS and +8.0 ps at FF, but the same 23
+scan enable pins were still over the slew limit at FF, so none of the 23
+misses was new and the stage ended (9,048 s for the resumed stage).
+
+5 Route repair and slew split
+=============================
+
+The 23 pins lie on one net of 58 loads, ``net6248``, driven by a
+``BUFx24_ASAP7_75t_R`` at the east end of its loads in the window banks'
+pin channel. Its extracted wire holds 13.5 fF, its pins 70.3 fF, and its
+wire resistance makes the slew: 337.2 ps at the farthest pin against 320 ps
+at FF (``report_check_types -max_slew`` on the ECO stage's database and
+SPEF with ``scan_en`` free). Both passes' ``repair_design`` estimate the nets
+that they change from placement and left it. A sign-off run on this
+database (``make signoff``, stopped once its result was read) failed
+``electrical`` on it alone: 23 pins at FF and 2 at TT (320.3 ps), in both
+modes. Of the other checks that had ended, the mutant draw was open as
+before (24 of 30) and the rest passed, ``slack`` among them. Its route
+repair had changed no net.
+
+From ce4018d, the route repair stage first reads the ECO stage's SPEF with
+``scan_en`` free and splits each buffered net that has a pin over the
+limit (``flow/slew_split.tcl``). On R8 it took ``net6248`` alone: its 29
+loads farthest from the driver moved to a new ``BUFx24_ASAP7_75t_R``,
+``slew_split_0``, legalized at (47.142, 45.360) um, 1.3 um from their
+centre, and fed from the driver's input net ``net6249``. The stage's
+detailed route then ran 149, 28, 3 and 0 violations, changed the wires of 3
+nets and of no clock net, and took 745 s in all.
+
+6 Final stage and sign-off
+==========================
+
+The final stage (148 s) gave setup +7.6 ps at SS and hold +8.0 ps at FF,
+and the GDS took 9 s. ``make signoff`` with ``SIGNOFF_ARGS=--record`` and
+``SIGNOFF_JOBS=14`` ran the route repair, final and GDS stages again with
+the slew split, then the sign-off command (about 30 minutes) and the own
+checks. ``runs/signoff.csv`` is renewed from it, and ``runs/asw_final.png``
+is its picture. The sign-off command gave::
+
+    SIGNOFF OPEN asw (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+=============================  ===============================================
+Figure                         R8
+=============================  ===============================================
+Setup, SS / TT / FF (func)     +7.6 / +125.7 / +158.5 ps
+Hold, SS / TT / FF             +10.0 / +11.5 / +8.0 ps (both modes)
+Worst slew, SS / TT / FF       280.4 / 275.5 / 282.7 ps against 320 ps
+Clock slew, TT                 56.3 ps against 60 ps
+Port registers                 within 22.6 ps of the mean clock arrival
+Cells, area, utilization       75,114 placed, 11,720.1 um2, 63.5%
+Wire length                    522,867 um, 811,547 vias, 0 router violations
+IR drop                        1.17% (7.4 mV)
+Power (``workload``, SS)       109.8 mW, 88.9 mW of it in the SRAM views
+Bench, coverage                every run passes; 99.1% lines, 97.9% branches
+Gate-level simulation          every bench run on the synthesized and on the
+                               final netlist (24 of 24)
+RTL against netlist            7 of 7 items; 545 of 50,442 points on random
+                               cycles only
+Mutants                        24 of 30 (80%), control 80%: open, the pending
+                               tool row, the same six survivors
+=============================  ===============================================
+
+The sign-off command's clock skew figure is 122.9 ps; it was not read
+further on R8. The own checks gave:
+
+- Final check: pass. Core clock skew on the specification's measure 75.1
+  ps late and 68.7 ps early at SS, 57.9 ps at FF, over 15,479 ``clk``
+  sinks, against 80 ps; utilization 63.5%; SLVT 223 of 75,114 cells.
+- Scan shift on the final netlist: pass, 8 chains of 1,989 or 1,990.
+- Reset: pass, no control output unknown after 256 ``clk`` cycles.
+- Views and their self-test: pass.
+- ECO wires (``make check-eco-wires``): fail. Two clock nets that no pass
+  touched have changed wires, ``clknet_0_u_motion.u_fetch.g_write_port\[5\].port_clk``
+  and ``clknet_leaf_210_clk_regs``, and 1,430 signal nets changed outside
+  the touched lists (among them the held nets that the held routes freed,
+  which those lists do not name). Only the second pass's route in the
+  stage's own session, taken after five held-route attempts, could change
+  a clock net's wires: the held routes keep every clock net, and the route
+  repair changed none. ``make signoff``
+  therefore ends with ``make signoff: failed: eco-wires``.
+
+7 What is open
+==============
+
+- The ECO wire check fails on the two clock nets above. Sign-off timing
+  and the clock checks read the wires as they are and pass, but the flow's
+  rule that an ECO pass leaves the clock tree's wires alone is broken. Why
+  the second pass's held route does not converge, while the first pass's
+  did (20, 4, 1, 0), was not found: its violations moved between attempts
+  among freed nets of the read master's data inputs and near held clock
+  nets of its data clock.
+- R8 ran in two sessions from a kept build folder: the stages up to
+  detailed routing and the ECO stage's first pass in one, the resumed
+  second pass, route repair, final stage and sign-off in the next. An
+  unbroken ECO stage, or ``make signoff`` from an empty folder, was not run
+  on this flow; its second pass need not repeat the resumed one (65 setup
+  endpoints against 68 in the stopped session).
+- ``signoff run --release`` was not run.
+- The mutant draw and the field projection time stay on the pending list.
+
+A clean clone of d745cde passed ``.ci/run`` (7 of 7) beside R8, its global
+route step taking 1,038 s, and a clean clone of 94644c1 passed it (7 of 7,
+global route 932 s) beside the resumed ECO stage.

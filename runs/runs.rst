@@ -103,9 +103,10 @@ R6   b1a839d, fresh clone   12   sign-off on   -7.4      -21.4       +5.6  0    
 R7   b1a839d, R6's routed   12   sign-off      +7.3      0           +5.6  0         0    75,512  11,773.3    63.7%
      database, flow
      456c7eb
-R8   a3b7b59, empty build,  12   ECO pass 1    -11.9     -49.4       +4.5  0         --   --      --          --
-     flow c4878bc (ECO
-     not ended)
+R8   a3b7b59, empty build,  12   sign-off      +7.6      0           +8.0  0         0    75,114  11,720.1    63.5%
+     flow c4878bc, ECO
+     pass 2 resumed,
+     slew split ce4018d
 ===  =====================  ===  ============  ========  ==========  ====  ========  ===  ======  ==========  =====
 
 From C1 on, setup is at SS with propagated clocks, and hold is the worse of
@@ -136,7 +137,8 @@ record `runs/e7_eco_held_route.rst`), R6 (layout of the mended RTL, ECO
 stage not ended, sign-off on its first pass, record `runs/r6_layout.rst`)
 R7 (flavour repair, patch copy and route repair, sign-off run of
 release 1.2, record `runs/r7_layout.rst`) and R8 (pin channels kept free in
-global placement, layout of the RTL of a3b7b59, record
+global placement, layout of the RTL of a3b7b59, the ECO stage resumed after
+a stop, the route repair stage's slew split, and its sign-off run, record
 `runs/r8_layout.rst`).
 
 From R1 on, timing is the sign-off run's, on extracted parasitics, and DRC
