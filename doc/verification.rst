@@ -706,6 +706,18 @@ more time than the check allows.
 8 Netlist runs
 ==============
 
+Sign-off run R8, on the RTL of commit a3b7b59 and the bench of commit
+0a70cfb, ran all twelve bench runs on its synthesized and on its final
+netlist, each from three random start states and from all ones, and every
+item passed (24 of 24); the ``ARREADY`` holds of ``stall_phases``, the byte
+strobe checks of ``resets`` and the address holds of
+``write_backpressure`` are among them. Its scan shift simulation and
+four-state reset simulation passed as in R7, and the comparison of the RTL
+with the final netlist passed all seven items with 545 of 50,442 points on
+the random runs. R8's layout has two clock nets whose wires the ECO stage
+changed outside its rule (the ECO wire check fails); the timing checks of
+that run read those wires and pass.
+
 Sign-off run R7, the run of release 1.2, ran all twelve bench runs of
 commit b1a839d on the synthesized netlist and on the final netlist, each
 from three random start states and from all ones, with cells from Liberty
@@ -725,8 +737,8 @@ The ``ARREADY`` holds of the ``stall_phases`` run came after R7. On the
 synthesized netlist of commit a3b7b59 (``build/asw/synth/asw_synth.v``),
 ``signoff run signoff/asw.toml --only gatesim -j 4`` (run H6) passed all twelve runs from
 all four starts. Its part on the final netlist failed because that build
-folder held no final database, so the holds have not been simulated on a
-final netlist. ``field_1080p`` gave the same ``FIELD_CYCLES`` (341,294) and
+folder held no final database; R8 later ran the holds on its final netlist.
+``field_1080p`` gave the same ``FIELD_CYCLES`` (341,294) and
 line signatures on the netlist as on the RTL. The wall times of the
 synthesized netlist are given in the following table, from the logs of that
 check, which ran four simulations at a time.
@@ -745,7 +757,8 @@ runs are estimated to take about as long. That estimate was not measured.
 At commit 4dd6e30, with the byte strobe checks and the address holds of
 the ``write_backpressure`` run, ``make synth`` and the same gatesim check
 passed all twelve runs on the synthesized netlist from all four starts.
-The part on the final netlist failed again for want of a final database.
+The part on the final netlist failed again for want of a final database;
+R8 later ran these runs on its final netlist.
 The wall times of that check are given in the following table.
 
 ====================================  ======================  ======================
@@ -829,5 +842,5 @@ The following gaps are known.
   another lane of ``WDATA`` is seen only through the configuration values of
   the cases.
 - The byte strobe checks and the address holds of ``write_backpressure``
-  have run on the RTL and on the synthesized netlist, not on a final
-  netlist.
+  have run on one final netlist only, that of sign-off run R8, whose ECO
+  wire check failed (section 8).

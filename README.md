@@ -32,7 +32,7 @@ simulation of every bench run, IR drop and the faults. Routing and the kit's DRC
 Open items, each in `signoff/pending` with its figures and cause:
 
 - Mutant draw: 24 of 30 caught against 26 (80%, bar 85%), the same six
-  survivors since release 1.0 (tried again in R7 with signoff 1.6d). They
+  survivors since release 1.0 (tried again in R7 and R8 with signoff 1.6d). They
   change no port by analysis of the RTL, and the sign-off command's proofs
   of them stop at fixed CPU limits that its `patience` setting does not
   raise (a `tool:` row). The analysis in the verification plan, section 7,
